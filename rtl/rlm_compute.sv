@@ -10,7 +10,9 @@ module rlm_compute #(
   input  logic              tap_valid,
   input  logic              tap_beat,        // 0 forward, 1 reverse
   input  logic [127:0]      tap_data,
-  input  logic              tap_mb_start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              tap_mb_start,    // not used, a capture starts on any beat 0
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              link_up,
   input  logic              link_drop,       // pulse
 
@@ -22,7 +24,7 @@ module rlm_compute #(
   // STATUS
   output logic              busy,
   output logic              done,            // pulse, sequence finished
-  output logic              abort,           // pulse, sequence aborted by a link drop
+  output logic              aborted,         // pulse, sequence aborted by a link drop
   output logic [1:0]        phase,           // 0 idle, 1 capture, 2 correlate, 3 peak
   output logic [7:0]        snapshot_index,
 
