@@ -1,0 +1,538 @@
+=========================
+Shanxi-RLM specification
+=========================
+
+Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. Four JESD204C lanes bring forward and reverse coupler samples from the PHY. The block releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, and it measures the line by correlating reverse against forward samples over 512 lags. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite and fits return loss and fault distance from them.
+
+The block is hardened as one flat level, ``shanxi_rlm``, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V and 100 C. At about 48,000 instances one level lays out quickly and signs off within the machine's memory, so a partition would add abstracts and shared budgets for no gain.
+
+What is seen at the ports and registers is given in the interface specification (document "Shanxi-RLM interface"). This document gives the structure, the derivations behind the main sizes and margins, the clocking and the floorplan.
+
+
+Data flow
+=========
+
+Samples enter at the west edge, cross the die as a stream and leave at the east edge. The capture unit taps the stream at mid-die, and the correlator works from the capture memories while the stream keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Unit (module)
+     - Clock
+     - Function
+   * - ``rlm_lane_rx`` x4
+     - ``lane_clkN``
+     - Input register, 66-position block aligner, block lock, descrambler, multiblock lock and the write side of the buffer
+   * - ``rlm_elastic_buffer`` x4
+     - ``lane_clkN`` and ``core_clk``
+     - Eight entries of 64 data bits and a tag, Gray write and read pointers, core-side head register
+   * - ``rlm_release``
+     - ``core_clk``
+     - SYSREF port register, release countdown, read pacer, lockstep read of the four lanes, link state
+   * - ``rlm_stream``
+     - ``core_clk``
+     - Split of each 256-bit read into two beats, mid-die register, east registers
+   * - ``rlm_capture``
+     - ``core_clk``, gated
+     - Writes beats into the eight capture memories
+   * - ``rlm_correlator``, ``rlm_lag_lane`` x LAG_LANES
+     - ``core_clk``, gated
+     - Lag loop, forward read and align, rounding to Q1.11, complex multiply, 48-bit read-modify-write
+   * - ``rlm_power``
+     - ``core_clk``, gated
+     - Forward and reverse power sums of 48 bits
+   * - ``rlm_peak``
+     - ``core_clk``, gated
+     - Four largest lag magnitudes with their lags
+   * - ``rlm_ahb_slave``, ``rlm_bridge``
+     - ``hclk`` and ``core_clk``
+     - AHB-Lite slave and the request and acknowledge handshake into the core domain
+   * - ``rlm_regs``
+     - ``core_clk``
+     - Control, status, interrupt sources, memory windows
+   * - wrappers
+     -
+     - ``rlm_sync``, ``rlm_reset_sync``, ``rlm_clock_gate``, ``rlm_sram_capture``, ``rlm_sram_acc``, ``rlm_round_sat``
+
+Each lane carries 64 payload bits per lane clock, so the four lanes bring 256 bits, which are four complex samples of each stream. Lanes 0 and 1 carry forward samples and lanes 2 and 3 reverse samples. The stream carries them as two beats in consecutive core cycles. Beat 0 holds the four forward samples and beat 1 the four reverse samples of the same sample times, so one beat is also one capture-memory word. At 737.28 M beats/s on a 1,062.5 MHz clock the valid duty is 69.4%.
+
+
+Lane receiver
+=============
+
+Each lane registers its 66-bit word on every lane clock and keeps the previous word beside it. The aligner takes the 66-bit window at bit offset *s* (0 to 65) of the 132-bit pair. The receiver locks after 64 consecutive valid sync headers, drops lock after 16 invalid headers within 64, and slips *s* by one on an invalid header while unlocked.
+
+The descrambler is self-synchronizing (1 + x^39 + x^58) over the payload stream, bit 0 first, so it needs no reset. A multiblock is 32 blocks. Multiblock lock comes after the pilot (sync bits 0, 0, 0, 0, 1 ending the multiblock) is seen twice 32 blocks apart, and it is lost after two missed pilots in a row or with block lock. CRC bits in the sync-bit stream are not checked.
+
+While in multiblock lock every block is written into the buffer, and the first block of each multiblock carries the tag. The path from the pins to the buffer write has a fixed number of lane cycles for every *s*, counted from the lane word that holds the first bit of the block.
+
+
+Elastic buffer
+==============
+
+Each buffer has eight entries of 65 bits in lane-domain flops, a 4-bit Gray write pointer and a 4-bit Gray read pointer. Each pointer crosses through a two-stage synchronizer. The core side computes the exact fill from the synchronized write pointer and loads the oldest entry into a head register once the fill is at least one. The entry is then stable, because the writer will not reach it again for another eight words.
+
+The writer never stops on a full flag of its own. Its copy of the read pointer is one to two words old, and at four words of skew it would see a full buffer while the reader still waits for the latest lane. Overflow is judged on the core side, where the read pointer is exact (fill of eight or more while the link is up).
+
+The lane side keeps a sticky overflow status (write pointer less its synchronized read pointer of eight or more, counted only while the link is up). Because its read pointer is one to three words late, this status reads high whenever the true fill reaches 6 or 7, which is the normal fill of an early lane at the chosen release delay. It is a diagnostic only. It never drops the link, and the core-side overflow bit in DROP_CAUSE is the one that counts.
+
+
+Release
+=======
+
+Before release each core-side reader discards words until its oldest word is tagged, and then holds it. When the core sees eight unread words in a holding lane, it gives the held word up and searches again, because the writer is about to overwrite it.
+
+The SYSREF port register samples ``sysref`` on every core edge. Let E0 be the first edge at which it shows 1 (after 0) while the block waits (LINK_EN set, link down, no countdown running). The release instant is the edge R = E0 + 1 + RBD. If every lane holds a tagged word at R, the link comes up and the four tagged words are read. Otherwise the release fails, RELEASE_FAIL is raised, and the next SYSREF rising edge starts a new countdown. RBD is sampled when the countdown starts.
+
+Release window
+--------------
+
+The release works after every reset only if R always falls after the latest lane holds its tagged word and before any lane gives up or overflows. The terms are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Value
+   * - Word period T\ :sub:`w`
+     - 2,712.7 ps (2.882 core cycles)
+   * - Core period T\ :sub:`c`
+     - 941.2 ps
+   * - Arrival spread of the tagged block at the pins, lane skew and clock phases included (σ)
+     - 4 words, 10,851 ps
+   * - Spread of the Gray bus delay d over the four lanes and the corners (Δd)
+     - 400 ps budget
+   * - Phase of the first synchronizer stage against the write, metastability included
+     - 0 to 1 core cycle
+   * - First stage to release decision (second stage, head register, release logic)
+     - 3 core edges
+   * - Lag of a pacer strobe behind the ideal word time
+     - 0 to 1 core cycle
+
+Here d is the time from a lane clock edge at its pin to the arrival of the Gray pointer at the first stage, less the insertion delay of ``core_clk`` at that stage. Its constant part folds into the link delay, so only its spread Δd costs window. We budget 400 ps because the source registers sit beside the first stages and the lane and core trees scale alike between corners. The Gray bus script measures d at SS and FF, and the measured spread replaces this budget (see `Measured figures`_).
+
+Let t\ :sub:`0` be the earliest write of the tagged block into any buffer, with d at its smallest. The latest lane writes by t\ :sub:`0` + σ, and its word is held at most Δd + T\ :sub:`c` + 3 T\ :sub:`c` later, so
+
+  R ≥ t\ :sub:`0` + σ + Δd + 4 T\ :sub:`c` = t\ :sub:`0` + 15,015 ps.
+
+Word n of the multiblock is read at S\ :sub:`n` = R + ceil(53,125 n / 18,432) core edges, which is never more than one core cycle after R + n T\ :sub:`w`. The core-side full flag of the earliest lane is seen no earlier than t\ :sub:`0` + (n + 7) T\ :sub:`w` + 3 T\ :sub:`c`, and every strobe must come at least one edge before that, so
+
+  R ≤ t\ :sub:`0` + 7 T\ :sub:`w` + T\ :sub:`c` = t\ :sub:`0` + 19,930 ps.
+
+The same bound covers the give-up before release, which is one edge later. The window is 3 T\ :sub:`w` − 3 T\ :sub:`c` − Δd.
+
+===========================  =============  ==============
+Δd                           Core cycles    Words
+===========================  =============  ==============
+0 ps                         5.65           1.96
+400 ps (budget)              5.22           1.81
+850 ps (Gray delay limit)    4.74           1.65
+===========================  =============  ==============
+
+With the 400 ps budget the window is 4,914 ps, which is 1.81 words or 5.22 core cycles, so at least five consecutive RBD values work. The eighth entry is what sets the upper bound, and the requirements fix the buffer at eight entries.
+
+Choosing RBD
+------------
+
+The link delay D is the time from E0 to t\ :sub:`0`. It is fixed for a board, because the transmitter aligns its multiblocks to SYSREF, and the testbench takes it from its lane model plus the receiver's fixed pipeline. Since R = E0 + (1 + RBD) T\ :sub:`c`, the window above becomes
+
+  D / T\ :sub:`c` + 14.95 ≤ RBD ≤ D / T\ :sub:`c` + 20.18.
+
+We choose RBD = floor(D / T\ :sub:`c`) + 18. That leaves at least 2.05 core cycles (1,929 ps) before the lower bound and 2.18 core cycles (2,052 ps) before the upper bound. RBD has 10 bits, so D may be up to about 1,000 core cycles.
+
+
+Stream and latency
+==================
+
+Per-beat latency
+----------------
+
+The read register takes the four head registers at the read edge. Beat 0 goes from there straight into the mid-die register, while beat 1 waits one cycle in the split register. Both then pass the east register and the output register at the east pins. The latency is counted per beat, from the release instant to the output register.
+
+=====================================================  ======================
+Event                                                  Core edge
+=====================================================  ======================
+SYSREF first seen in its port register                 E0
+Release, word 0 read                                   R = E0 + 1 + RBD
+Word n read                                            S\ :sub:`n` = R + ceil(53,125 n / 18,432)
+Beat 0 of word n in the mid-die register (tap)         S\ :sub:`n` + 1
+Beat 0 of word n in the output register                S\ :sub:`n` + 3
+Beat 1 of word n in the output register                S\ :sub:`n` + 4
+=====================================================  ======================
+
+Beat 0 arrives 3 edges and beat 1 4 edges after its read, one under the limit of 5. Nothing in this path depends on lane skew or clock phase.
+
+Read pacer
+----------
+
+After release, reads happen only on the strobes of a rational pacer. Its accumulator starts at 0 at R and adds 18,432 on every later edge. When it reaches 53,125 or more it subtracts 53,125 and that edge is a strobe. This places word n at S\ :sub:`n` as above, which averages 368.64 MHz on 1,062.5 MHz. Strobes are 2 or 3 edges apart (2,171 and 16,261 of each in 18,432 words), so beat pairs follow each other with 0 or 1 idle cycle between them.
+
+Because S\ :sub:`n` depends on R and n alone, and R is a fixed number of edges after SYSREF, the output edge of every later word is fixed too, not only that of the first. A reader that read whenever every lane had a word would instead read each word when it became visible, and that moves with the clock phases by a cycle from one reset to the next. The window above guarantees that every lane has word n at S\ :sub:`n` and never reaches eight unread words.
+
+At a strobe every lane must hold a word and the four tags must agree. An empty lane, disagreeing tags, a core-side overflow, or loss of block or multiblock lock on any lane drops the link.
+
+Frequency offset
+----------------
+
+The pacer assumes the exact ratio of 18,432 words to 53,125 core cycles, as when the lane and core clocks come from one reference. With a sustained offset δ between them the buffer phase drifts by δ words per word and uses up the margin left on one side of the window. At the chosen RBD and four words of skew that margin is at least 1,930 ps (0.71 words) on either side.
+
+=============  ===================================
+Offset         Words until the link drops
+=============  ===================================
+1 ppm          about 710,000 (1.9 ms)
+100 ppm        about 7,100 (19 µs, 220 multiblocks)
+=============  ===================================
+
+With smaller skew the underflow side gains up to four words. When the margin is used up the link drops with an underflow or a core-side overflow, raises LINK_DROP, and releases again at the next SYSREF edge. The block does not correct a sustained offset, so with unlocked clocks the stream breaks every few thousand words.
+
+The same arithmetic binds the testbench. Rounding both clock periods to whole picoseconds (2,713 and 941 ps) makes an offset of about 307 ppm, which drops the link after about 2,300 words at four words of skew. The testbench must therefore schedule its clock edges so that the long-run ratio stays within 1 ppm of 18,432 to 53,125.
+
+
+Capture
+=======
+
+START begins a sequence of S snapshots (SNAPSHOTS + 1) of N samples per stream (N = 256 × (CAPLEN + 1)). Both values are sampled at START. For each snapshot the capture unit waits for the next beat 0 while the link is up and then writes N/4 words per stream.
+
+* Word m of the forward stream goes to forward bank (m mod 4), row (m div 4).
+* Word m of the reverse stream goes to reverse bank (m mod 4), row (m div 4).
+* Sample i of a stream is in word (i div 4) at position (i mod 4).
+
+The four-way interleave lets the correlator read two consecutive forward words in one cycle from two single-port memories.
+
+
+Correlator
+==========
+
+Schedule
+--------
+
+After each capture the correlator computes, for lags k = 0 to 511,
+
+  C[k] += sum over n of r[n] · conj(f[n − k]), with f[i] = 0 for i < 0.
+
+The loop is n outer and lag group a = 0 to 127 inner. In each cycle the four lag lanes take lags 4a to 4a + 3, which need f[n − 4a − 3] to f[n − 4a]. These lie in at most two consecutive forward words, so two different forward banks are read and aligned by n mod 4. The reverse word changes every fourth n and is read once.
+
+The pipeline is about eight stages: bank read, align and round, two multiply stages, complex sum, accumulate with the memory word, and write. Accumulator word a is rewritten every cycle and read again 128 cycles later, far beyond the pipeline depth, so no bypass is needed. In the first snapshot the first update of each word adds to zero, so the memories need no clearing.
+
+Snapshot time
+-------------
+
+Each cycle does one lag group, so one snapshot of N samples takes N × 128 correlation cycles. The goal is at most 530,000 core cycles for one 4,096-sample snapshot, counted from the START write to the done interrupt at full stream rate.
+
+==========================================  ====================
+Step (N = 4,096, S = 1)                     Core cycles
+==========================================  ====================
+START write across the bridge               about 7
+Capture armed, wait for the next beat 0     2 to 5
+Capture of 1,024 words                      2,950
+Hand-over to correlation                    about 5
+Correlation, 4,096 × 128                    524,288
+Pipeline drain                              about 10
+Peak pass, one lag a cycle                  about 520
+Interrupt to the ``irq`` pin                about 12
+Total                                       about 527,800
+==========================================  ====================
+
+That leaves about 2,200 cycles (0.4%) of margin. In general a sequence takes about S × (0.72 N + 128 N + 20) + 540 cycles. LAG_LANES = 2 is legal but doubles the correlation to 1,048,576 cycles, which misses the goal, so the design value is 4. Six regfiles deliver 384 bits a cycle, which holds at most four lags of 96 bits, so only 2 and 4 keep the fourteen macros.
+
+Accumulator growth
+------------------
+
+============================================  ==========  ==================
+Quantity                                      Bound       Bits
+============================================  ==========  ==================
+Q1.11 component                               2^11        12
+Real or imaginary term (two products)         2^23        24 with sign
+One 4,096-sample snapshot                     2^35        36 with sign
+256 snapshots                                 2^43        45 with sign
+Accumulator                                               48, three spare
+Power sum, 2^20 samples of I² + Q²            2^43        44 of 48
+Peak magnitude max + min / 2                  1.5 × 2^43  45 of 48
+============================================  ==========  ==================
+
+
+Power and peak
+==============
+
+The power unit adds I² + Q² of every captured forward and reverse sample, using the Q1.11 values, into two 48-bit unsigned sums that are cleared at START.
+
+After the last snapshot the peak pass reads the 512 lags in order and computes M = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 1) as a 48-bit unsigned value. It keeps a list of four entries sorted by M, largest first. Lag k enters at position p, the number of entries already in the list with M ≥ M\ :sub:`k`, if p < 4, and the lower entries move down. The result is the first four lags in order of M descending and then lag ascending, so on equal magnitude the lower lag ranks first.
+
+
+Fixed point
+===========
+
+Samples are Q1.15 on the links. Before each multiply, in the correlator and in the power unit, each component is resized to Q1.11 with rounding to nearest and saturation, as the IEEE fixed_generic_pkg reference describes for resize with fixed_round and fixed_saturate (section "RESIZE Functions"). A tie goes up only when the kept LSB is odd, which is round half to even, and a result above the largest code is replaced by it. Following "Fixed-point with fixed_pkg" (section "Best practices") the formats are documented at every unit boundary, and its section "Saturation and rounding" gives the boundary cases that the tests must include.
+
+In integers this is y = x / 16 rounded half to even, then limited to −2,048 to 2,047. Only +32,760 to +32,767 round to 2,048 and saturate to 2,047. The negative side never overflows.
+
+==========  ===========  ========
+Q1.15 in    x / 16       Q1.11
+==========  ===========  ========
+32,767      2,047.94     2,047
+32,760      2,047.5      2,047
+32,744      2,046.5      2,046
+32,728      2,045.5      2,046
+24          1.5          2
+8           0.5          0
+−8          −0.5         0
+−9          −0.56        −1
+−24         −1.5         −2
+−32,760     −2,047.5     −2,048
+−32,768     −2,048       −2,048
+==========  ===========  ========
+
+Products of two Q1.11 values are exact, and the sums are kept at full width (see `Accumulator growth`_), so no other rounding happens.
+
+
+Link drops and aborts
+=====================
+
+After release the link drops when a strobe finds any of these:
+
+* a lane with no word (underflow)
+* tags that disagree
+* a core-side overflow (eight or more unread words)
+* loss of block lock or multiblock lock on any lane
+
+A buffer reset request on any lane drops the link at once, without waiting for a strobe. On a drop the stream stops, all four buffers are flushed and their readers search again, DROP_CAUSE records what was found, LINK_DROP is raised, and the next SYSREF edge releases again with the same latency. Words read before the drop are still delivered. A lane that loses lock and relocks a multiblock later can never be paired with the others, because its reader has been flushed.
+
+Words between a line error and the loss of block lock are passed on as received, because the link has no error correction.
+
+A link drop while a snapshot is being captured, including the wait for its first beat, aborts the whole sequence. DONE is not raised. ABORTED and the ABORT interrupt are raised, the results are invalid, and the next START begins afresh at the first beat 0 after it. A drop during correlation or the peak pass does not abort, because the samples are already in the capture memories, and the next capture waits for the link to come up again.
+
+
+Clocks
+======
+
+================================  ===============  ========  =====================
+Clock                             Source           Period    Setup / hold margin
+================================  ===============  ========  =====================
+``lane_clk0`` to ``lane_clk3``    PHY, west edge   2,712 ps  80 / 10 ps
+``core_clk``                      PLL, north edge  941 ps    30 / 10 ps
+``hclk``                          fabric, north    2,500 ps  75 / 10 ps
+================================  ===============  ========  =====================
+
+All six are mutually asynchronous. Setup and hold are timed at SS with 5% OCV, and hold also at FF. The typical-only SRAM views carry a 10% derate, so every slack that runs through a memory pin is an estimate. Every clock must have an insertion delay of at most 350 ps and a skew of at most 80 ps within its domain.
+
+* ``core_clk`` is one tree from the middle of the north edge. It reaches about 6,000 flops and 20 macro clock pins (8 capture memories, and ``rclk`` and ``wclk`` on each of the six regfiles).
+* The 131 port registers of ``core_clk`` (the SYSREF flop at the west edge, and the 130 DPD output registers at the east edge) get a balanced branch of their own. Their arrivals must lie within 30 ps of their mean at SS and at FF. An ordinary 80 ps tree would leave the SYSREF flop about 79 ps from the mean, over the 47 ps (5% of the period) that sign-off allows for port registers.
+* Each lane tree is local to its lane band, and the ``hclk`` tree to the north strip.
+* The memories need 50 ps of input hold at every corner. Their clock pins hang on the register tree one level above the leaves, so they arrive one buffer delay before the registers that drive them. The remaining hold is repaired in the pin channels, with room for a few delay cells per input. This costs the write paths about 40 ps, and they have several hundred picoseconds to spare (estimate).
+
+Crossings
+---------
+
+The crossings are the four Gray write-pointer buses (lane to core), the four Gray read-pointer buses (core to lane), buffer data read under the write pointer, lane status bits, the buffer reset requests, the bridge request and acknowledge with their held address and data, the interrupt level and the resets. Every one goes through ``rlm_sync``, two stages without reset, or is data held stable under such a synchronizer.
+
+Each of the eight Gray buses must have an arrival spread across its bits of at most 200 ps, and a delay of at most 850 ps with the source insertion included. The source registers and first stages sit together at the border of each lane band, and no hold buffer may go onto these buses.
+
+
+Resets
+======
+
+Every domain has its own active-low reset input, asserted asynchronously and released through a two-stage synchronizer in ``rlm_reset_sync``, whose flops are the only ones with an asynchronous reset. All other flops have a synchronous reset or none, so every one can become an ASAP7 scan flop. In scan modes (``test_mode`` = 1) the synchronizer output is the raw reset input. Every clock keeps running during every reset. The outcome at the ports is listed in the interface specification, section "Resets".
+
+What each reset does alone
+--------------------------
+
+* ``lane_rst_nN`` stops that lane's writer at once and clears its block and multiblock lock. If the link is up it drops, because the lane's buffer reset request reaches the core. The other lanes and every register keep running. A running capture aborts. The lane relocks after the reset and the next SYSREF edge releases again.
+* ``core_rst_n`` returns every core register to its reset value (LINK_EN cleared), stops any sequence without an interrupt, drops the link and holds all four buffers in reset. The lanes keep their lock and keep receiving. AHB accesses end with ERROR while the core is in reset. The memories keep their contents, which are then invalid.
+* ``hresetn`` resets the AHB slave and the host side of the bridge. The core domain keeps running, including a sequence, and no register access is invented or repeated in it. The held address and write data of the bridge have no reset, so a core-side capture in flight is unaffected.
+
+Buffer reset handshake
+----------------------
+
+A lane reset must not reach running core logic asynchronously. Each buffer therefore has two requests.
+
+* The core side request is the synchronized core reset or ``lane_rst_nN`` synchronized into ``core_clk``.
+* The lane side request is the lane's own synchronized reset or ``core_rst_n`` synchronized into ``lane_clkN``.
+
+A side stops at once when its request is asserted. The writer stops writing, and the reader stops reading and drops the link. It keeps its Gray pointer frozen until it sees the other side's request, synchronized back, and only then clears the pointer. So a pointer never jumps while the other side is still reading it. After both requests fall, both pointers are 0 and the buffer is empty.
+
+The bridge handshake returns to zero after a reset of either side. A side in reset makes its own level follow the other side wherever that cannot start an access, and an access pending across a reset of the core ends with ERROR. Each gated unit sees its reset because both clock gates are open while the core reset is asserted.
+
+Minimum lengths
+---------------
+
+Each reset must last long enough for every handshake it starts to finish while it is still asserted. A crossing takes at most three destination cycles plus 0.85 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - Reset
+     - Longest chain it must complete
+     - Needed
+     - Minimum length
+   * - ``lane_rst_nN``
+     - Lane reset into the core (3 T\ :sub:`c`), core request registered and sent back (T\ :sub:`c` + 3 T\ :sub:`w`), lane pointer cleared
+     - about 16 ns (6 lane cycles)
+     - 32 lane cycles (86.8 ns)
+   * - ``core_rst_n``
+     - Core reset into the lane (3 T\ :sub:`w`), lane request registered and sent back (T\ :sub:`w` + 3 T\ :sub:`c`), core pointer cleared. Also the gate latency and two gated edges (3 cycles) and the reset flag into ``hclk`` (3 cycles)
+     - about 16 ns (17 core cycles)
+     - 96 core cycles (90.3 ns)
+   * - ``hresetn``
+     - Reset synchronizer (2 cycles), request withdrawn and seen by the core, a core access in flight finished
+     - about 8 ns (3 hclk cycles)
+     - 32 hclk cycles (80 ns)
+
+The minimum lengths are about five times the need, and all three are near 90 ns, so one chip reset pulse of at least 90.3 ns serves every domain. The testbench applies exactly these lengths.
+
+
+Modes, scan and clock gates
+===========================
+
+The modes are functional and shift. In shift mode one test clock at 100 MHz drives all six clock pins, with ``test_mode`` = 1 and ``scan_en`` = 1. Scan ports have 3 ns each way against it. ``test_mode`` is static, and the reset synchronizers are bypassed while it is 1.
+
+Every flop is a scan flop (full scan). There are 16 chains. Chains never mix domains, so no lockup latches are needed, and each domain gets chains in proportion to its flops, at most 1,000 a chain. With the estimate of about 850 flops per lane, 6,400 core flops and 200 ``hclk`` flops this is one chain per lane, eleven core chains and one ``hclk`` chain, the longest near 850 flops (estimate). No chain ends on a synchronizer's first stage.
+
+In shift mode the test clock reaches both ends of every crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF. These D pins are not captured while ``scan_en`` is 1, and the shift constraints say so with commented exceptions that the scan shift simulation backs, so no hold buffers go onto the Gray buses.
+
+Two clock gates (``rlm_clock_gate``, an ASAP7 ICG cell with ``scan_en`` as test enable) save power.
+
+* The capture gate clocks the capture and power units and the capture memories. It is open during capture and correlation.
+* The correlator gate clocks the correlator, the peak unit and the regfiles. It is open during correlation and the peak pass.
+
+Both are also open during a memory-window access and while the core reset is asserted. Without the reset term the gated flops, which have synchronous resets, would never see a reset while the block is idle.
+
+
+Floorplan
+=========
+
+Area estimate
+-------------
+
+The figures in this section are estimates until the first synthesis. The flop count is our own estimate, and each flop is counted as the scan flop it becomes (SDFHx1, 0.365 µm²).
+
+=====================================  ========  =======  ===============
+Unit                                   Cells     Flops    Area (µm²)
+=====================================  ========  =======  ===============
+Lane receivers and buffers             12,000    3,700
+Release and stream                     2,500     1,100
+Capture                                1,000     400
+Correlator, 4 lag lanes                18,000    3,500
+Power and peak                         6,000     900
+AHB, bridge and registers              3,000     400
+Clock trees, hold and repair buffers   5,500
+Standard cells, total                  48,000    10,000   6,900
+Capture memories, 8 × 16.72 × 84 µm                       11,236
+Regfiles, 6 × 8.36 × 33.6 µm                              1,685
+Total                                                     19,821
+=====================================  ========  =======  ===============
+
+The standard-cell area is 10,000 × 0.365 µm² for the flops, 38,000 × 0.08 µm² for the other cells, and about 200 µm² of tap cells. Utilization counts cells, taps and macros over the core, so 54% gives a core of 36,700 µm².
+
+Outline
+-------
+
+The outline is a 2:1 rectangle with its long side west to east. The core height is sqrt(36,700 / 2) = 135.5 µm, which rounds down to 135.0 µm (250 double rows of 0.54 µm), and the width follows as 271.9 µm. A margin of 1.08 µm (four rows) on every side gives the die.
+
+============  ====================  ==============
+Item          Estimate              Measured
+============  ====================  ==============
+Core          271.9 × 135.0 µm      not yet measured
+Die           274.0 × 137.2 µm      not yet measured
+Utilization   54%                   not yet measured
+============  ====================  ==============
+
+Regions
+-------
+
+The memories take the south half of the middle, and the stream runs over the north strip to the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Region
+     - Core x (µm)
+     - Contents
+   * - West band
+     - 0 to 42
+     - Lanes 0 (north) to 3 (south) in 33.75 µm bands beside their pins, buffers and Gray synchronizers at the east side of each band, release logic and the read register at mid-height beside ``sysref``
+   * - Capture row
+     - 42 to 205
+     - Eight capture memories flush with the south core edge (y 0 to 84). Each pair faces a shared 7.29 µm pin channel, and neighbouring pairs stand back to back. Reverse banks are west and forward banks east, next to the correlator
+   * - North strip
+     - 42 to 205, y 84 to 135
+     - Stream with its mid-die register, capture write path, AHB slave, bridge and registers under the AHB pins
+   * - East band
+     - 205 to 272
+     - Accumulator regfiles in two back-to-back columns beside the forward banks, correlator, power and peak units, DPD output registers at the east pins
+
+The memory pins are all on the long west edge of each macro, in M4 (267 on a capture memory, 210 on a regfile). The memory row blocks the south, so the stream reaches the east edge through the north strip, and signals cross the macros on M5 to M7. The 130-bit stream covers about 100 µm from the read register to the mid-die register and about 150 µm from there to the east edge, in one and two core cycles.
+
+Measured figures
+----------------
+
+This table is filled from the first synthesis and the first routed run.
+
+==================================  ==================
+Figure                              Measured
+==================================  ==================
+Standard cells after synthesis      not yet measured
+Flops (lane, core, ``hclk``)        not yet measured
+Standard-cell area (µm²)            not yet measured
+Core and die (µm)                   not yet measured
+Gray bus delay d, SS and FF (ps)    not yet measured
+Spread Δd (ps)                      not yet measured
+Release window (core cycles)        not yet measured
+Power at SS (mW)                    not yet measured
+Static IR drop (mV)                 not yet measured
+==================================  ==================
+
+
+Power grid and IR drop
+======================
+
+M1 and M2 carry the follow-pin rails. Narrow straps on M5 (every 5.4 µm), M6 (every 5.4 µm) and M7 (every 10.8 µm) land the vias and step the current down, and straps of 1.6 µm on M8 and M9 (every 21.6 µm) carry it across the block. The M9 straps are the block's supply pins. Signals are routed on M1 to M7 only. The M5 straps run over the memories and drop vias onto their M4 supply bars.
+
+The static drop must stay within 3% of 0.63 V, which is 18.9 mV per rail at SS, with every macro taken as active.
+
+* Memories: 8 × 4 mW + 6 × 2 mW = 44 mW.
+* Standard cells: about 20 mW at SS (estimate until the workload's power run).
+* Total about 64 mW, or 102 mA per rail.
+
+The densest region is the correlator, at about 4 µA/µm², three times the standard-cell average. The capture row draws 3.7 µA/µm². The estimate below uses the kit's resistance per unit length (M1 70, M2 46 Ω/µm at minimum width, about 0.4 Ω per square on M5 to M9) and a line fed at both ends (i r p² / 8).
+
+==================================================  ===============
+Path at 4 µA/µm²                                    Drop (mV)
+==================================================  ===============
+M1 and M2 rails between M5 straps (5.4 µm)          0.2
+Via stacks M2 to M5                                 0.5
+M5 between M6 straps                                0.3
+M6 between M7 straps                                0.4
+M7 between M8 straps                                1.9
+M8 between M9 straps                                1.1
+Upper via arrays                                    about 0.5
+Total                                               about 5
+==================================================  ===============
+
+About 5 mV against 18.9 mV leaves most of the budget to the unknown standard-cell power and to local hot spots. Sign-off feeds the rails at the M9 pins, so the chip's own grid drop comes on top of this figure.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 30
+
+   * - Macro
+     - Count
+     - Use
+     - Organization
+   * - ``fakeram_256x128`` (16.72 × 84 µm)
+     - 8
+     - Capture F0 to F3, R0 to R3
+     - Single port, 256 words of 128 bits
+   * - ``fakeregfile_128x64`` (8.36 × 33.6 µm)
+     - 6
+     - Accumulators A0 to A5
+     - One read and one write port, 128 words of 64 bits
+
+An accumulator word holds one lag group: lag j of group a has its real part at bits [96j + 47 : 96j] and its imaginary part at [96j + 95 : 96j + 48] of the 384-bit word, and regfile i holds bits [64i + 63 : 64i]. Both macros have only a typical Liberty view, so every memory timing figure here is an estimate. The capture memory's read clock-to-output is 218 ps typical (240 ps with the 10% derate) and its setup and hold are 50 ps, which leaves about 650 ps for the wire and logic after a read.
