@@ -1,0 +1,115 @@
+=========================
+Shanxi-RLM design review
+=========================
+
+The plan of the block was reviewed against the requirements before design work began. Each finding below comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. None of these has passed yet, so the table records what will be run, not a result.
+
+Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state) and ``link_errors`` (lock loss, underflow and drops during capture), plus short runs for single cases.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - Beat 1 reached the output register 5 cycles after release, exactly at the limit, and a check on ``dpd_mb_start`` alone would have reported 4.
+     - serious
+     - Beat 0 goes from the read register straight to the mid-die register and beat 1 through the split register, so they arrive in 3 and 4 cycles. Latency is specified and measured per beat.
+     - ``latency``, both beats over 50 resets
+   * - DR2
+     - A lane writer that stops on its own full flag sees eight words at four words of skew while the reader still waits for the latest lane. It drops a word, so lanes mix sample times, or flags a false overflow at every link-up.
+     - serious
+     - The writer never stops on its own flag. Overflow that drops the link is judged on the core side with the exact read pointer. The lane-side status counts only after release and is a diagnostic, because it still reads high at normal fills.
+     - ``latency`` at skews 0 and 4 words, with no core-side overflow and every beat checked against the model
+   * - DR3
+     - With the give-up at seven words plus the phase and quantization terms, the release window that works after every reset shrank to about 2 core cycles at four words of skew.
+     - serious
+     - Give-up moved to eight unread words seen by the core, and skew defined at the pins with phases included. The window is re-derived at 1.81 words (5.2 core cycles) with every term, and RBD is chosen in its middle. A 16-entry buffer was not taken, because the requirements fix eight entries.
+     - ``latency`` as DR2, and the specification's derivation
+   * - DR4
+     - Gated capture and correlator flops have synchronous resets, but their gates are closed while idle. A reset from a random state never reaches them, and stale valid bits write into the accumulators at START.
+     - serious
+     - Both gate enables include the core reset, and the minimum reset length covers the gate latency and two gated edges.
+     - ``resets`` from a random start state with the engine idle, then a checked snapshot
+   * - DR5
+     - A core reset alone after an AHB write left the request pending against a cleared acknowledge, so the core replayed the write (a START that firmware never issued). An ``hresetn`` alone invented an access from the held registers.
+     - serious
+     - The handshake returns to agreement after a reset of either side. An access that reaches the core in reset ends with ERROR, and one withdrawn by ``hresetn`` finishes in the core without a response.
+     - ``resets``, a reset of each side in each cycle of a bridge transfer and an access in the first cycle after each reset
+   * - DR6
+     - ``lane_rst_n3`` alone in mid-traffic reset the write pointer while the core still read it, so for one cycle the core saw three words and sent an eight-word-old lane 3 word with ``dpd_valid`` high. A core reset alone showed the mirror case.
+     - serious
+     - Each buffer stops at once on either reset and clears its pointers through the handshake of R2, so both pointers restart together.
+     - ``resets``, each lane reset and the core reset alone in mid-traffic, every beat checked against the model
+   * - DR7
+     - After release lane 3 loses block lock. The other lanes fill, lane 3 relocks a multiblock later, and the reader pairs words about 384 samples apart with ``dpd_valid`` high and no error.
+     - serious
+     - Loss of lock, overflow or an empty lane at a read drops the link. The stream stops, all buffers are flushed, status and interrupt are raised, and the next SYSREF edge releases again.
+     - ``link_errors``, lock loss after release, then re-release with the same latency
+   * - DR8
+     - The ``core_clk`` port registers lie at both ends of the die. An 80 ps tree leaves the SYSREF flop about 79 ps from the mean, over the 47 ps that sign-off allows for port registers.
+     - serious
+     - The 131 port registers get a balanced branch and a target of 30 ps from their mean at SS and FF.
+     - Sign-off clock check, and the project's port-skew script
+   * - DR9
+     - In shift mode the test clock reaches both ends of each crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF, and hold repair would load the Gray buses.
+     - medium
+     - The shift constraints state that these D pins are not captured while ``scan_en`` is 1, with commented exceptions backed by the scan shift simulation.
+     - Shift-mode sign-off slack, the scan shift simulation, and the Gray bus script after repair
+   * - DR10
+     - Static IR drop was planned at TT, but the requirements set every target at SS, where 3% is 18.9 mV and the memories draw more.
+     - medium
+     - The locked limits set the power corner to SS, with 4 mW per capture memory and 2 mW per regfile.
+     - Sign-off IR drop
+   * - DR11
+     - The plan counted 14 memory clock pins and put the memory pins on a short edge. Each regfile has ``rclk`` and ``wclk`` (20 sinks), and all pins are on the long west edge.
+     - low
+     - Plan corrected. Tree and hold plans count 20 memory sinks.
+     - Clock tree report and the project's insertion script
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The reader read whenever every lane had a word. The first word left at a fixed time, but each later word was read when it became visible, which moves by a core cycle with the clock phases. The latency of word 500 differed between resets.
+     - serious
+     - Reads happen only on the strobes of a rational pacer started at the release instant, so word n is read ceil(53,125 n / 18,432) edges after release, whatever the skew and phases.
+     - ``latency``, output time of word 500 over resets and skews
+   * - R2
+     - The buffer reset was asserted asynchronously in both domains, so a lane reset reached running core logic with no synchronizer and could leave it partly reset.
+     - serious
+     - Each side has its own synchronized request, stops at once, and keeps its pointer frozen until it sees the other side's request. Both pointers are then cleared and the buffer starts empty.
+     - ``resets``, a lane reset alone in mid-traffic, with no valid beat carrying wrong data and a clean link drop
+   * - R3
+     - A link drop in the middle of a capture was not handled. The capture resumed on the re-released link and joined samples of two link sessions into one snapshot, reported as done.
+     - serious
+     - A drop at any time during a capture aborts the sequence with ABORTED and the ABORT interrupt and no DONE. The next START begins afresh at beat 0.
+     - ``link_errors``, a drop at half capture, then a new START
+   * - R4
+     - A memory-window read during a run took the single port of a capture memory, or the read port of a regfile, that the correlator uses every cycle. The result or the read data was wrong.
+     - medium
+     - A window write, or any window access while BUSY, ends with ERROR and never reaches the memories. Registers stay accessible.
+     - Short run with a window access in every phase
+   * - R5
+     - The address-phase register was reset by the synchronized ``hresetn``, which ends two cycles after the pin. An address phase in the first cycle after ``hresetn`` rose, with ``hready`` high from another slave, was lost.
+     - medium
+     - That register takes the raw ``hresetn`` as a synchronous reset (it is timed on ``hclk``), so the first address phase is always captured. Its data phase holds ``hreadyout`` low until the internal reset has ended, then serves it.
+     - ``resets``, ``hresetn`` with ``hready`` held high by another slave in the first cycle after reset
