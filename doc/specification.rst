@@ -352,7 +352,7 @@ A lane reset must not reach running core logic asynchronously. Each buffer there
 
 A side stops at once when its request is asserted. The writer stops writing, and the reader stops reading and drops the link. It keeps its Gray pointer frozen until it sees the other side's request, synchronized back, and only then clears the pointer. So a pointer never jumps while the other side is still reading it. After both requests fall, both pointers are 0 and the buffer is empty.
 
-The bridge handshake returns to zero after a reset of either side. A side in reset makes its own level follow the other side wherever that cannot start an access, and an access pending across a reset of the core ends with ERROR. Each gated unit sees its reset because both clock gates are open while the core reset is asserted.
+The bridge handshake returns to zero after a reset of either side. A side in reset makes its own level follow the other side wherever that cannot start an access. An access whose request reaches the core while it is in reset ends with ERROR, and one withdrawn by ``hresetn`` finishes in the core without a response. Each gated unit sees its reset because both clock gates are open while the core reset is asserted.
 
 Minimum lengths
 ---------------
