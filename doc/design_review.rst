@@ -2,7 +2,7 @@
 Shanxi-RLM design review
 =========================
 
-The plan of the block was reviewed against the requirements before design work began. Each finding below comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. None of these has passed yet, so the table records what will be run, not a result.
+These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. None of these has passed yet, so the table records what will be run, not a result.
 
 Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state) and ``link_errors`` (lock loss, underflow and drops during capture), plus short runs for single cases.
 
@@ -99,7 +99,7 @@ Second review
      - Each side has its own synchronized request, stops at once, and keeps its pointer frozen until it sees the other side's request. Both pointers are then cleared and the buffer starts empty.
      - ``resets``, a lane reset alone in mid-traffic, with no valid beat carrying wrong data and a clean link drop
    * - R3
-     - A link drop in the middle of a capture was not handled. The capture resumed on the re-released link and joined samples of two link sessions into one snapshot, reported as done.
+     - A link drop in the middle of a capture was not handled. The capture resumed on the re-released link and joined samples from before and after the drop into one snapshot, reported as done.
      - serious
      - A drop at any time during a capture aborts the sequence with ABORTED and the ABORT interrupt and no DONE. The next START begins afresh at beat 0.
      - ``link_errors``, a drop at half capture, then a new START
