@@ -1,0 +1,10 @@
+# AHB INPUTS
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set outside [at_mean_arrival hclk]
+set_input_delay {*}$outside -max 1250 $ahb_inputs
+set_input_delay {*}$outside -min 0 $ahb_inputs
+
+# AHB OUTPUTS AND INTERRUPT
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
+set_output_delay {*}$outside -max 1250 $ahb_outputs
+set_output_delay {*}$outside -min 0 $ahb_outputs
