@@ -11,6 +11,7 @@ module rlm_elastic_buffer (
   // CORE SIDE
   input  logic        core_clk,
   input  logic        core_req,       // buffer reset request in core_clk
+  output logic        core_req_q,     // the same, registered, for the reader
   input  logic        link_up,        // core register, synchronized here
   input  logic        pop,            // only while head_valid
   output logic        head_valid,
@@ -41,7 +42,6 @@ module rlm_elastic_buffer (
   logic [3:0] rd_ptr;
   logic [3:0] rd_gray;                // drives the lane synchronizer directly
   logic       lane_req_q;
-  logic       core_req_q;
   logic [3:0] wr_gray_core;
   logic [3:0] rd_gray_lane;
   logic       lane_req_core;
@@ -114,14 +114,15 @@ module rlm_elastic_buffer (
   logic       load;
 
   assign fill = from_gray(wr_gray_core) - rd_ptr;
-  assign load = !core_req && !head_valid && (fill != 4'd0);
+  // The Gray pointers differ whenever the buffer holds a word.
+  assign load = !core_req_q && !head_valid && (wr_gray_core != rd_gray);
 
   always_ff @(posedge core_clk) begin
     core_req_q <= core_req;
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_req) begin
+    if (core_req_q) begin
       if (lane_req_core) begin
         rd_ptr <= 4'd0;
         rd_gray <= 4'd0;
@@ -140,8 +141,9 @@ module rlm_elastic_buffer (
     end
   end
 
-  // Entry data is sampled only once the synchronized write pointer covers
-  // it, and the entry is then held until the writer laps it.
+  // An entry is sampled once, when the synchronized write pointer first
+  // covers it, and then held here until popped. Sampling it again could
+  // catch the writer lapping the entry.
   always_ff @(posedge core_clk) begin
     if (load) begin
       {head_tag, head_data} <= entry[rd_ptr[2:0]];

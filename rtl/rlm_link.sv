@@ -60,7 +60,7 @@ module rlm_link (
 
   // PER-LANE RECEIVE PATH
   logic [3:0]   lane_rst_n_sync;
-  logic [3:0]   buffer_req;
+  logic [3:0]   buffer_req;         // registered in each buffer
   logic [3:0]   pop;
   logic [3:0]   head_valid;
   logic [3:0]   head_tag;
@@ -71,6 +71,7 @@ module rlm_link (
     logic        core_rst_n_lane;
     logic        lane_rst_n_core;
     logic        lane_req;
+    logic        core_req;
     logic        wr_valid;
     logic        wr_tag;
     logic [63:0] wr_data;
@@ -100,7 +101,7 @@ module rlm_link (
     );
 
     assign lane_req = !lane_rst_n_sync[lane] || !core_rst_n_lane;
-    assign buffer_req[lane] = !core_rst_n_sync || !lane_rst_n_core;
+    assign core_req = !core_rst_n_sync || !lane_rst_n_core;
 
     rlm_lane_rx u_lane_rx (
       .clk        (lane_clk[lane]),
@@ -121,7 +122,8 @@ module rlm_link (
       .wr_data       (wr_data),
       .lane_overflow (lane_overflow_flag),
       .core_clk      (core_clk),
-      .core_req      (buffer_req[lane]),
+      .core_req      (core_req),
+      .core_req_q    (buffer_req[lane]),
       .link_up       (link_up),
       .pop           (pop[lane]),
       .head_valid    (head_valid[lane]),

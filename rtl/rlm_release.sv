@@ -33,6 +33,19 @@ module rlm_release (
   localparam logic [16:0] CORE_STEP = 17'd53125;
   localparam logic [16:0] WRAP_STEP = CORE_STEP - WORD_STEP;
 
+  // CONFIGURATION COPY
+  // Local copies keep the long wires from the register block out of the
+  // release decision. A change takes effect one cycle later.
+  logic       enable;
+  logic [9:0] delay;
+  logic       delay_zero;
+
+  always_ff @(posedge clk) begin
+    enable <= link_en;
+    delay <= rbd;
+    delay_zero <= (rbd == 10'd0);
+  end
+
   // SYSREF PORT REGISTER AND EDGE
   logic sysref_q;
   logic sysref_prev;
@@ -48,26 +61,31 @@ module rlm_release (
   // RELEASE COUNTDOWN
   logic       counting;
   logic [9:0] count;
+  logic       due;                    // the coming edge is the release instant
   logic       start;
   logic       release_now;
   logic       lanes_ready;
   logic       release_ok;
 
-  assign start = link_en && !link_up && !counting && sysref_rise;
-  assign release_now = link_en && ((start && rbd == 10'd0) || (counting && count == 10'd1));
+  assign start = enable && !link_up && !counting && sysref_rise;
+  assign release_now = enable && ((start && delay_zero) || due);
   assign lanes_ready = &(head_valid & head_tag & ~full & ~buffer_req);
   assign release_ok = release_now && lanes_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counting <= 1'b0;
+      due <= 1'b0;
       count <= 10'd0;
-    end else if (!link_en || release_now) begin
+    end else if (!enable || release_now) begin
       counting <= 1'b0;
+      due <= 1'b0;
     end else if (start) begin
       counting <= 1'b1;
-      count <= rbd;
+      due <= (delay == 10'd1);
+      count <= delay;
     end else if (counting) begin
+      due <= (count == 10'd2);
       count <= count - 10'd1;
     end
   end
@@ -81,11 +99,13 @@ module rlm_release (
 
   assign pace_next = strobe_due ? pace - WRAP_STEP : pace + WORD_STEP;
 
+  // Held at its start value while the link is down, so the pacer is ready
+  // at the release edge without waiting on the release decision.
   always_ff @(posedge clk) begin
-    if (!rst_n || release_ok) begin
+    if (!rst_n || !link_up) begin
       pace <= WORD_STEP;
       strobe_due <= 1'b0;
-    end else if (link_up) begin
+    end else begin
       pace <= pace_next;
       strobe_due <= (pace_next >= CORE_STEP);
     end
@@ -131,11 +151,11 @@ module rlm_release (
     end
   end
 
+  // The heads hold still for the cycle after a read, so the read register
+  // loads every cycle and read_valid marks the word.
   always_ff @(posedge clk) begin
-    if (read) begin
-      read_tag <= head_tag[0];
-      read_data <= head_data;
-    end
+    read_tag <= head_tag[0];
+    read_data <= head_data;
   end
 
   // LINK STATE AND STATUS

@@ -31,9 +31,7 @@ module rlm_stream (
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      split_data <= read_data[255:128];
-    end
+    split_data <= read_data[255:128];
   end
 
   // MID-DIE REGISTER
