@@ -149,40 +149,44 @@ module rlm_regs (
   end
 
   // READ MUX
-  always_comb begin
-    read_value = '0;
-    if (bus_addr[12:7] == 6'd0) begin
-      case (bus_addr[6:2])
-        5'h00: read_value = ID_VALUE;
-        5'h01: read_value = {31'd0, link_en};
-        5'h02: read_value = {22'd0, rbd};
-        5'h03: read_value = {28'd0, caplen_q};
-        5'h04: read_value = {24'd0, snapshots_q};
-        5'h06: read_value = {15'd0, link_up, snapshot_index, 3'd0, phase, status_aborted, status_done, busy};
-        5'h07: read_value = {20'd0, lane_overflow, mb_lock, block_lock};
-        5'h08: read_value = {27'd0, irq_status};
-        5'h09: read_value = {27'd0, irq_enable};
-        5'h0A: read_value = {15'd0, drop_status};
-        5'h0C: read_value = power_fwd[31:0];
-        5'h0D: read_value = {16'd0, power_fwd[47:32]};
-        5'h0E: read_value = power_rev[31:0];
-        5'h0F: read_value = {16'd0, power_rev[47:32]};
-        5'h10: read_value = {23'd0, peak_lag[0]};
-        5'h11: read_value = peak_mag[0][31:0];
-        5'h12: read_value = {16'd0, peak_mag[0][47:32]};
-        5'h14: read_value = {23'd0, peak_lag[1]};
-        5'h15: read_value = peak_mag[1][31:0];
-        5'h16: read_value = {16'd0, peak_mag[1][47:32]};
-        5'h18: read_value = {23'd0, peak_lag[2]};
-        5'h19: read_value = peak_mag[2][31:0];
-        5'h1A: read_value = {16'd0, peak_mag[2][47:32]};
-        5'h1C: read_value = {23'd0, peak_lag[3]};
-        5'h1D: read_value = peak_mag[3][31:0];
-        5'h1E: read_value = {16'd0, peak_mag[3][47:32]};
-        default: read_value = '0;
+  // The read takes two cycles: the first picks a word in each group of eight
+  // registers on every edge, the second picks the group. A single 32-way mux
+  // missed 941 ps by about 90 ps in synthesis before repair, and the result
+  // registers of the compute block are placed far from here.
+  logic [3:0][31:0] read_group;
+
+  always_ff @(posedge core_clk) begin
+    case (bus_addr[4:2])
+      3'd0: read_group[0] <= ID_VALUE;
+      3'd1: read_group[0] <= {31'd0, link_en};
+      3'd2: read_group[0] <= {22'd0, rbd};
+      3'd3: read_group[0] <= {28'd0, caplen_q};
+      3'd4: read_group[0] <= {24'd0, snapshots_q};
+      3'd6: read_group[0] <= {15'd0, link_up, snapshot_index, 3'd0, phase, status_aborted, status_done, busy};
+      3'd7: read_group[0] <= {20'd0, lane_overflow, mb_lock, block_lock};
+      default: read_group[0] <= '0;
+    endcase
+    case (bus_addr[4:2])
+      3'd0: read_group[1] <= {27'd0, irq_status};
+      3'd1: read_group[1] <= {27'd0, irq_enable};
+      3'd2: read_group[1] <= {15'd0, drop_status};
+      3'd4: read_group[1] <= power_fwd[31:0];
+      3'd5: read_group[1] <= {16'd0, power_fwd[47:32]};
+      3'd6: read_group[1] <= power_rev[31:0];
+      3'd7: read_group[1] <= {16'd0, power_rev[47:32]};
+      default: read_group[1] <= '0;
+    endcase
+    for (int group = 2; group < 4; group++) begin
+      case (bus_addr[3:2])
+        2'd0: read_group[group] <= {23'd0, peak_lag[2 * (group - 2) + int'(bus_addr[4])]};
+        2'd1: read_group[group] <= peak_mag[2 * (group - 2) + int'(bus_addr[4])][31:0];
+        2'd2: read_group[group] <= {16'd0, peak_mag[2 * (group - 2) + int'(bus_addr[4])][47:32]};
+        default: read_group[group] <= '0;
       endcase
     end
   end
+
+  assign read_value = (bus_addr[12:7] == 6'd0) ? read_group[bus_addr[6:5]] : 32'd0;
 
   // MEMORY WINDOW
   // A window write, a window access while the engine is busy and any offset
@@ -211,11 +215,15 @@ module rlm_regs (
   end
 
   // RESPONSE
+  logic page_step;                      // second cycle of a register access
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      bus_done <= 1'b0;
+      page_step <= 1'b0;
+      bus_done  <= 1'b0;
     end else begin
-      bus_done <= (bus_valid & ~window_read) | (waiting & mem_ack);
+      page_step <= bus_valid & ~window_read;
+      bus_done  <= page_step | (waiting & mem_ack);
     end
   end
 
@@ -223,7 +231,7 @@ module rlm_regs (
     if (waiting && mem_ack) begin
       bus_error <= 1'b0;
       bus_rdata <= mem_rdata;
-    end else if (bus_valid) begin
+    end else if (page_step) begin
       bus_error <= ~page;
       bus_rdata <= (page && !bus_write) ? read_value : 32'd0;
     end
