@@ -347,7 +347,7 @@ Field notes
 -----------
 
 * The snapshot index counts from 0 for the first snapshot of a sequence and keeps its last value when the sequence ends.
-* LINK_STATUS shows the lane status after its synchronizers, two to three core cycles late. The lane-side overflow bit is sticky in the lane domain until that buffer's next reset. It reads 1 on a working link whenever a lane's true fill reaches 6 or 7, so it is a diagnostic only and never drops the link.
+* LINK_STATUS shows the lane status after its synchronizers, two to three core cycles late. The lane-side overflow bit is sticky in the lane domain until that buffer's next reset. It is set when the writer's fill against its late copy of the read pointer reaches eleven, which only a real overwrite of an unread word can give, so a working link keeps it at 0. It is a diagnostic and never drops the link.
 * DROP_CAUSE records every condition found at the read that dropped the link. A buffer reset request (a lane or core reset) drops the link at once and sets both lock-lost bits of that lane.
 * POWER_* hold the sums over every captured sample of the sequence, Q1.11 values, I² + Q². They are cleared at START.
 * PEAK_* are rebuilt during the peak pass. They are valid while STATUS.DONE is 1.

@@ -75,7 +75,7 @@ Each buffer has eight entries of 65 bits in lane-domain flops, a 4-bit Gray writ
 
 The writer never stops on a full flag of its own. Its copy of the read pointer is one to two words old, and at four words of skew it would see a full buffer while the reader still waits for the latest lane. Overflow is judged on the core side, where the read pointer is exact (fill of eight or more while the link is up).
 
-The lane side keeps a sticky overflow status (write pointer less its synchronized read pointer of eight or more, counted only while the link is up). Because its read pointer is one to three words late, this status reads high whenever the true fill reaches 6 or 7, which is the normal fill of an early lane at the chosen release delay. It is a diagnostic only. It never drops the link, and the core-side overflow bit in DROP_CAUSE is the one that counts.
+The lane side keeps a sticky overflow status, counted only while the link is up. Its copy of the read pointer runs up to three words behind the reader, so a threshold of eight would read high whenever the true fill of an early lane reaches 6 or 7, which is normal at the chosen release delay. We set the bit only when the write pointer less the synchronized read pointer is eleven or more, which is certainly an overwrite of an unread word. It is a diagnostic and never drops the link. The core-side overflow bit in DROP_CAUSE is the one that counts.
 
 
 Release

@@ -73,8 +73,9 @@ module rlm_elastic_buffer (
   );
 
   // LANE SIDE WRITE
-  // Overflow is judged at a write, on the pointer before it, because the
-  // write then lands on an entry not yet seen as read.
+  // Overflow is judged at a write, on the pointer before it. The read pointer
+  // seen here runs up to three words behind the reader, so only a fill of
+  // eleven or more is certainly an overwrite of an unread word.
   logic [3:0] lane_fill;
 
   assign lane_fill = wr_ptr - from_gray(rd_gray_lane);
@@ -96,7 +97,7 @@ module rlm_elastic_buffer (
       if (wr_valid) begin
         wr_ptr <= wr_ptr + 4'd1;
         wr_gray <= to_gray(wr_ptr + 4'd1);
-        if (released && lane_fill >= 4'd8) begin
+        if (released && lane_fill >= 4'd11) begin
           lane_overflow <= 1'b1;
         end
       end
