@@ -1,0 +1,137 @@
+include tools/tools.mk
+
+TOP := shanxi_rlm
+MODES := func shift
+LAG_LANES ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+EQ_DIR := $(BUILD)/eqcheck
+CLOCK_PORTS := lane_clk0 lane_clk1 lane_clk2 lane_clk3 core_clk hclk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_FILES := flow/settings.tcl flow/setup.tcl
+
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-bad picture clean FORCE
+SHELL := /bin/bash
+
+all: place
+
+# CONTENT STAMPS
+# A stamp file is rewritten only when the content of its inputs or its settings changes, and each stage
+# depends on its stamp, so a stage is redone for new content and never for a newer date alone.
+define stamp
+@mkdir -p $(@D)
+@{ echo "$(2)"; md5sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.md5: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LAG_LANES=$(LAG_LANES))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.md5
+	rm -rf $(SYNTH_DIR)/stages $@
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
+
+# LAYOUT
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(TOP) FLOW_THREADS=$(PNR_THREADS) \
+	FLOW_SDC_DIR=constraints FLOW_OUT=$(FLOW_DIR)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/floorplan.md5: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.md5
+	$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || { tail -30 $(FLOW_DIR)/2_floorplan.log; exit 1; }
+
+$(FLOW_DIR)/global_place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_FILES) flow/global_place.tcl flow/pins.tcl flow/scan.tcl)
+
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.md5
+	$(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/2_floorplan.odb \
+	$(PNR_RUN) flow/global_place.tcl > $(FLOW_DIR)/3_1_global_place.log 2>&1 || { tail -30 $(FLOW_DIR)/3_1_global_place.log; exit 1; }
+
+$(FLOW_DIR)/detail_place.md5: $(FLOW_DIR)/3_1_global_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_1_global_place.odb $(SDC_FILES) $(FLOW_FILES) flow/place.tcl)
+
+$(FLOW_DIR)/3_2_detail_place.odb: $(FLOW_DIR)/detail_place.md5
+	$(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/3_1_global_place.odb \
+	$(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/3_2_detail_place.log 2>&1 || { tail -30 $(FLOW_DIR)/3_2_detail_place.log; exit 1; }
+
+# PLACEMENT REPORTS
+# Timing per clock at SS with derates and uncertainty, in both modes, and a picture of the placed layout.
+place: $(FLOW_DIR)/reports/place.done
+
+$(FLOW_DIR)/reports/place.done: $(FLOW_DIR)/3_2_detail_place.odb flow/report.tcl
+	@mkdir -p $(@D)
+	for mode in $(MODES); do \
+	  $(FLOW_ENV) FLOW_DB=$< FLOW_MODE=$$mode FLOW_STAGE=place \
+	  $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/reports/place_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/place_$$mode.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/place_$${mode}_timing.txt; \
+	done
+	touch $@
+
+picture: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/3_2_detail_place.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/3_2_detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 \
+	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# CONTINUOUS INTEGRATION
+# Through global placement: every mode must have no unconstrained endpoint, no constraint that matches
+# nothing, legal memories and a connected grid. Then the netlist of that stage is proved equal to the RTL.
+ci-flow: $(FLOW_DIR)/3_1_global_place.odb
+	for mode in $(MODES); do \
+	  $(FLOW_ENV) FLOW_DB=$< FLOW_MODE=$$mode \
+	  $(PNR_RUN) flow/checks.tcl > $(FLOW_DIR)/checks_$$mode.log 2>&1; status=$$?; \
+	  grep "^check:" $(FLOW_DIR)/checks_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	$(MAKE) eqcheck
+
+# EQUIVALENCE
+eqcheck: $(EQ_DIR)/passed
+
+$(EQ_DIR)/passed: $(FLOW_DIR)/3_1_global_place.v $(SYNTH_DIR)/$(TOP).v tools/eqcheck_job.sh
+	rm -f $@
+	EQ_DIR=$(EQ_DIR) EQ_TOP=$(TOP) EQ_NETLIST=$(FLOW_DIR)/3_1_global_place.v EQ_STAGES=$(SYNTH_DIR)/stages \
+	EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" EQ_CLOCKS="$(CLOCK_PORTS)" \
+	EQ_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" $(EQ_RUN)
+	touch $@
+
+$(FLOW_DIR)/3_1_global_place.v: $(FLOW_DIR)/3_1_global_place.odb
+
+# EARLY SIGN-OFF
+# The constraints and taps of every mode on the placed DEF.
+early: $(FLOW_DIR)/3_2_detail_place.odb
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_2_detail_place.def -j $(PNR_THREADS)
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
+	CHECK_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | grep -v "^read\|generated-by\|ODB-0227" ; exit $${PIPESTATUS[0]}
+
+# The same check on a damaged copy of the placed design must fail, with each planted fault reported.
+check-floorplan-bad: $(FLOW_DIR)/3_2_detail_place.odb
+	! CHECK_DB=$< CHECK_DAMAGE=tests/cases/floorplan_damage.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
+	grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
+	for fault in $$(sed -n 's/^# expect: //p' tests/cases/floorplan_damage.tcl); do \
+	  grep -q "$${fault//_/ }" $(FLOW_DIR)/check_floorplan_bad.log || { echo "not reported: $$fault"; exit 1; }; \
+	done
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR)

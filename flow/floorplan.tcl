@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+proc microns {value} { expr {double($value) / $::dbu} }
+proc snap {value step} { expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0} }
+proc snap_up {value step} { expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0} }
+
+# AREA
+# Utilization counts the cells as they will be after the scan swap.
+set cell_area 0.0
+set memory_area 0.0
+set captures {}
+set regfiles {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set memory_area [expr {$memory_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        switch [$master getName] {
+            fakeram_256x128 { lappend captures $inst }
+            fakeregfile_128x64 { lappend regfiles $inst }
+        }
+        continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} { set master $twin }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+if {[llength $captures] != 8 || [llength $regfiles] != 6} {
+    error "floorplan: expected 8 capture memories and 6 regfiles, found [llength $captures] and [llength $regfiles]"
+}
+
+# OUTLINE
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+set core_area [expr {($cell_area + $memory_area) / $core_utilization}]
+set core_height [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
+set core_width [snap [expr {$core_area / $core_height}] $site_width]
+
+set capture_master [[lindex $captures 0] getMaster]
+set regfile_master [[lindex $regfiles 0] getMaster]
+set capture_width [microns [$capture_master getWidth]]
+set regfile_width [microns [$regfile_master getWidth]]
+set regfile_height [microns [$regfile_master getHeight]]
+set macro_span [expr {$west_band + 8 * $capture_width + 4 * $capture_channel + $regfile_channel + 2 * $regfile_width + $east_logic_min}]
+if {$macro_span > $core_width || 3 * $regfile_height > $core_height - 2 * $row_height} {
+    error [format "floorplan: core %.2f x %.2f um is too small for the macro rows (%.2f um wide)" $core_width $core_height $macro_span]
+}
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $memory_area $core_width $core_height $die_width $die_height]
+
+# CAPTURE ROW
+# Memories sit flush with the south core edge, so no short rows below them go without taps. Each pair faces
+# a shared pin channel (pins west in R0, east in MY) and neighbouring pairs stand back to back. Reverse
+# banks come first from the west and forward banks follow, next to the correlator.
+proc bank_number {inst} {
+    if {![regexp $::bank_regexp [$inst getName] -> number]} {
+        error "floorplan: no bank number in [$inst getName]"
+    }
+    return $number
+}
+set banks [lsort -integer -index 0 [lmap inst $captures { list [bank_number $inst] $inst }]]
+set capture_order [concat [lrange $banks 4 7] [lrange $banks 0 3]]
+
+# Every memory starts on the site grid, so neighbours that stand back to back keep a sliver under one site.
+set x [snap_up [expr {$core_margin + $west_band}] $site_width]
+set y $core_margin
+foreach {left right} $capture_order {
+    place_macro -macro_name [[lindex $left 1] getName] -location [list $x $y] -orientation MY -exact
+    set x [snap_up [expr {$x + $capture_width + $capture_channel}] $site_width]
+    place_macro -macro_name [[lindex $right 1] getName] -location [list $x $y] -orientation R0 -exact
+    set x [snap_up [expr {$x + $capture_width}] $site_width]
+}
+set capture_east $x
+
+# REGFILE COLUMNS
+# Two columns stand back to back beside the forward banks: the west column has its pins toward the capture
+# row, the east column toward the correlator.
+set regfile_order [lsort -integer -index 0 [lmap inst $regfiles { list [bank_number $inst] $inst }]]
+set x [snap_up [expr {$capture_east + $regfile_channel}] $site_width]
+foreach orientation {R0 MY} column {0 1} {
+    for {set level 0} {$level < 3} {incr level} {
+        set inst [lindex $regfile_order [expr {3 * $column + $level}] 1]
+        set y [expr {$core_margin + $level * $regfile_height}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    }
+    set x [snap_up [expr {$x + $regfile_width}] $site_width]
+}
+foreach inst [concat $captures $regfiles] { $inst setPlacementStatus FIRM }
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# PINS
+source $flow_dir/pins.tcl
+
+# POWER GRID
+source $flow_dir/pdn.tcl
+
+# SCAN FLOPS
+swap_scan_flops
+
+# SAVE
+write_db $::env(FLOW_OUT)/2_floorplan.odb
+write_def $::env(FLOW_OUT)/2_floorplan.def
+report_design_area

@@ -1,0 +1,34 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The M9 straps are the block's supply pins. M8 and M9 carry the current across the block, M7 and M6 step
+# it down, and M5 straps every 5.4 um land the rail vias, so no cell is more than 2.7 um of thin M1 and M2
+# rail from a via stack. M5 to M7 are shared with signals and keep narrow straps.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between M6 and M7, and between M8 and M9, break the cut spacing of the kit.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MEMORY GRID
+# The memories have supply bars on M4 across their full width. The core M5 straps run over them and drop
+# vias onto every bar they cross.
+define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement
+
+# SAVE
+write_db $::env(FLOW_OUT)/3_2_detail_place.odb
+write_def $::env(FLOW_OUT)/3_2_detail_place.def
