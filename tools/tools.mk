@@ -1,0 +1,37 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+SYNTH_TOOL = gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_THREADS ?= 4
+PNR_TOOL = laypnr
+PNR_RUN = $(PNR_TOOL) -exit -no_init
+
+# EQUIVALENCE
+EQ_TOOL = eqcheck
+EQ_THREADS ?= 4
+EQ_WALL ?= 1800
+
+# PICTURES
+PICTURE_TOOL = openroad
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -no_splash
+
+# SIGN-OFF
+SIGNOFF_TOOL = signoff
+
+TOOL_VERSIONS = $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL)
+
+# LIBRARIES FOR SYNTHESIS
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_VT ?= RVT LVT
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VT),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+SYNTH_MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+SIGNOFF_SDC_DIR = /opt/signoff
+SYNTH_PARAMETERS ?= $(if $(filter 2,$(LAG_LANES)),LAG_LANES=2,)
+SYNTH_SUMMARY = FLOW-040|SLVT
+
+# EQUIVALENCE JOB
+EQ_RUN = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) tools/eqcheck_job.sh
