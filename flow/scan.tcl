@@ -59,7 +59,6 @@ proc clock_port {iterm} {
 # and back south down the east half.
 proc stitch_scan_chains {report_file} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
 
     set domains {}
     set scan_flops {}
@@ -118,15 +117,31 @@ proc stitch_scan_chains {report_file} {
             lappend units [list {*}[$inst getLocation] $members]
         }
         set count [dict get $chains $port]
-        set units [lsort -integer -index 0 $units]
-        set per_chain [expr {int(ceil(double([llength $units]) / $count))}]
-        for {set strip 0} {$strip < $count} {incr strip} {
-            set members [lrange $units [expr {$strip * $per_chain}] [expr {($strip + 1) * $per_chain - 1}]]
+        set target [expr {int(ceil(double([llength [dict get $domains $port]]) / $count))}]
+        set strips {}
+        set strip {}
+        set length 0
+        foreach unit [lsort -integer -index 0 $units] {
+            set size [llength [lindex $unit 2]]
+            if {$length + $size > $target && [llength $strips] < $count - 1} {
+                lappend strips $strip
+                set strip {}
+                set length 0
+            }
+            lappend strip $unit
+            incr length $size
+        }
+        lappend strips $strip
+
+        foreach members $strips {
             set half [expr {[llength $members] / 2}]
             set north [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
             set south [lsort -integer -decreasing -index 1 [lrange $members $half end]]
             set order {}
             foreach unit [concat $north $south] { lappend order {*}[lindex $unit 2] }
+            if {[llength $order] > $::scan_chain_limit} {
+                error "scan: chain $chain_index would hold [llength $order] flops"
+            }
             connect_chain $block $chain_index $order
             puts $report "chain $chain_index $port [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
             incr chain_index

@@ -6,7 +6,6 @@ set vt_flavours {R L}                       ;# SL is added only if synthesis nee
 set memory_masters {fakeram_256x128 fakeregfile_128x64}
 set tap_master TAPCELL_ASAP7_75t_R
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set clock_ports {lane_clk0 lane_clk1 lane_clk2 lane_clk3 core_clk hclk}
 
 # FLOORPLAN
 set core_utilization 0.54                   ;# cells after the scan swap, and memories, over the core

@@ -153,7 +153,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # SCAN CHAINS
-# Chains are traced from each scan_in port through buffers to an SI pin, and on from each QN.
+# Chains are traced from each scan_in port through buffers and inverters (any cell with one input and one
+# output) to an SI pin, and on from each QN.
 proc loads_through_buffers {net} {
     set found {}
     set nets [list $net]
@@ -162,9 +163,10 @@ proc loads_through_buffers {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB|INV)} $master]} {
-                foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
+            set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+            set outputs [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]
+            if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isSequential]} {
+                if {[[lindex $outputs 0] getNet] ne "NULL"} { lappend nets [[lindex $outputs 0] getNet] }
             } else {
                 lappend found [list pin $iterm]
             }
