@@ -24,11 +24,11 @@ module rlm_bridge (
   input  logic [31:0] bus_rdata
 );
 
-  // The request and acknowledge are levels that return to zero. A side in
-  // reset makes its own level follow the other side where that cannot start
-  // an access: the host drops its request and the core acknowledges whatever
-  // request it sees, with the error flag set. Both sides then meet at zero
-  // after a reset of either one, and no access is replayed or invented.
+  // The request and acknowledge are levels that return to zero, so zero is
+  // idle on both sides. The host in reset drops its request. The core in
+  // reset copies the request into its acknowledge and sets the error flag
+  // for a request it takes that way. After a reset of either side both levels
+  // meet at zero, and no access is replayed or invented.
 
   // HOST REQUEST
   logic        host_req;
