@@ -1,0 +1,35 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the worst slack over all clocks of the functional mode at SS (hold at the corner named), in ps. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``first_synthesis``
+     - 5a01763
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 18,019.5 with macros
+   * - ``placement_trial``
+     - 5a01763
+     - detailed placement
+     - +75.3
+     - 0
+     - -27.6 (SS, ideal clocks)
+     - n/a
+     - n/a
+     - 6,459
