@@ -135,3 +135,5 @@ check-floorplan-bad: $(FLOW_DIR)/3_2_detail_place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR)
+
+include scripts/checks.mk

@@ -1,0 +1,84 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each runs on the routed layout once it exists, and on
+# the placed one until then, and fails when that layout is missing rather than building it. Every check has
+# a damaged case under tests/cases, whose target passes only when the check fails and reports each planted
+# fault.
+SIGNOFF_SCRIPTS := check-gray-buses check-clock-targets check-vt-share check-scan-shift
+CHECK_DIR := $(BUILD)/checks
+CHECK_DB ?= $(if $(wildcard $(FLOW_DIR)/final.odb),$(FLOW_DIR)/final.odb,$(FLOW_DIR)/3_2_detail_place.odb)
+CHECK_SPEF ?=
+CHECK_CORNERS := SS FF
+SCAN_SIM ?= tools/sim_scan.sh
+
+CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_DIR) CHECK_SPEF=$(CHECK_SPEF) \
+	CHECK_CLOCKS="$(CLOCK_PORTS)"
+CLOCK_TARGET_RUNS := $(addprefix check-clock-targets-,$(CHECK_CORNERS))
+
+.PHONY: checks checks-bad $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) $(CLOCK_TARGET_RUNS)
+
+checks: $(SIGNOFF_SCRIPTS)
+
+checks-bad: $(addsuffix -bad,$(SIGNOFF_SCRIPTS))
+
+# $(call run_check,NAME,ENVIRONMENT,SCRIPT): prints the report, keeps the session in NAME.log, and fails
+# unless the script ends well with a PASS line.
+define run_check
+@mkdir -p $(CHECK_DIR); rm -f $(CHECK_DIR)/$(1).txt; \
+	[ -f $(CHECK_DB) ] || { echo "FAIL $(1): no layout at $(CHECK_DB)" | tee $(CHECK_DIR)/$(1).txt; exit 1; }; \
+	$(2) CHECK_REPORT=$(CHECK_DIR)/$(1).txt $(PNR_RUN) $(3) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ -s $(CHECK_DIR)/$(1).txt ]; then cat $(CHECK_DIR)/$(1).txt; else tail -20 $(CHECK_DIR)/$(1).log; fi; \
+	[ $$status -eq 0 ] && grep -q "^PASS" $(CHECK_DIR)/$(1).txt
+endef
+
+# $(call run_bad,NAME,DAMAGE[,REASON]): the damaged case must fail and report every line marked "expect"
+# in DAMAGE, or else REASON where one is given.
+define run_bad
+@report=$(CHECK_DIR)/$(1).txt; \
+	grep -q "^FAIL" $$report || { echo "$(1): the check did not fail"; exit 1; }; \
+	$(if $(3),if grep -qF "$(3)" $$report; then echo "$(1): failed as it must ($(3))"; exit 0; fi;) \
+	sed -n 's/^# expect: //p' $(2) | while IFS= read -r fault; do \
+	  grep -qF -- "$$fault" $$report || { echo "$(1): not reported: $$fault"; exit 1; }; \
+	done && echo "$(1): failed as it must, with every planted fault reported"
+endef
+
+# GRAY BUSES
+check-gray-buses:
+	$(call run_check,gray_buses,$(CHECK_ENV),scripts/gray_buses.tcl)
+
+check-gray-buses-bad:
+	-$(call run_check,gray_buses_bad,$(CHECK_ENV) CHECK_PARASITICS=estimate \
+	  CHECK_DAMAGE=tests/cases/gray_buses_damage.tcl,scripts/gray_buses.tcl)
+	$(call run_bad,gray_buses_bad,tests/cases/gray_buses_damage.tcl)
+
+# CLOCK TARGETS
+check-clock-targets:
+	$(MAKE) -k --no-print-directory $(CLOCK_TARGET_RUNS)
+
+$(CLOCK_TARGET_RUNS): check-clock-targets-%:
+	$(call run_check,clock_targets_$*,$(CHECK_ENV) CHECK_CORNER=$*,scripts/clock_targets.tcl)
+
+# A layout without trees is a bad input by itself, and the check must then fail because no tree is built.
+check-clock-targets-bad:
+	-$(call run_check,clock_targets_bad,$(CHECK_ENV) CHECK_CORNER=SS CHECK_PARASITICS=estimate \
+	  CHECK_DAMAGE=tests/cases/clock_targets_damage.tcl,scripts/clock_targets.tcl)
+	$(call run_bad,clock_targets_bad,tests/cases/clock_targets_damage.tcl,no tree built)
+
+# VT SHARE AND UTILIZATION
+check-vt-share:
+	$(call run_check,vt_share,$(CHECK_ENV),scripts/vt_share.tcl)
+
+check-vt-share-bad:
+	-$(call run_check,vt_share_bad,$(CHECK_ENV) CHECK_DAMAGE=tests/cases/vt_share_damage.tcl,scripts/vt_share.tcl)
+	$(call run_bad,vt_share_bad,tests/cases/vt_share_damage.tcl)
+
+# SCAN SHIFT
+# The chain list is written when the chains are stitched after global placement.
+SCAN_ENV = $(CHECK_ENV) CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt SCAN_SIM=$(SCAN_SIM)
+
+check-scan-shift:
+	$(call run_check,scan_shift,$(SCAN_ENV) CHECK_OUT=$(CHECK_DIR)/scan,scripts/scan_shift.tcl)
+
+check-scan-shift-bad:
+	-$(call run_check,scan_shift_bad,$(SCAN_ENV) CHECK_OUT=$(CHECK_DIR)/scan_bad \
+	  CHECK_DAMAGE=tests/cases/scan_shift_damage.tcl,scripts/scan_shift.tcl)
+	$(call run_bad,scan_shift_bad,tests/cases/scan_shift_damage.tcl)

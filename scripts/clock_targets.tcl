@@ -1,0 +1,195 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count $::env(FLOW_THREADS)
+set corner $::env(CHECK_CORNER)
+
+# LIBRARIES
+# One corner a session, so that no clock arrival mixes two corners. The memories have a typical view only.
+set vt_names {R RVT L LVT SL SLVT}
+read_lef $tech_lef
+foreach vt $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory $memory_masters {
+    read_lef $platform_dir/lef/$memory.lef
+}
+foreach vt $vt_flavours {
+    set tag [dict get $vt_names $vt]
+    foreach group {AO OA SIMPLE} {
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+}
+foreach memory $memory_masters {
+    read_liberty $platform_dir/lib/NLDM/$memory.lib
+}
+
+# DESIGN
+read_db $::env(FLOW_DB)
+set block [ord::get_db_block]
+if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }
+read_sdc $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_func.sdc
+source $platform_dir/setRC.tcl
+
+# RESULTS
+set report [open $::env(CHECK_REPORT) w]
+set failures {}
+proc say {text} { puts $text; puts $::report $text }
+proc fail {text} { lappend ::failures $text }
+proc finish {check passed} {
+    if {[llength $::failures] > 0} {
+        say "FAIL $check: [join $::failures {; }]"
+        close $::report
+        exit 1
+    }
+    say "PASS $check: $passed"
+    close $::report
+}
+
+# PARASITICS
+# A routed layout is extracted, unless a SPEF is given. The kit has one set of extraction rules for all corners.
+set parasitics estimate
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    set parasitics spef
+} elseif {![info exists ::env(CHECK_PARASITICS)] || $::env(CHECK_PARASITICS) ne "estimate"} {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} { set parasitics extract; break }
+    }
+}
+switch $parasitics {
+    spef {
+        read_spef $::env(CHECK_SPEF)
+    }
+    extract {
+        file mkdir $::env(CHECK_OUT)
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $::env(CHECK_OUT)/clock_targets_$corner.spef
+        read_spef $::env(CHECK_OUT)/clock_targets_$corner.spef
+    }
+    estimate {
+        estimate_parasitics -placement
+    }
+}
+set_propagated_clock [all_clocks]
+
+# SINKS
+# Register clock pins and every memory clock pin, which includes the regfiles' write clocks.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] { dict lappend sinks [get_name $clock] $pin }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} continue
+        foreach clock [get_property $pin clocks] { dict lappend sinks [get_name $clock] $pin }
+    }
+}
+
+# A clock has no tree while any of its sinks hangs on the clock port's own net.
+proc on_port_net {port pins} {
+    set port_pins [get_pins -of_objects [get_nets -of_objects [get_ports $port]]]
+    set names [lmap pin $port_pins { get_full_name $pin }]
+    foreach pin $pins {
+        if {[get_full_name $pin] in $names} { return 1 }
+    }
+    return 0
+}
+
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# INSERTION AND SKEW
+# Both are read from late arrivals at the rising edge, derates included. The difference of early and late
+# derates between branches belongs to the timing check and is left out of the skew.
+set insertion_limit 350.0
+set skew_limit 80.0
+say [format "%-10s %-6s %6s %13s %13s %8s  %s" clock corner sinks earliest_ps insertion_ps skew_ps result]
+foreach clock $::env(CHECK_CLOCKS) {
+    if {![dict exists $sinks $clock]} {
+        say [format "%-10s %-6s %6d %13s %13s %8s  %s" $clock $corner 0 - - - "no sinks"]
+        fail "$clock reaches no sink"
+        continue
+    }
+    set pins [dict get $sinks $clock]
+    if {[on_port_net $clock $pins]} {
+        say [format "%-10s %-6s %6d %13s %13s %8s  %s" $clock $corner [llength $pins] - - - "no tree built"]
+        fail "$clock has no tree built"
+        continue
+    }
+    set arrivals [lmap pin $pins { late_arrival $pin }]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set insertion [tcl::mathfunc::max {*}$arrivals]
+    set skew [expr {$insertion - $earliest}]
+    set misses {}
+    if {$insertion > $insertion_limit} { lappend misses [format "insertion %.0f ps" $insertion] }
+    if {$skew > $skew_limit} { lappend misses [format "skew %.0f ps" $skew] }
+    foreach miss $misses { fail "$clock at $corner: $miss" }
+    say [format "%-10s %-6s %6d %13.1f %13.1f %8.1f  %s" $clock $corner [llength $pins] $earliest $insertion $skew \
+        [expr {[llength $misses] ? [join $misses {, }] : "ok"}]]
+}
+
+# PORT REGISTERS
+# The register behind sysref and those in front of the dpd outputs, found through any port buffers and
+# inverters. Each must lie within 30 ps of the mean arrival of all 131, because the port budgets count from
+# that mean.
+proc next_register {net direction} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set found ""
+        foreach iterm [$net getITerms] {
+            if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { set found $iterm }
+        }
+        if {$found eq ""} { return "" }
+        set inst [$found getInst]
+        if {[$inst findITerm CLK] ne "NULL"} { return $inst }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {$direction eq "in" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return ""
+}
+
+set port_limit 30.0
+set registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name eq "sysref"} {
+        set register [next_register [$bterm getNet] in]
+    } elseif {[string match dpd_* $name]} {
+        set register [next_register [$bterm getNet] out]
+    } else {
+        continue
+    }
+    if {$register eq ""} { fail "no register found at port $name"; continue }
+    dict set registers [$register getName] $register
+}
+if {[dict size $registers] != 131} { fail "found [dict size $registers] core_clk port registers, expected 131" }
+if {[dict exists $sinks core_clk] && ![on_port_net core_clk [dict get $sinks core_clk]] && [dict size $registers] > 0} {
+    set arrivals {}
+    dict for {name register} $registers {
+        dict set arrivals $name [late_arrival [get_pins "$name/CLK"]]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst ""
+    set deviation 0.0
+    dict for {name arrival} $arrivals {
+        if {abs($arrival - $mean) >= $deviation} {
+            set deviation [expr {abs($arrival - $mean)}]
+            set worst $name
+        }
+    }
+    set result ok
+    if {$deviation > $port_limit} {
+        set result [format "%.0f ps from the mean" $deviation]
+        fail "core_clk port register [string map {\\ {}} $worst] at $corner: $result"
+    }
+    say [format "\n%-24s %-6s %9s %8s %13s  %s" "port registers" corner registers mean_ps deviation_ps result]
+    say [format "%-24s %-6s %9d %8.1f %13.1f  %s" core_clk $corner [dict size $registers] $mean $deviation $result]
+}
+
+finish "clock targets at $corner ($parasitics parasitics)" \
+    "insertion at most $insertion_limit ps, skew at most $skew_limit ps, port registers within $port_limit ps of their mean"
