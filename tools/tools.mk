@@ -33,3 +33,8 @@ SYNTH_SUMMARY = FLOW-040|SLVT
 
 # EQUIVALENCE JOB
 EQ_RUN = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) tools/eqcheck_job.sh
+
+# LAYOUT HOOKS
+# Options that only the installed router takes, sourced by the stage of the same name.
+FLOW_HOOKS = tools/hooks
+FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
