@@ -16,7 +16,8 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow \
+	eqcheck early check-floorplan check-floorplan-bad picture clean FORCE
 SHELL := /bin/bash
 
 all: place
@@ -91,6 +92,122 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_2_detail_place.odb flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/3_2_detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 \
 	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
+# CLOCK TREES AND ROUTING
+# From the tree on, every stage loads the slow and the fast corner and times the clocks as built.
+TREE_ENV = $(FLOW_ENV) FLOW_CORNERS="slow fast" FLOW_TREE=1 FLOW_HOOKS=$(FLOW_HOOKS)
+TREE_FILES = $(SDC_FILES) $(FLOW_FILES) flow/timing.tcl $(FLOW_HOOK_FILES)
+
+cts: $(FLOW_DIR)/reports/cts.done
+
+$(FLOW_DIR)/cts.md5: $(FLOW_DIR)/3_2_detail_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_2_detail_place.odb $(TREE_FILES) flow/cts.tcl)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.md5
+	@mkdir -p $(FLOW_DIR)/reports
+	$(TREE_ENV) FLOW_TREE=0 FLOW_DB=$(FLOW_DIR)/3_2_detail_place.odb \
+	$(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || { tail -30 $(FLOW_DIR)/4_cts.log; exit 1; }
+
+$(FLOW_DIR)/reports/cts.done: $(FLOW_DIR)/4_cts.odb flow/report.tcl
+	for mode in $(MODES); do \
+	  $(TREE_ENV) FLOW_DB=$< FLOW_MODE=$$mode FLOW_STAGE=cts \
+	  $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/reports/cts_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/cts_$$mode.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/cts_$${mode}_timing.txt; \
+	done
+	cat $(FLOW_DIR)/reports/cts_tree.txt
+	touch $@
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/route.md5: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_cts.odb $(TREE_FILES) flow/route.tcl)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/route.md5
+	$(TREE_ENV) FLOW_DB=$(FLOW_DIR)/4_cts.odb \
+	$(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 || { tail -30 $(FLOW_DIR)/5_route.log; exit 1; }
+	grep -E "^(global route|route):" $(FLOW_DIR)/5_route.log
+
+# The ECO stage always runs after routing. It repairs what the extracted layout still misses in either mode,
+# and passes the layout on unchanged when nothing fails.
+eco: $(FLOW_DIR)/6_eco.odb
+
+$(FLOW_DIR)/eco.md5: $(FLOW_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb $(TREE_FILES) flow/eco.tcl)
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.md5
+	$(TREE_ENV) FLOW_DB=$(FLOW_DIR)/5_2_route.odb \
+	$(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/6_eco.log 2>&1 || { tail -30 $(FLOW_DIR)/6_eco.log; exit 1; }
+	grep -E "^(routed|after|eco)" $(FLOW_DIR)/6_eco.log
+
+# FILL AND GDS
+finish: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/finish.md5: $(FLOW_DIR)/6_eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_eco.odb $(TREE_FILES) flow/finish.tcl)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.md5
+	$(TREE_ENV) FLOW_DB=$(FLOW_DIR)/6_eco.odb \
+	$(PNR_RUN) flow/finish.tcl > $(FLOW_DIR)/7_finish.log 2>&1 || { tail -30 $(FLOW_DIR)/7_finish.log; exit 1; }
+
+# The memories have no layout of their own and stay empty cells in the GDS.
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS_FILES = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_RUN = python3
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	GDS_LEFS="$(LEF_FILES)" GDS_CELLS="$(CELL_GDS_FILES)" GDS_ALLOW_EMPTY="^fake(ram|regfile)_" \
+	$(GDS_RUN) flow/gds.py $< $@ $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The picture of the routed block that runs/route.png keeps.
+route-picture: $(FLOW_DIR)/route.png
+
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=560 \
+	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/route_picture.log; exit 1; }
+
+# FINAL REPORTS
+# Timing of both modes on the extracted final layout.
+final-report: $(FLOW_DIR)/reports/final.done
+
+$(FLOW_DIR)/reports/final.done: $(FLOW_DIR)/final.def flow/report.tcl
+	for mode in $(MODES); do \
+	  $(TREE_ENV) FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef FLOW_MODE=$$mode FLOW_STAGE=final \
+	  $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/reports/final_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/final_$$mode.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/final_$${mode}_timing.txt; \
+	done
+	touch $@
+
+# HAND-OFF VIEWS
+# One session a corner, so each Liberty view holds its own corner's delays. The constraints are read without
+# the outside drivers, which the timing model would otherwise count into every arc.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+views: $(VIEWS_DIR)/$(TOP).gds
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  $(TREE_ENV) FLOW_CORNERS=$$corner FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(FLOW_DIR)/final.gds $@
+
+# SIGN-OFF
+# The whole flow from synthesis to GDS, the sign-off command, and then each of the project's own checks,
+# named by their make targets. Every check runs even after a failure, and any failure fails the target.
+SIGNOFF_SCRIPTS ?=
+
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done
+	status=0; \
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Through global placement: every mode must have no unconstrained endpoint, no constraint that matches
 # nothing, legal memories and a connected grid. Then the netlist of that stage is proved equal to the RTL.
@@ -134,6 +251,6 @@ check-floorplan-bad: $(FLOW_DIR)/3_2_detail_place.odb
 	done
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(VIEWS_DIR)
 
 include scripts/checks.mk

@@ -1,5 +1,9 @@
 # DRIVERS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Block views are written without the outside drivers, because a timing model counts the driver of the clock
+# port into every arc.
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # LOADS
 set_load 4 [all_outputs]

@@ -45,7 +45,8 @@ set regfile_master [[lindex $regfiles 0] getMaster]
 set capture_width [microns [$capture_master getWidth]]
 set regfile_width [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
-set macro_span [expr {$west_band + 8 * $capture_width + 4 * $capture_channel + $regfile_channel + 2 * $regfile_width + $east_logic_min}]
+set macro_span [expr {$west_band + 8 * $capture_width + 4 * $capture_channel + $regfile_channel + 2 * $regfile_width
+                    + $regfile_column_channel + $east_logic_min}]
 if {$macro_span > $core_width || 3 * $regfile_height > $core_height - 2 * $row_height} {
     error [format "floorplan: core %.2f x %.2f um is too small for the macro rows (%.2f um wide)" $core_width $core_height $macro_span]
 }
@@ -61,7 +62,7 @@ puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um,
     $cell_area $memory_area $core_width $core_height $die_width $die_height]
 
 # CAPTURE ROW
-# Memories sit flush with the south core edge, so no short rows below them go without taps. Each pair faces
+# Memories sit on the south core edge, so no short rows below them go without taps. Each pair faces
 # a shared pin channel (pins west in R0, east in MY) and neighbouring pairs stand back to back. Reverse
 # banks come first from the west and forward banks follow, next to the correlator.
 proc bank_number {inst} {
@@ -73,29 +74,39 @@ proc bank_number {inst} {
 set banks [lsort -integer -index 0 [lmap inst $captures { list [bank_number $inst] $inst }]]
 set capture_order [concat [lrange $banks 4 7] [lrange $banks 0 3]]
 
-# Every memory starts on the site grid, so neighbours that stand back to back keep a sliver under one site.
+# Every memory starts on the site grid. Neighbours that stand back to back keep at least macro_back_gap
+# between them, since a sliver under one site breaks the M4 spacing between their obstructions.
+# The memories' M4 pins lie half a track off the core edge, so the row of memories stands one half pitch
+# above it and every pin sits on an M4 track, where the router can reach it.
 set x [snap_up [expr {$core_margin + $west_band}] $site_width]
-set y $core_margin
+set macro_bottom [snap_up $core_margin $macro_pin_pitch]
+set y $macro_bottom
 foreach {left right} $capture_order {
     place_macro -macro_name [[lindex $left 1] getName] -location [list $x $y] -orientation MY -exact
     set x [snap_up [expr {$x + $capture_width + $capture_channel}] $site_width]
     place_macro -macro_name [[lindex $right 1] getName] -location [list $x $y] -orientation R0 -exact
-    set x [snap_up [expr {$x + $capture_width}] $site_width]
+    set x [snap_up [expr {$x + $capture_width + $macro_back_gap}] $site_width]
 }
 set capture_east $x
 
 # REGFILE COLUMNS
-# Two columns stand back to back beside the forward banks: the west column has its pins toward the capture
-# row, the east column toward the correlator.
+# Both columns have their pins east, toward the correlator: the west column across a channel of its own, the
+# east column toward the open logic. The regfile pins stand three M4 tracks apart, and the router closes
+# them only where the pin edge meets the M3 and M5 tracks as at regfile_x_phase, so each column starts on
+# that phase of the common pitch of the site, M3 and M5 grids.
+proc snap_phase {value} {
+    set steps [expr {ceil(($value - $::regfile_x_phase) / $::regfile_x_pitch - 1e-6)}]
+    expr {round(($::regfile_x_phase + $steps * $::regfile_x_pitch) * 1000) / 1000.0}
+}
 set regfile_order [lsort -integer -index 0 [lmap inst $regfiles { list [bank_number $inst] $inst }]]
-set x [snap_up [expr {$capture_east + $regfile_channel}] $site_width]
-foreach orientation {R0 MY} column {0 1} {
+set x [snap_phase [expr {$capture_east + $regfile_channel}]]
+foreach column {0 1} {
     for {set level 0} {$level < 3} {incr level} {
         set inst [lindex $regfile_order [expr {3 * $column + $level}] 1]
-        set y [expr {$core_margin + $level * $regfile_height}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        set y [expr {$macro_bottom + $level * $regfile_height}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
     }
-    set x [snap_up [expr {$x + $regfile_width}] $site_width]
+    set x [snap_phase [expr {$x + $regfile_width + $regfile_column_channel}]]
 }
 foreach inst [concat $captures $regfiles] { $inst setPlacementStatus FIRM }
 

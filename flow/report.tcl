@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set report_dir $::env(FLOW_OUT)/reports
 file mkdir $report_dir
 set stage $::env(FLOW_STAGE)

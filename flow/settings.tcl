@@ -13,8 +13,13 @@ set core_aspect 2.0                         ;# width over height
 set core_margin 1.08                        ;# die edge to core, four rows
 set west_band 42.0                          ;# lane receivers, buffers and release logic
 set capture_channel 7.29                    ;# pin channel shared by a face-to-face pair of capture memories
+set macro_back_gap 0.05                     ;# um, at least the M4 spacing between back-to-back memories
 set regfile_channel 7.29                    ;# between the capture row and the first regfile column
+set regfile_column_channel 14.58            ;# pin channel of the west regfile column, between the columns
+set regfile_x_pitch 0.432                   ;# um, common pitch of the site (0.054), M3 (0.036) and M5 (0.048) grids
+set regfile_x_phase 0.162                   ;# um, regfile origin phase whose pins the router closed
 set east_logic_min 20.0                     ;# correlator logic east of the regfile columns
+set macro_pin_pitch 0.048                   ;# M4 track pitch, memory pins on tracks
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set tap_distance 25.0
@@ -37,6 +42,36 @@ set sync_first_stage {*.stage1*}           ;# first register of every synchroniz
 set place_density 0.62
 set place_seed 1
 
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 40                       ;# ps, half the 80 ps target
+set clock_cluster_size 30
+set clock_cluster_diameter 30.0
+set memory_clock_pin_names {clk rclk wclk}
+set memory_clock_buffer BUFx6f_ASAP7_75t_R
+set memory_buffer_delay 20                  ;# ps at SS, for choosing the tap
+set memory_clock_lead 50                    ;# ps at SS, memory clock ahead of the gate's flops
+set memory_group_reach 12.0                 ;# um, pins closer than this share a buffer
+
+# TIMING REPAIR
+set setup_margin 10                         ;# ps
+set hold_margin 5                           ;# ps
+set port_register_spread 30                 ;# ps around the mean of the 131 core_clk port registers
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_layer_adjustment 0.25             ;# global routing capacity held back on every signal layer
+set route_setup_limit 15                    ;# ps, worst setup miss at global route that may go to detailed routing
+set route_hold_limit 5                      ;# ps, the same for hold
+set route_threads 8
+set route_iterations 64
+set route_seed 1
+
+# FILL
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}

@@ -12,17 +12,32 @@ foreach memory $memory_masters {
     read_lef $platform_dir/lef/$memory.lef
 }
 
-# The slow corner only: every target is set at SS.
-foreach vt $vt_flavours {
-    set tag [dict get $vt_names $vt]
-    foreach group {AO OA SIMPLE} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_211120.lib.gz
+# Every target is set at SS, so stages up to placement load the slow corner alone. Later stages name
+# both corners in FLOW_CORNERS, and each corner then gets its own cells and the memories' typical view.
+set corner_names [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set corner_tags {slow SS fast FF typical TT}
+set corner_libraries {}
+foreach corner $corner_names {
+    set pvt [dict get $corner_tags $corner]
+    foreach vt $vt_flavours {
+        set tag [dict get $vt_names $vt]
+        foreach group {AO OA SIMPLE} {
+            dict lappend corner_libraries $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${pvt}_nldm_211120.lib.gz
+        }
+        dict lappend corner_libraries $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${pvt}_nldm_220122.lib.gz
+        dict lappend corner_libraries $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${pvt}_nldm_220123.lib
     }
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+    foreach memory $memory_masters {
+        dict lappend corner_libraries $corner $platform_dir/lib/NLDM/$memory.lib
+    }
 }
-foreach memory $memory_masters {
-    read_liberty $platform_dir/lib/NLDM/$memory.lib
+if {[llength $corner_names] > 1} {
+    define_corners {*}$corner_names
+    dict for {corner files} $corner_libraries {
+        foreach file $files { read_liberty -corner $corner $file }
+    }
+} else {
+    foreach file [dict get $corner_libraries $corner_names] { read_liberty $file }
 }
 
 # DESIGN
@@ -49,7 +64,10 @@ foreach query $watched_queries {
         return $found
     }]
 }
+# Once the tree is built the port budgets count from its mean arrival, and clocks are propagated.
+set ::clock_tree_built [expr {[info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE)}]
 read_sdc $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_$flow_mode.sdc
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 foreach query $watched_queries {
     rename $query {}
     rename watched_$query $query

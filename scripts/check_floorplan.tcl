@@ -31,9 +31,9 @@ if {$utilization < $core_utilization - 0.01 || $utilization > $core_utilization 
 puts [format "core %.2f x %.2f um, aspect %.3f, utilization %.3f" $core_width $core_height $aspect $utilization]
 
 # MEMORIES
-# All fourteen sit flush with the south core edge or on a regfile below them, in R0 or MY only. Capture
-# memories alternate MY and R0 from the west, so each pair faces its pin channel; the regfile columns are
-# R0 on the west and MY on the east.
+# All fourteen sit on the south core edge, within one M4 pitch, or on a regfile below them, in R0 or MY only. Capture
+# memories alternate MY and R0 from the west, so each pair faces its pin channel; both regfile columns are
+# MY, with their pins east.
 set captures {}
 set regfiles {}
 foreach inst $memories {
@@ -51,7 +51,7 @@ set previous_east 0.0
 foreach entry [lsort -real -index 0 $captures] {
     lassign $entry x y inst
     set name [$inst getName]
-    if {abs($y - $core_bottom) > 0.001} { fail "$name is not flush with the south core edge" }
+    if {$y < $core_bottom - 0.001 || $y >= $core_bottom + $macro_pin_pitch} { fail "$name is not on the south core edge" }
     set expected [expr {$position % 2 ? "R0" : "MY"}]
     if {[$inst getOrient] ne $expected} { fail "$name is [$inst getOrient], its place in the row needs $expected" }
     if {$position % 2} {
@@ -68,8 +68,7 @@ set columns [lsort -real -unique [lmap entry $regfiles { lindex $entry 0 }]]
 if {[llength $columns] != 2} { fail "regfiles stand in [llength $columns] columns, planned 2" }
 foreach entry $regfiles {
     lassign $entry x y inst
-    set expected [expr {$x == [lindex $columns 0] ? "R0" : "MY"}]
-    if {[$inst getOrient] ne $expected} { fail "[$inst getName] is [$inst getOrient], its column needs $expected" }
+    if {[$inst getOrient] ne "MY"} { fail "[$inst getName] is [$inst getOrient], its column needs MY" }
     if {$x < $capture_east + $regfile_channel - 0.06} { fail "[$inst getName] leaves no pin channel beside the capture row" }
 }
 

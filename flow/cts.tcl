@@ -1,0 +1,109 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a macro tree of their own, clocked well before the flops. Their
+# clock pins leave the gated nets for the build and are hung on the register tree afterwards.
+set memory_nets {}
+foreach iterm [memory_clock_pins] {
+    dict lappend memory_nets [[$iterm getNet] getName] $iterm
+    $iterm disconnect
+}
+
+# TREES
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+run_hook cts
+clock_tree_synthesis {*}$tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MEMORY BRANCHES
+# The memories need 50 ps of hold on every input, which their flops' clock-to-output and short paths do not
+# give at FF. Each memory pin group gets a buffer fed from the gated tree at the level whose arrival lies
+# memory_clock_lead ahead of the gate's flops, so hold is met by the clocking and not by data buffers.
+# Setup into the memories has several hundred ps to spare, which pays for the early edge.
+set slow_scene [lindex [sta::scenes] 0]
+set branch 0
+dict for {root_name pins} $memory_nets {
+    set root [$block findNet $root_name]
+    lassign [tree_nets $root] nets sinks
+    set leaf_times {}
+    foreach iterm $sinks {
+        set time [clock_arrival [sta::find_pin [pin_name $iterm]] core_clk $slow_scene]
+        if {$time ne ""} { lappend leaf_times $time }
+    }
+    set target [expr {[mean $leaf_times] - $memory_clock_lead - $memory_buffer_delay}]
+
+    set candidates {}
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set time [clock_arrival [sta::find_pin [pin_name $driver]] core_clk $slow_scene]
+        if {$time ne ""} { lappend candidates [list $net $time {*}[[$driver getInst] getLocation]] }
+    }
+
+    # Pins within memory_group_reach of each other share a buffer: a face-to-face pair of capture memories,
+    # or the read and write clocks of one regfile.
+    set groups {}
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy members
+            if {hypot($x - $gx, $y - $gy) <= $memory_group_reach * $dbu} {
+                lset groups $index 2 [concat $members [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+    }
+
+    foreach group $groups {
+        lassign $group x y members
+        # The candidate nearest in time, and among those within 5 ps of it, the nearest in place
+        set best_gap [tcl::mathfunc::min {*}[lmap candidate $candidates { expr {abs([lindex $candidate 1] - $target)} }]]
+        set choice ""
+        set choice_distance 1e30
+        foreach candidate $candidates {
+            lassign $candidate net time cx cy
+            if {abs($time - $target) > $best_gap + 5} continue
+            set distance [expr {hypot($cx - $x, $cy - $y)}]
+            if {$distance < $choice_distance} { set choice $net; set choice_distance $distance }
+        }
+        foreach iterm $members { $iterm connect $choice }
+        set load_pins [lmap iterm $members { sta::find_pin [pin_name $iterm] }]
+        insert_buffer -buffer_cell $memory_clock_buffer -load_pins $load_pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name memory_clock_$branch -net_name memory_clock_$branch
+        puts [format "tree: memory branch %d on %s for %s" $branch [$choice getName] \
+            [join [lmap iterm $members { pin_name $iterm }] " "]]
+        incr branch
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS
+# The port budgets count from the mean arrival of the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_$flow_mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_figures $::env(FLOW_OUT)/reports/cts_tree.txt
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold -placement
+detailed_placement
+check_placement
+
+# SAVE
+write_db $::env(FLOW_OUT)/4_cts.odb
+write_def $::env(FLOW_OUT)/4_cts.def

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
+
+# PARASITICS
+proc extract {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::env(FLOW_OUT)/$name.spef
+    read_spef $::env(FLOW_OUT)/$name.spef
+}
+
+# One incremental round: the repairs run between the start and end of an incremental global route, and the
+# router then connects only what changed.
+proc eco_round {repairs} {
+    global_route -start_incremental
+    uplevel #0 $repairs
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    set_thread_count $::route_threads
+    detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -droute_end_iter $::route_iterations \
+        -or_seed $::route_seed -verbose 1
+    set_thread_count $::env(FLOW_THREADS)
+    puts "eco: [count_route_violations $::env(FLOW_OUT)/reports/eco_drc.rpt] violations left"
+}
+
+# FUNCTIONAL MODE
+extract 6_eco_func
+set worst [report_worst_slack_by_scene "routed"]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $cap_misses capacitance violations"
+if {[dict get $worst setup] < 0 || [dict get $worst hold] < 0 || $slew_misses || $cap_misses} {
+    eco_round {
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    extract 6_eco_func
+    report_worst_slack_by_scene "after the functional round"
+} else {
+    puts "eco: functional mode met, no round"
+}
+
+# SHIFT MODE
+read_sdc -mode shift $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_shift.sdc
+set_propagated_clock [all_clocks]
+set worst [report_worst_slack_by_scene "routed, shift"]
+if {[dict get $worst hold] < 0} {
+    eco_round { repair_timing -hold -hold_margin $hold_margin }
+    extract 6_eco_shift
+    report_worst_slack_by_scene "after the shift round"
+} else {
+    puts "eco: shift mode met, no round"
+}
+
+# SAVE
+write_db $::env(FLOW_OUT)/6_eco.odb
+write_def $::env(FLOW_OUT)/6_eco.def
