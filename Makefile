@@ -253,4 +253,14 @@ check-floorplan-bad: $(FLOW_DIR)/3_2_detail_place.odb
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(VIEWS_DIR)
 
+# TEST COMMAND
+# What continuous integration runs on every landing: the sign-off command's source checks, the flow through
+# global placement with its equivalence proof, the early sign-off on the placed design, and the floorplan check
+# together with its failure on a damaged copy.
+CI_CHECKS ?= lock,design,bench
+ci-signoff:
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+
+ci: ci-signoff ci-flow early check-floorplan check-floorplan-bad
+
 include scripts/checks.mk
