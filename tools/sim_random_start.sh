@@ -1,0 +1,33 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+out=build/sim_random_start
+mkdir -p "$out"
+
+python3 - > "$out/files.f" <<'PY' || { echo "FAIL: cannot read design.json"; exit 1; }
+import json, os
+design = json.load(open("design.json"))
+files = design["files"] + design["bench"]["files"]
+if os.path.exists("sim/ICGx1_ASAP7_75t_R.sv"):
+    files.append("sim/ICGx1_ASAP7_75t_R.sv")
+print("\n".join(files))
+PY
+
+# The DUT starts from all ones, then from random contents once per seed argument
+status=0
+for start in 1 $(for seed in ${@:-1 2 3 4}; do echo "random:$seed"; done); do
+  seed=${start#random:}
+  log="$out/start_${start/:/_}.log"
+  timeout 900 poppy sim -f "$out/files.f" --top shanxi_rlm_tb --seed "$seed" \
+    --two-state="$start" --two-state-module shanxi_rlm \
+    +test=smoke +seed="$seed" +period_ns=0.941 > "$log" 2> "$log.err"
+  code=$?
+  last=$(grep -v '^ *$' "$log" | tail -n 1)
+  if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    echo "FAIL: start $start, exit $code, last line: $last (log $log)"
+    status=1
+  else
+    echo "pass: start $start"
+  fi
+done
+exit $status
