@@ -89,17 +89,17 @@ package rlm_model_pkg;
 
   // MEASUREMENT STATE
   // Samples of the snapshot being added, as Q1.11 integers
-  int forward_i [MAX_SAMPLES];
-  int forward_q [MAX_SAMPLES];
-  int reverse_i [MAX_SAMPLES];
-  int reverse_q [MAX_SAMPLES];
+  int forward_i [MAX_SAMPLES] = '{default: 0};
+  int forward_q [MAX_SAMPLES] = '{default: 0};
+  int reverse_i [MAX_SAMPLES] = '{default: 0};
+  int reverse_q [MAX_SAMPLES] = '{default: 0};
 
-  longint acc_re [LAGS];
-  longint acc_im [LAGS];
-  longint power_f;
-  longint power_r;
-  int peak_lag [4];
-  logic [47:0] peak_mag [4];
+  longint acc_re [LAGS] = '{default: 0};
+  longint acc_im [LAGS] = '{default: 0};
+  longint power_f = 0;
+  longint power_r = 0;
+  int peak_lag [4] = '{default: 0};
+  logic [47:0] peak_mag [4] = '{default: 0};
 
   function automatic void clear_results();
     for (int k = 0; k < LAGS; k++) begin

@@ -63,31 +63,31 @@ module shanxi_rlm_tb;
   localparam int OWNER_OTHER = 2;
 
   // DUT PORTS
-  logic lane_clk [4];
-  logic lane_rst_n [4];
-  logic [65:0] lane_data [4];
-  logic sysref;
+  logic lane_clk [4] = '{default: 0};
+  logic lane_rst_n [4] = '{default: 0};
+  logic [65:0] lane_data [4] = '{default: 0};
+  logic sysref = '0;
   logic dpd_valid;
   logic dpd_mb_start;
   logic [127:0] dpd_data;
-  logic core_clk;
-  logic core_rst_n;
-  logic hclk;
-  logic hresetn;
-  logic hsel;
-  logic [15:0] haddr;
-  logic [1:0] htrans;
-  logic hwrite;
-  logic [2:0] hsize;
-  logic [31:0] hwdata;
+  logic core_clk = '0;
+  logic core_rst_n = '0;
+  logic hclk = '0;
+  logic hresetn = '0;
+  logic hsel = '0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = '0;
+  logic [2:0] hsize = '0;
+  logic [31:0] hwdata = '0;
   logic hready;
   logic hreadyout;
   logic hresp;
   logic [31:0] hrdata;
   logic irq;
-  logic test_mode;
-  logic scan_en;
-  logic [15:0] scan_in;
+  logic test_mode = '0;
+  logic scan_en = '0;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
   shanxi_rlm dut (
@@ -130,12 +130,12 @@ module shanxi_rlm_tb;
 
   // RUN CONTROL
   string test_name;
-  longint core_cycle;
-  longint unsigned seed;
-  int misses;
-  bit checks_armed;
-  real watchdog_ns;
-  bit verbose;
+  longint core_cycle = 0;
+  longint unsigned seed = 0;
+  int misses = 0;
+  bit checks_armed = 0;
+  real watchdog_ns = 0.0;
+  bit verbose = 0;
 
   function automatic void miss(input string text);
     misses++;
@@ -148,7 +148,7 @@ module shanxi_rlm_tb;
   endfunction
 
   // RANDOM NUMBERS
-  longint unsigned random_state;
+  longint unsigned random_state = 0;
 
   function automatic longint unsigned mix64(input longint unsigned value);
     value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
@@ -170,24 +170,24 @@ module shanxi_rlm_tb;
   endfunction
 
   // CLOCKS
-  real core_period;
-  real lane_period;
-  real hclk_period;
-  bit clocks_go;
-  longint hclk_cycle;
-  real core_next;
-  real core_stretch;
-  real hclk_next;
-  real hclk_stretch;
+  real core_period = 0.0;
+  real lane_period = 0.0;
+  real hclk_period = 0.0;
+  bit clocks_go = 0;
+  longint hclk_cycle = 0;
+  real core_next = 0.0;
+  real core_stretch = 0.0;
+  real hclk_next = 0.0;
+  real hclk_stretch = 0.0;
   event hclk_sample;
 
-  real lane_next [4];
-  real lane_scale [4];
-  real lane_offset [4];
-  bit lane_retime [4];
-  bit lane_hold [4];
-  longint lane_word [4];
-  int lane_bit_offset [4];
+  real lane_next [4] = '{default: 0};
+  real lane_scale [4] = '{default: 0};
+  real lane_offset [4] = '{default: 0};
+  bit lane_retime [4] = '{default: 0};
+  bit lane_hold [4] = '{default: 0};
+  longint lane_word [4] = '{default: 0};
+  int lane_bit_offset [4] = '{default: 0};
 
   initial begin
     core_clk = 1'b0;
@@ -267,9 +267,9 @@ module shanxi_rlm_tb;
   endtask
 
   // LANE DATA
-  int mode_count;
-  longint mode_from [32];
-  int mode_kind [32];
+  int mode_count = 0;
+  longint mode_from [32] = '{default: 0};
+  int mode_kind [32] = '{default: 0};
 
   function automatic int data_mode(input longint block);
     int kind;
@@ -328,13 +328,13 @@ module shanxi_rlm_tb;
   endfunction
 
   // LANE TRANSMITTER
-  int fault_kind [4];
-  longint fault_from [4];
-  longint fault_to [4];
-  int fault_stride [4];
-  longint generated [4];
-  logic [57:0] scrambler [4];
-  logic [65:0] block_cache [4][8];
+  int fault_kind [4] = '{default: 0};
+  longint fault_from [4] = '{default: 0};
+  longint fault_to [4] = '{default: 0};
+  int fault_stride [4] = '{default: 0};
+  longint generated [4] = '{default: 0};
+  logic [57:0] scrambler [4] = '{default: 0};
+  logic [65:0] block_cache [4][8] = '{default: '{default: 0}};
 
   function automatic logic [65:0] encode_block(input int lane, input longint block);
     int position;
@@ -389,14 +389,14 @@ module shanxi_rlm_tb;
   // SYSREF
   // A pulse is requested at every multiblock boundary of the transmitters' reference time,
   // driven after a falling edge of core_clk, so the port register sees it at the next edge.
-  bit sysref_enable;
-  longint sysref_next_block;
-  int sysref_high_left;
-  longint sysref_extra_cycle;
-  bit sysref_echo;
-  bit sysref_last;
-  longint sysref_edges [16];
-  int sysref_edge_count;
+  bit sysref_enable = 0;
+  longint sysref_next_block = 0;
+  int sysref_high_left = 0;
+  longint sysref_extra_cycle = 0;
+  bit sysref_echo = 0;
+  bit sysref_last = 0;
+  longint sysref_edges [16] = '{default: 0};
+  int sysref_edge_count = 0;
 
   function automatic void drive_sysref();
     if (sysref_high_left > 0) begin
@@ -442,27 +442,31 @@ module shanxi_rlm_tb;
   endfunction
 
   // STREAM MONITOR
-  bit stream_on;
-  bit expect_beat1;
-  longint stream_word0;
-  longint stream_cycle0;
-  longint stream_n;
-  longint next_beat0_cycle;
-  int streams_started;
-  int streams_ended;
-  longint beats_checked;
-  longint release_edge;
-  int release_latency;
-  int worst_release_latency;
-  longint late_word_cycle;
-  int rbd_value;
+  bit stream_on = 0;
+  bit expect_beat1 = 0;
+  longint stream_word0 = 0;
+  longint stream_cycle0 = 0;
+  longint stream_n = 0;
+  longint next_beat0_cycle = 0;
+  int streams_started = 0;
+  int streams_ended = 0;
+  longint beats_checked = 0;
+  longint release_edge = 0;
+  int release_latency = 0;
+  int worst_release_latency = 0;
+  longint late_word_cycle = 0;
+  int rbd_value = 0;
 
+  // Either lane of beat 0 names the multiblock, so a wrong lane is reported as a data miss.
   function automatic longint find_multiblock(input logic [127:0] beat);
     longint now_block;
+    logic [127:0] expected;
     now_block = (reference_block() / 32) * 32;
-    for (longint block = now_block + 64; block >= now_block - 64 * 32; block -= 32)
-      if (beat_data(block, 0) == beat)
+    for (longint block = now_block + 64; block >= now_block - 64 * 32; block -= 32) begin
+      expected = beat_data(block, 0);
+      if (expected[63:0] == beat[63:0] || expected[127:64] == beat[127:64])
         return block;
+    end
     return -1;
   endfunction
 
@@ -479,6 +483,9 @@ module shanxi_rlm_tb;
     stream_on = 1'b1;
     expect_beat1 = 1'b1;
     stream_word0 = block;
+    if (dpd_data !== beat_data(block, 0))
+      miss($sformatf("beat 0 of word 0 (block %0d) is %h, expected %h", block, dpd_data,
+                     beat_data(block, 0)));
     stream_cycle0 = core_cycle;
     stream_n = 0;
     streams_started++;
@@ -500,8 +507,8 @@ module shanxi_rlm_tb;
   endfunction
 
   // Blocks sent as zeros, and the one after them that the descrambler spoils, are not compared.
-  longint spoiled_from [4];
-  longint spoiled_to [4];
+  longint spoiled_from [4] = '{default: 0};
+  longint spoiled_to [4] = '{default: 0};
 
   function automatic logic [127:0] compare_mask(input longint block, input int beat);
     logic [127:0] mask;
@@ -579,7 +586,7 @@ module shanxi_rlm_tb;
   endfunction
 
   // A core reset may cut a word between its two beats.
-  int core_reset_recent;
+  int core_reset_recent = 0;
 
   always @(negedge core_clk) begin
     if (!core_rst_n)
@@ -603,9 +610,9 @@ module shanxi_rlm_tb;
 
   // AHB BUS
   // hready is the data-phase mux of this slave and one other slave with its own wait states.
-  int data_owner;
-  int other_wait_left;
-  bit other_mix;
+  int data_owner = 0;
+  int other_wait_left = 0;
+  bit other_mix = 0;
 
   assign hready = data_owner == OWNER_DUT ? hreadyout
                 : data_owner == OWNER_OTHER ? other_wait_left == 0 : 1'b1;
@@ -615,18 +622,18 @@ module shanxi_rlm_tb;
       other_wait_left <= other_wait_left - 1;
 
   localparam int MAX_TRANSFERS = 8;
-  int transfer_count;
-  bit transfer_dut [MAX_TRANSFERS];
-  bit transfer_write [MAX_TRANSFERS];
-  logic [15:0] transfer_addr [MAX_TRANSFERS];
-  logic [2:0] transfer_size [MAX_TRANSFERS];
-  logic [31:0] transfer_data [MAX_TRANSFERS];
-  bit transfer_error [MAX_TRANSFERS];
-  int transfer_wait [MAX_TRANSFERS];
-  longint transfer_accept [MAX_TRANSFERS];
-  longint transfer_done [MAX_TRANSFERS];
-  longint transfer_accept_hclk [MAX_TRANSFERS];
-  longint transfer_done_hclk [MAX_TRANSFERS];
+  int transfer_count = 0;
+  bit transfer_dut [MAX_TRANSFERS] = '{default: 0};
+  bit transfer_write [MAX_TRANSFERS] = '{default: 0};
+  logic [15:0] transfer_addr [MAX_TRANSFERS] = '{default: 0};
+  logic [2:0] transfer_size [MAX_TRANSFERS] = '{default: 0};
+  logic [31:0] transfer_data [MAX_TRANSFERS] = '{default: 0};
+  bit transfer_error [MAX_TRANSFERS] = '{default: 0};
+  int transfer_wait [MAX_TRANSFERS] = '{default: 0};
+  longint transfer_accept [MAX_TRANSFERS] = '{default: 0};
+  longint transfer_done [MAX_TRANSFERS] = '{default: 0};
+  longint transfer_accept_hclk [MAX_TRANSFERS] = '{default: 0};
+  longint transfer_done_hclk [MAX_TRANSFERS] = '{default: 0};
   event transfer_accepted;
 
   function automatic void drive_address(input int index);
@@ -704,14 +711,14 @@ module shanxi_rlm_tb;
   endtask
 
   // One process runs every bus cycle, so the bus sequence exists once in the compiled bench.
-  bit ahb_request;
-  bit ahb_at_once;
-  bit access_request;
-  bit access_write;
-  logic [15:0] access_addr;
-  logic [2:0] access_size;
-  logic [31:0] access_data;
-  bit access_error;
+  bit ahb_request = 0;
+  bit ahb_at_once = 0;
+  bit access_request = 0;
+  bit access_write = 0;
+  logic [15:0] access_addr = '0;
+  logic [2:0] access_size = '0;
+  logic [31:0] access_data = '0;
+  bit access_error = 0;
 
   initial begin
     forever begin
@@ -786,9 +793,9 @@ module shanxi_rlm_tb;
   endtask
 
   // AHB MONITOR
-  bit monitor_data_phase;
-  bit monitor_error_first;
-  int hresetn_high_cycles;
+  bit monitor_data_phase = 0;
+  bit monitor_error_first = 0;
+  int hresetn_high_cycles = 0;
 
   always @(hclk_sample) begin
     if (!hresetn)
@@ -1069,14 +1076,14 @@ module shanxi_rlm_tb;
 
   // SNAPSHOT SEQUENCES
   localparam int MAX_POLLS = 20000;
-  int poll_count;
-  longint poll_accept [MAX_POLLS];
-  longint poll_done [MAX_POLLS];
-  logic [31:0] poll_value [MAX_POLLS];
-  longint start_accept;
-  longint irq_cycle;
-  longint sequence_word0;
-  longint sequence_cycle0;
+  int poll_count = 0;
+  longint poll_accept [MAX_POLLS] = '{default: 0};
+  longint poll_done [MAX_POLLS] = '{default: 0};
+  logic [31:0] poll_value [MAX_POLLS] = '{default: 0};
+  longint start_accept = 0;
+  longint irq_cycle = 0;
+  longint sequence_word0 = 0;
+  longint sequence_cycle0 = 0;
 
   function automatic int progress(input logic [31:0] status, input int snapshots);
     if (!status[STATUS_BUSY])
@@ -1141,16 +1148,16 @@ module shanxi_rlm_tb;
   endfunction
 
   localparam int MAX_CANDIDATES = 256;
-  int candidate_count [4];
-  longint candidate_word [4][MAX_CANDIDATES];
-  longint candidate_pf [4][MAX_CANDIDATES];
-  longint candidate_pr [4][MAX_CANDIDATES];
-  longint read_re [LAGS];
-  longint read_im [LAGS];
-  int read_peak_lag [4];
-  logic [47:0] read_peak_mag [4];
-  longint read_pf;
-  longint read_pr;
+  int candidate_count [4] = '{default: 0};
+  longint candidate_word [4][MAX_CANDIDATES] = '{default: '{default: 0}};
+  longint candidate_pf [4][MAX_CANDIDATES] = '{default: '{default: 0}};
+  longint candidate_pr [4][MAX_CANDIDATES] = '{default: '{default: 0}};
+  longint read_re [LAGS] = '{default: 0};
+  longint read_im [LAGS] = '{default: 0};
+  int read_peak_lag [4] = '{default: 0};
+  logic [47:0] read_peak_mag [4] = '{default: 0};
+  longint read_pf = 0;
+  longint read_pr = 0;
 
   function automatic void load_samples(input longint first_word, input int samples);
     logic [127:0] forward;
@@ -1251,10 +1258,10 @@ module shanxi_rlm_tb;
   endfunction
 
   // The result check runs in a process of its own, so it is compiled once.
-  bit check_request;
-  int check_samples;
-  int check_snapshots;
-  bit check_read_capture;
+  bit check_request = 0;
+  int check_samples = 0;
+  int check_snapshots = 0;
+  bit check_read_capture = 0;
 
   initial begin
     forever begin
@@ -1283,6 +1290,11 @@ module shanxi_rlm_tb;
     longint first_of_last;
     read_results();
     find_candidates(samples, snapshots);
+    for (int k = 0; k < snapshots; k++)
+      if (candidate_count[k] == 0) begin
+        miss($sformatf("no stream word can start capture %0d", k));
+        return;
+      end
     for (int k = 0; k < 4; k++)
       choice[k] = 0;
     tried = 0;
