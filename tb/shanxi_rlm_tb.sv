@@ -1448,11 +1448,6 @@ module shanxi_rlm_tb;
     return 1'b0;
   endfunction
 
-  task automatic expect_irq_status(input logic [31:0] expected, input logic [31:0] mask,
-                                   input string what);
-    reg_expect(ADDR_IRQ_STATUS, expected, mask, what);
-  endtask
-
   // irq is the OR of the enabled status bits; it crosses into hclk, so give it time.
   task automatic check_irq_pin(input string what);
     logic [31:0] status;
@@ -1905,10 +1900,10 @@ module shanxi_rlm_tb;
     // SEQUENCE WITH ACCESSES IN EVERY PHASE
     reg_write(ADDR_IRQ_ENABLE, 32'h10);
     bring_link_up(late);
-    expect_irq_status(32'h10, 32'h1F, "LINK_UP");
+    reg_expect(ADDR_IRQ_STATUS, 32'h10, 32'h1F, "LINK_UP");
     check_irq_pin("LINK_UP");
     reg_write(ADDR_IRQ_STATUS, 32'h10);
-    expect_irq_status(32'h0, 32'h1F, "LINK_UP cleared");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'h1F, "LINK_UP cleared");
     check_irq_pin("LINK_UP cleared");
     for (int p = 0; p < 4; p++)
       phase_seen[p] = 1'b0;
