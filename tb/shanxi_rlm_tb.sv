@@ -1115,8 +1115,11 @@ module shanxi_rlm_tb;
     start_accept = transfer_accept[0];
   endtask
 
+  // Once a sequence has started, STATUS shows it busy, done or aborted.
   task automatic poll_status(output logic [31:0] value);
     reg_read(ADDR_STATUS, value);
+    if (value[2:0] == 3'b000)
+      miss($sformatf("STATUS %h during a sequence: neither busy, done nor aborted", value));
     if (poll_count < MAX_POLLS) begin
       poll_accept[poll_count] = transfer_accept[transfer_count - 1];
       poll_done[poll_count] = transfer_done[transfer_count - 1];
