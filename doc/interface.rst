@@ -160,7 +160,7 @@ SYSREF and release
 
 ``sysref`` is sampled by a port register on every core edge. E0 is the first edge at which the register shows 1 after a 0, while the block waits for release (LINK_EN set, link down, no countdown running). The release instant is the edge R = E0 + 1 + RBD, with RBD as written when the countdown starts.
 
-* If every lane holds a multiblock's first block at R, the link comes up. LINK_UP is raised in IRQ_STATUS and set in STATUS.
+* If every lane is in block and multiblock lock and holds a multiblock's first block at R, the link comes up. LINK_UP is raised in IRQ_STATUS and set in STATUS.
 * Otherwise RELEASE_FAIL is raised, and the next rising edge of ``sysref`` starts a new countdown.
 
 Firmware chooses RBD from the link delay by the rule in the specification, section "Choosing RBD".
@@ -358,7 +358,7 @@ Field notes
 Sequences
 =========
 
-A write of 1 to START.[0] while BUSY is 0 begins a sequence of S snapshots of N samples per stream, with S and N sampled at that moment. BUSY rises, DONE and ABORTED clear, and the power sums clear. Each snapshot waits for the next beat 0 while the link is up, captures N / 4 words per stream, and is correlated into the accumulators. After the last snapshot the peak pass runs, then DONE is set in STATUS and raised in IRQ_STATUS, and BUSY falls.
+A write of 1 to START.[0] while BUSY is 0 begins a sequence of S snapshots of N samples per stream, with S and N sampled at that moment. BUSY rises, DONE and ABORTED clear, and the power sums clear. Each snapshot waits for the next beat 0 while the link is up, captures N / 4 words per stream, and is correlated into the accumulators. After the last snapshot the peak pass runs, then DONE is set in STATUS and raised in IRQ_STATUS, and BUSY falls. BUSY stays 1 until DONE or ABORTED reads as 1, so a poll never sees a sequence that is neither busy nor ended.
 
 If the link drops during a capture (also while waiting for its first beat 0), the sequence aborts. BUSY falls, ABORTED is set, ABORT is raised, DONE is not raised and the results are invalid. A link drop during correlation or the peak pass does not abort, and the next capture waits for the link to come up again.
 

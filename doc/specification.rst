@@ -83,7 +83,7 @@ Release
 
 Before release each core-side reader discards words until its oldest word is tagged, and then holds it. When the core sees eight unread words in a holding lane, it gives the held word up and searches again, because the writer is about to overwrite it.
 
-The SYSREF port register samples ``sysref`` on every core edge. Let E0 be the first edge at which it shows 1 (after 0) while the block waits (LINK_EN set, link down, no countdown running). The release instant is the edge R = E0 + 1 + RBD. If every lane holds a tagged word at R, the link comes up and the four tagged words are read. Otherwise the release fails, RELEASE_FAIL is raised, and the next SYSREF rising edge starts a new countdown. RBD is sampled when the countdown starts.
+The SYSREF port register samples ``sysref`` on every core edge. Let E0 be the first edge at which it shows 1 (after 0) while the block waits (LINK_EN set, link down, no countdown running). The release instant is the edge R = E0 + 1 + RBD. If every lane is in block and multiblock lock and holds a tagged word at R, the link comes up and the four tagged words are read. Before release a lane out of multiblock lock lets its held word go and discards what its buffer still holds, because it writes nothing new and the held word would go stale. Otherwise the release fails, RELEASE_FAIL is raised, and the next SYSREF rising edge starts a new countdown. RBD is sampled when the countdown starts.
 
 Release window
 --------------

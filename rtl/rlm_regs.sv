@@ -148,6 +148,12 @@ module rlm_regs (
     end
   end
 
+  // BUSY covers the cycle of the done or abort pulse, because the engine
+  // drops busy one edge before DONE or ABORTED is set here.
+  logic sequence_busy;
+
+  assign sequence_busy = busy | engine_done | engine_abort;
+
   // READ MUX
   // The read takes two cycles: the first picks a word in each group of eight
   // registers on every edge, the second picks the group. A single 32-way mux
@@ -162,7 +168,7 @@ module rlm_regs (
       3'd2: read_group[0] <= {22'd0, rbd};
       3'd3: read_group[0] <= {28'd0, caplen_q};
       3'd4: read_group[0] <= {24'd0, snapshots_q};
-      3'd6: read_group[0] <= {15'd0, link_up, snapshot_index, 3'd0, phase, status_aborted, status_done, busy};
+      3'd6: read_group[0] <= {15'd0, link_up, snapshot_index, 3'd0, phase, status_aborted, status_done, sequence_busy};
       3'd7: read_group[0] <= {20'd0, lane_overflow, mb_lock, block_lock};
       default: read_group[0] <= '0;
     endcase

@@ -69,7 +69,7 @@ module rlm_release (
 
   assign start = enable && !link_up && !counting && sysref_rise;
   assign release_now = enable && ((start && delay_zero) || due);
-  assign lanes_ready = &(head_valid & head_tag & ~full & ~buffer_req);
+  assign lanes_ready = &(head_valid & head_tag & ~full & ~buffer_req & block_lock & mb_lock);
   assign release_ok = release_now && lanes_ready;
 
   always_ff @(posedge clk) begin
@@ -137,9 +137,11 @@ module rlm_release (
 
   assign read = release_ok || strobe_ok;
 
+  // Before release a lane out of multiblock lock lets its held word go,
+  // because that lane writes nothing new and the word would go stale.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      pop[lane] = read || (!link_up && !release_now && head_valid[lane] && (!head_tag[lane] || full[lane]));
+      pop[lane] = read || (!link_up && !release_now && head_valid[lane] && (!head_tag[lane] || full[lane] || !mb_lock[lane]));
     end
   end
 
