@@ -442,7 +442,10 @@ module shanxi_rlm_tb;
   endfunction
 
   // STREAM MONITOR
+  // After the writer has lapped the reader every word up to the drop is suspect, so
+  // stream_lapped turns off the data and tag checks until the stream ends.
   bit stream_on = 0;
+  bit stream_lapped = 0;
   bit expect_beat1 = 0;
   longint stream_word0 = 0;
   longint stream_cycle0 = 0;
@@ -481,6 +484,7 @@ module shanxi_rlm_tb;
       return;
     end
     stream_on = 1'b1;
+    stream_lapped = 1'b0;
     expect_beat1 = 1'b1;
     stream_word0 = block;
     if (dpd_data !== beat_data(block, 0))
@@ -513,6 +517,8 @@ module shanxi_rlm_tb;
   function automatic logic [127:0] compare_mask(input longint block, input int beat);
     logic [127:0] mask;
     mask = '1;
+    if (stream_lapped)
+      return '0;
     for (int half = 0; half < 2; half++)
       if (block >= spoiled_from[2 * beat + half] && block <= spoiled_to[2 * beat + half])
         mask[64 * half +: 64] = '0;
@@ -535,7 +541,7 @@ module shanxi_rlm_tb;
       end else if ((dpd_data & mask) !== (expected & mask))
         miss($sformatf("beat 1 of word %0d (block %0d) is %h, expected %h", stream_n,
                        stream_word0 + stream_n, dpd_data, expected));
-      if (dpd_mb_start)
+      if (dpd_mb_start && !stream_lapped)
         miss("dpd_mb_start on beat 1");
       beats_checked++;
       stream_n++;
@@ -555,7 +561,7 @@ module shanxi_rlm_tb;
       if ((dpd_data & mask) !== (expected & mask))
         miss($sformatf("beat 0 of word %0d (block %0d) is %h, expected %h", stream_n,
                        stream_word0 + stream_n, dpd_data, expected));
-      if (dpd_mb_start !== ((stream_word0 + stream_n) % 32 == 0))
+      if (!stream_lapped && dpd_mb_start !== ((stream_word0 + stream_n) % 32 == 0))
         miss($sformatf("dpd_mb_start is %b on word %0d", dpd_mb_start, stream_n));
       if (stream_n == LATE_WORD)
         late_word_cycle = core_cycle;
@@ -1678,6 +1684,7 @@ module shanxi_rlm_tb;
     logic [31:0] status;
     int ended;
     int count_before;
+    int lane;
     bit overflow_seen;
     other_mix = 1'b1;
     reg_write(ADDR_IRQ_ENABLE, 32'h1E);
@@ -1736,19 +1743,20 @@ module shanxi_rlm_tb;
     // OVERFLOW
     // Lane 3 runs 2% fast and then 2% slow, which brings it back on its time grid. SYSREF
     // stays off meanwhile, because a release then would pair lanes from different multiblocks.
+    // The core drops the link at a fill of eight, before the lane side can see eleven.
     sysref_enable = 1'b0;
     lane_scale[3] = 0.98;
     overflow_seen = 1'b0;
     while (stream_on) begin
       reg_read(ADDR_LINK_STATUS, value);
-      overflow_seen |= value[11];
+      overflow_seen |= value[11:8] != 0;
     end
     repeat (4) begin
       reg_read(ADDR_LINK_STATUS, value);
-      overflow_seen |= value[11];
+      overflow_seen |= value[11:8] != 0;
     end
-    if (!overflow_seen)
-      miss("lane-side overflow on lane 3 never read as set around the drop");
+    if (overflow_seen)
+      miss("lane-side overflow read as set around an ordinary overflow");
     repeat (300) @(negedge lane_clk[3]);
     lane_scale[3] = 1.02;
     repeat (300) @(negedge lane_clk[3]);
@@ -1756,13 +1764,65 @@ module shanxi_rlm_tb;
     lane_retime[3] = 1'b1;
     expect_link_dropped(10, "fast lane");
     expect_drop_cause(7, "core-side overflow on lane 3");
-    reg_expect(ADDR_LINK_STATUS, 32'h800, 32'h800, "lane-side overflow on lane 3");
+    reg_expect(ADDR_LINK_STATUS, 32'h0, 32'hF00, "no lane-side overflow after an ordinary overflow");
     lane_reset(3, LANE_RESET_CYCLES);
     wait_core_cycles(20);
-    reg_expect(ADDR_LINK_STATUS, 0, 32'hF00, "lane-side overflow cleared by the lane reset");
     clear_irq_status();
     sysref_enable = 1'b1;
     expect_rerelease("after overflow");
+
+    // STOPPED CORE CLOCK
+    // Every lane is moved to the late end of the release window first, so all fills are low
+    // and alike. A stop of 12 words then takes each lane's fill against its frozen copy of
+    // the read pointer past eleven, while the core-side fill stays below 16 and reads as an
+    // overflow. Words read after the restart may come from lapped entries and are not compared.
+    sysref_enable = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      lane_offset[i] = 4.0;
+      lane_retime[i] = 1'b1;
+    end
+    fork
+      lane_reset(0, LANE_RESET_CYCLES);
+      lane_reset(1, LANE_RESET_CYCLES);
+      lane_reset(2, LANE_RESET_CYCLES);
+      lane_reset(3, LANE_RESET_CYCLES);
+    join
+    expect_link_dropped(20, "all lane resets");
+    wait_core_cycles(100);
+    clear_irq_status();
+    sysref_enable = 1'b1;
+    expect_rerelease("after the lanes moved");
+    reg_expect(ADDR_LINK_STATUS, 32'h0FF, 32'hFFF, "working link before the core clock stops");
+    clear_irq_status();
+    sysref_enable = 1'b0;
+    @(posedge core_clk);
+    stream_lapped = 1'b1;
+    core_stretch = 12.0 * lane_period;
+    expect_link_dropped(100, "stopped core clock");
+    reg_expect(ADDR_DROP_CAUSE, 32'h000F0, 32'h1FFFF, "core-side overflow after the core clock stopped");
+    reg_expect(ADDR_IRQ_STATUS, 32'h4, 32'h4, "LINK_DROP after the core clock stopped");
+    reg_expect(ADDR_LINK_STATUS, 32'hFFF, 32'hFFF, "lane-side overflow after the core clock stopped");
+    clear_irq_status();
+    sysref_enable = 1'b1;
+    expect_rerelease("after the core clock stopped");
+    wait_core_cycles(random_range(200, 600));
+    reg_expect(ADDR_LINK_STATUS, 32'hFFF, 32'hFFF, "lane-side overflow kept while the link runs");
+
+    // OVERFLOW STATUS CLEARED BY BUFFER RESETS
+    lane = random_range(0, 3);
+    lane_reset(lane, LANE_RESET_CYCLES);
+    wait_core_cycles(20);
+    reg_expect(ADDR_LINK_STATUS, 32'hF00 & ~(32'h100 << lane), 32'hF00,
+               $sformatf("lane-side overflow cleared by the lane %0d reset alone", lane));
+    clear_irq_status();
+    expect_rerelease("after the lane reset");
+    reg_expect(ADDR_LINK_STATUS, 32'hFFF & ~(32'h100 << lane), 32'hFFF,
+               "lane-side overflow kept by the other lanes");
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_cycles(20);
+    reg_expect(ADDR_LINK_STATUS, 32'h0, 32'hF00, "lane-side overflow cleared by the core reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'h1E);
+    bring_link_up(late);
 
     // RELEASE FAIL
     reg_write(ADDR_RBD, 0);
