@@ -6,9 +6,32 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # SCAN CHAINS
 # Chains follow the first placement. The pins are placed again so that each scan port lies next to the
-# end of its chain, and the cells settle around the new connections.
+# end of its chain.
 stitch_scan_chains $::env(FLOW_OUT)/scan_chains.txt
 source $flow_dir/pins.tcl
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, which no later repair may remove or resize. The
+# functional constraints hold test_mode and scan_en by case analysis, and buffer_ports passes over such
+# inputs, so those two are buffered one by one.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_port -net_name ${port}_port
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "ports: [llength $port_buffers] port buffers"
+
+# The cells settle around the new chains and port buffers
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # ELECTRICAL REPAIR

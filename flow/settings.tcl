@@ -40,6 +40,7 @@ set sync_first_stage {*.stage1*}           ;# first register of every synchroniz
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
 set place_seed 1
 
 # CLOCK TREE
