@@ -24,6 +24,8 @@ proc eco_round {repairs} {
 }
 
 # FUNCTIONAL MODE
+set hold_options [list -hold_margin $routed_hold_margin]
+run_hook eco
 extract 6_eco_func
 set worst [report_worst_slack_by_scene "routed"]
 set slew_misses [sta::max_slew_violation_count]
@@ -33,7 +35,7 @@ if {[dict get $worst setup] < 0 || [dict get $worst hold] < 0 || $slew_misses ||
     eco_round {
         repair_design
         repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold {*}$hold_options
     }
     extract 6_eco_func
     report_worst_slack_by_scene "after the functional round"
@@ -46,7 +48,7 @@ read_sdc -mode shift $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_shift.sdc
 set_propagated_clock [all_clocks]
 set worst [report_worst_slack_by_scene "routed, shift"]
 if {[dict get $worst hold] < 0} {
-    eco_round { repair_timing -hold -hold_margin $hold_margin }
+    eco_round { repair_timing -hold {*}$hold_options }
     extract 6_eco_shift
     report_worst_slack_by_scene "after the shift round"
 } else {

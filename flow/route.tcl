@@ -13,7 +13,9 @@ report_worst_slack_by_scene "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_options [list -hold_margin $routed_hold_margin]
+run_hook route
+repair_timing -hold {*}$hold_options
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/reports/congestion_repair.rpt

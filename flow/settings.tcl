@@ -58,7 +58,8 @@ set memory_group_reach 12.0                 ;# um, pins closer than this share a
 
 # TIMING REPAIR
 set setup_margin 10                         ;# ps
-set hold_margin 5                           ;# ps
+set hold_margin 5                           ;# ps, on placement estimates at the tree
+set routed_hold_margin 1                    ;# ps, on global routes and extracted wires
 set port_register_spread 30                 ;# ps around the mean of the 131 core_clk port registers
 
 # ROUTING
