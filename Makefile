@@ -178,6 +178,7 @@ $(FLOW_DIR)/reports/final.done: $(FLOW_DIR)/final.def flow/report.tcl
 	  $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/reports/final_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/reports/final_$$mode.log; exit 1; }; \
 	  cat $(FLOW_DIR)/reports/final_$${mode}_timing.txt; \
 	done
+	cat $(FLOW_DIR)/reports/final_clocks.txt
 	touch $@
 
 # HAND-OFF VIEWS
@@ -201,6 +202,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds flow/views.tcl
 # The whole flow from synthesis to GDS, the sign-off command, and then each of the project's own checks,
 # named by their make targets. Every check runs even after a failure, and any failure fails the target.
 SIGNOFF_SCRIPTS ?=
+SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?= -j $(SIGNOFF_THREADS)
 
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done
 	status=0; \

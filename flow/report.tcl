@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/timing.tcl
 if {[info exists ::env(FLOW_SPEF)]} {
     read_spef $::env(FLOW_SPEF)
 } else {
@@ -41,6 +42,9 @@ close $table
 # PATHS AND CONSTRAINTS
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report_dir/${stage}_${flow_mode}_paths.txt
 check_setup -verbose > $report_dir/${stage}_${flow_mode}_check_setup.txt
+
+# CLOCK FIGURES
+if {$::clock_tree_built && $flow_mode eq "func"} { report_clock_figures $report_dir/${stage}_clocks.txt }
 
 # AREA
 report_design_area

@@ -145,18 +145,27 @@ proc repair_shift_hold {parasitics} {
 }
 
 # CLOCK FIGURES
-# Insertion and skew of each clock over its registers and memories in every scene, and the spread of
-# the core_clk port registers around their mean.
+# Insertion and skew of each clock in every scene, over its registers, over the memory clock pins, and over
+# both together, and the spread of the core_clk port registers around their mean. The memories are no
+# registers to the timer, so their clock pins are found in the layout.
 proc report_clock_figures {file} {
     set out [open $file w]
     puts $out [format "%-10s %-8s %-9s %6s %9s %13s %8s" clock corner sinks count min_ps insertion_ps skew_ps]
+    set memory_pins [lmap iterm [memory_clock_pins] { sta::find_pin [pin_name $iterm] }]
     foreach scene [sta::scenes] {
         foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-            set arrivals {registers {} memories {}}
+            set arrivals {registers {} memories {} all {}}
             foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
                 set time [clock_arrival $pin $clock $scene]
                 if {$time eq ""} continue
-                dict lappend arrivals [expr {[get_property [get_cells -of_objects $pin] is_macro] ? "memories" : "registers"}] $time
+                dict lappend arrivals registers $time
+            }
+            foreach pin $memory_pins {
+                set time [clock_arrival $pin $clock $scene]
+                if {$time ne ""} { dict lappend arrivals memories $time }
+            }
+            if {[llength [dict get $arrivals memories]]} {
+                dict set arrivals all [concat [dict get $arrivals registers] [dict get $arrivals memories]]
             }
             dict for {kind times} $arrivals {
                 if {![llength $times]} continue
