@@ -52,6 +52,7 @@ module shanxi_rlm_tb;
   localparam int MODE_RANDOM = 0;
   localparam int MODE_EDGES = 1;
   localparam int MODE_TIES = 2;
+  localparam int MODE_RISING = 3;
 
   localparam int FAULT_NONE = 0;
   localparam int FAULT_HEADER = 1;
@@ -314,6 +315,16 @@ module shanxi_rlm_tb;
           0, 1: value = {16'hFBB0, 16'h1230, 16'hFBB0, 16'h1230};
           2: value = {16'h0960, 16'h0640, 16'hFCE0, 16'h0C80};
           default: value = {16'hF6A0, 16'hF9C0, 16'h0320, 16'hF380};
+        endcase
+      end
+      // Forward samples are constant and reverse samples repeat -a, -a, 3a, 3a. The sums over
+      // the reverse stream then rise from lag 0 to lag 2 and fall after it, so lags 0 to 2 are
+      // the three largest and each enters the peak list at its head.
+      MODE_RISING: begin
+        case (lane)
+          0, 1: value = {16'h0000, 16'h0640, 16'h0000, 16'h0640};
+          2: value = {16'h0000, 16'hFC00, 16'h0000, 16'hFC00};
+          default: value = {16'h0000, 16'h0C00, 16'h0000, 16'h0C00};
         endcase
       end
       default: value = hash;
@@ -1091,14 +1102,15 @@ module shanxi_rlm_tb;
   longint sequence_word0 = 0;
   longint sequence_cycle0 = 0;
 
+  // The capture phase covers the wait for the first beat, so BUSY with phase 0 is only seen
+  // in the last cycle of a sequence, before DONE or ABORTED shows.
   function automatic int progress(input logic [31:0] status, input int snapshots);
     if (!status[STATUS_BUSY])
       return 3 * snapshots;
     case (status[4:3])
       2'd1: return 3 * int'(status[15:8]);
       2'd2: return 3 * int'(status[15:8]) + 1;
-      2'd3: return 3 * snapshots - 1;
-      default: return 3 * int'(status[15:8]) - 1;
+      default: return 3 * snapshots - 1;
     endcase
   endfunction
 
@@ -1210,6 +1222,9 @@ module shanxi_rlm_tb;
     end
   endfunction
 
+  // Sequences run only for their peak list leave the accumulator window unread, to save time.
+  bit lags_checked = 1;
+
   task automatic read_results();
     logic [31:0] low;
     logic [31:0] high;
@@ -1232,7 +1247,7 @@ module shanxi_rlm_tb;
       reg_read(ADDR_PEAK + 16'(16 * i + 8), high);
       read_peak_mag[i] = {high[15:0], low};
     end
-    for (int k = 0; k < LAGS; k++) begin
+    for (int k = 0; k < LAGS && lags_checked; k++) begin
       reg_read(ADDR_ACC + 16'(16 * k), low);
       reg_read(ADDR_ACC + 16'(16 * k + 4), high);
       read_re[k] = longint'($signed({high[15:0], low}));
@@ -1249,7 +1264,7 @@ module shanxi_rlm_tb;
   function automatic int compare_results(input bit report);
     int wrong;
     wrong = 0;
-    for (int k = 0; k < LAGS; k++)
+    for (int k = 0; k < LAGS && lags_checked; k++)
       if (read_re[k] != acc_re[k] || read_im[k] != acc_im[k]) begin
         if (report && wrong < 4)
           miss($sformatf("lag %0d is (%0d, %0d), expected (%0d, %0d)", k, read_re[k], read_im[k],
@@ -1562,6 +1577,24 @@ module shanxi_rlm_tb;
       expect_rerelease($sformatf("after lane %0d reset", lane));
     end
 
+    // LANE RESETS IN TEST MODE
+    // test_mode passes each raw reset around its synchronizer, so the lanes must lose
+    // lock while the pins are low, as in functional mode.
+    wait_core_cycles(random_range(100, 400));
+    clear_irq_status();
+    test_mode = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      lane_rst_n[lane] = 1'b0;
+    #(LANE_RESET_CYCLES * lane_period);
+    reg_expect(ADDR_LINK_STATUS, 32'h0, 32'hFF, "locks in test mode with the lane resets low");
+    for (int lane = 0; lane < 4; lane++)
+      lane_rst_n[lane] = 1'b1;
+    test_mode = 1'b0;
+    expect_link_dropped(20, "lane resets in test mode");
+    reg_expect(ADDR_IRQ_STATUS, 32'h4, 32'h4, "LINK_DROP after lane resets in test mode");
+    clear_irq_status();
+    expect_rerelease("after lane resets in test mode");
+
     // CORE RESET ALONE
     wait_core_cycles(random_range(100, 400));
     fork
@@ -1700,17 +1733,41 @@ module shanxi_rlm_tb;
     wait_core_cycles(400);
     set_fault(1, FAULT_NONE, 0, 0, 1);
     set_fault(2, FAULT_NONE, 0, 0, 1);
+    block = reference_block() + 8;
+    for (int i = 0; i < 4; i++)
+      set_fault(i, FAULT_HEADER, block, block + 199, 5);
+    wait_core_cycles(700);
+    for (int i = 0; i < 4; i++)
+      set_fault(i, FAULT_NONE, 0, 0, 1);
     if (streams_ended != ended)
-      miss("15 bad headers in 64 or one missing pilot dropped the link");
+      miss("sparse bad headers or one missing pilot dropped the link");
     reg_expect(ADDR_LINK_STATUS, 32'h0FF, 32'hFFF, "locks kept through sparse errors");
     reg_expect(ADDR_IRQ_STATUS, 0, 32'h4, "no LINK_DROP from sparse errors");
 
     // TWO MISSING PILOTS
+    // After the loss one pilot is let through and the next is taken away again, so every
+    // lane must restart its search from a later pilot.
     block = (reference_block() / 32 + 1) * 32;
-    set_fault(0, FAULT_PILOT, block, block + 63, 1);
+    for (int i = 0; i < 4; i++)
+      set_fault(i, FAULT_PILOT, block, block + 63, 1);
     expect_link_dropped(600, "two missing pilots");
-    set_fault(0, FAULT_NONE, 0, 0, 1);
-    expect_drop_cause(12, "two missing pilots on lane 0");
+    for (int i = 0; i < 4; i++)
+      set_fault(i, FAULT_PILOT, block + 96, block + 127, 1);
+    reg_read(ADDR_DROP_CAUSE, value);
+    if (value[15:12] == 0 || value[11:0] != 0)
+      miss($sformatf("two missing pilots: DROP_CAUSE %h", value));
+    reg_expect(ADDR_IRQ_STATUS, 32'h4, 32'h4, "LINK_DROP after two missing pilots");
+    while (reference_block() < block + 80)
+      @(negedge core_clk);
+    reg_expect(ADDR_LINK_STATUS, 32'h00F, 32'h0FF, "multiblock lock lost on every lane");
+    while (reference_block() < block + 180) begin
+      reg_read(ADDR_LINK_STATUS, value);
+      if (value[7:4] != 0)
+        miss($sformatf("multiblock lock at block %0d with one pilot in three: LINK_STATUS %h",
+                       reference_block(), value));
+    end
+    for (int i = 0; i < 4; i++)
+      set_fault(i, FAULT_NONE, 0, 0, 1);
     check_irq_pin("multiblock lock lost");
     clear_irq_status();
     expect_rerelease("after multiblock lock loss");
@@ -1853,9 +1910,10 @@ module shanxi_rlm_tb;
     check_irq_pin("abort");
     clear_irq_status();
     expect_rerelease("after a drop in capture");
-    checked_sequence(0, 0, 1'b1);
 
     // LINK DROP DURING CORRELATION
+    // This sequence must capture from its first beat 0 after the abort, and a drop once its
+    // samples are in the memories must not abort it.
     start_sequence(0, 0);
     do
       poll_status(status);
@@ -1865,7 +1923,8 @@ module shanxi_rlm_tb;
     follow_sequence(1, 3, 60000, status);
     if (status[2:0] != 3'b010)
       miss($sformatf("STATUS %h after a drop in correlation, expected DONE alone", status));
-    check_sequence(256, 1, 1'b0);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1, 32'h3, "DONE without ABORT");
+    check_sequence(256, 1, 1'b1);
     if (streams_started == count_before || !stream_on)
       miss("no release after the drop in correlation");
   endtask
@@ -1880,7 +1939,9 @@ module shanxi_rlm_tb;
     checked_sequence(0, 0, 1'b1);
     set_data_mode(MODE_TIES);
     wait_core_cycles(200);
-    checked_sequence(1, 1, 1'b0);
+    lags_checked = 1'b0;
+    checked_sequence(1, 0, 1'b0);
+    lags_checked = 1'b1;
     if (peak_lag[1] != peak_lag[0] + 4 || peak_lag[3] != peak_lag[0] + 12)
       miss($sformatf("tie pattern gave peaks at %0d %0d %0d %0d", peak_lag[0], peak_lag[1],
                      peak_lag[2], peak_lag[3]));
@@ -1970,6 +2031,8 @@ module shanxi_rlm_tb;
     check_irq_pin("LINK_UP cleared");
     for (int p = 0; p < 4; p++)
       phase_seen[p] = 1'b0;
+    set_data_mode(MODE_RISING);
+    wait_core_cycles(200);
     start_sequence(0, 1);
     do begin
       poll_status(status);
@@ -1997,14 +2060,17 @@ module shanxi_rlm_tb;
     irq_cycle = core_cycle;
     if (status[2:0] != 3'b010)
       miss($sformatf("STATUS %h after the sequence, expected DONE alone", status));
+    lags_checked = 1'b0;
     check_sequence(256, 2, 1'b0);
+    lags_checked = 1'b1;
+    if (peak_lag[0] != 2 || peak_lag[1] != 1 || peak_lag[2] != 0 || peak_lag[3] != 3)
+      miss($sformatf("rising pattern gave peaks at %0d %0d %0d %0d", peak_lag[0], peak_lag[1],
+                     peak_lag[2], peak_lag[3]));
+    set_data_mode(MODE_RANDOM);
     reg_write(ADDR_CAPLEN, 0);
     reg_write(ADDR_SNAPSHOTS, 0);
     reg_write(ADDR_START, 1);
     reg_expect(ADDR_STATUS, 32'h1, 32'h7, "DONE cleared by START");
-    do
-      reg_read(ADDR_STATUS, status);
-    while (status[STATUS_BUSY]);
 
     // SYSREF DURING THE RELEASE COUNTDOWN
     sysref_echo = 1'b1;
