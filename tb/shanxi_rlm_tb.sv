@@ -2063,9 +2063,10 @@ module shanxi_rlm_tb;
     lags_checked = 1'b0;
     check_sequence(256, 2, 1'b0);
     lags_checked = 1'b1;
-    if (peak_lag[0] != 2 || peak_lag[1] != 1 || peak_lag[2] != 0 || peak_lag[3] != 3)
-      miss($sformatf("rising pattern gave peaks at %0d %0d %0d %0d", peak_lag[0], peak_lag[1],
-                     peak_lag[2], peak_lag[3]));
+    if (read_peak_lag[0] != 2 || read_peak_lag[1] != 1 || read_peak_lag[2] != 0
+        || read_peak_lag[3] != 3)
+      miss($sformatf("rising pattern gave peaks at %0d %0d %0d %0d", read_peak_lag[0],
+                     read_peak_lag[1], read_peak_lag[2], read_peak_lag[3]));
     set_data_mode(MODE_RANDOM);
     reg_write(ADDR_CAPLEN, 0);
     reg_write(ADDR_SNAPSHOTS, 0);
