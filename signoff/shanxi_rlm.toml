@@ -93,3 +93,14 @@ reason = "a reset's assertion reaches the other domain of each elastic buffer on
 scheme = "other"
 from = ["core_rst_n", "lane_rst_n*"]
 reason = "the reset synchronizer asserts its output at once, and the domain's registers, which have synchronous resets because scan flops have none, take it at their next edges; the reset is held for at least 96 core or 32 lane cycles, so a register that misses the first edge or goes metastable there is reset many edges before the release, which is synchronous"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rlm_compute"
+text = ["default: begin"]
+reason = "while the sequencer is active its phase is capture, correlate or peak, so the default arm for the idle code is never taken"
+
+[[coverage.exclude]]
+module = "rlm_compute"
+text = ["if (mem_req && !window_pending && active) begin"]
+reason = "the register block raises mem_req only the cycle after it saw the engine idle with no START pending, so the engine is never active when a window request arrives"
