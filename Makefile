@@ -260,9 +260,10 @@ clean:
 # What continuous integration runs on every landing: the sign-off command's source checks, the flow through
 # global placement with its equivalence proof, the early sign-off on the placed design, and the floorplan check
 # together with its failure on a damaged copy.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 12
 ci-signoff:
-	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci
 
 ci: ci-signoff ci-flow early check-floorplan check-floorplan-bad
 

@@ -358,7 +358,7 @@ Field notes
 Sequences
 =========
 
-A write of 1 to START.[0] while BUSY is 0 begins a sequence of S snapshots of N samples per stream, with S and N sampled at that moment. BUSY rises, DONE and ABORTED clear, and the power sums clear. Each snapshot waits for the next beat 0 while the link is up, captures N / 4 words per stream, and is correlated into the accumulators. After the last snapshot the peak pass runs, then DONE is set in STATUS and raised in IRQ_STATUS, and BUSY falls. BUSY stays 1 until DONE or ABORTED reads as 1, so a poll never sees a sequence that is neither busy nor ended.
+A write of 1 to START.[0] while BUSY is 0 begins a sequence of S snapshots of N samples per stream, with S and N sampled at that moment. BUSY rises, DONE and ABORTED clear, and the power sums clear. Each snapshot waits for the next beat 0 while the link is up, captures N / 4 words per stream, and is correlated into the accumulators. After the last snapshot the peak pass runs, then DONE is set in STATUS and raised in IRQ_STATUS, and BUSY falls. BUSY stays 1 until DONE or ABORTED reads as 1, so a poll never sees a sequence that is neither busy nor ended. In the one core cycle before DONE or ABORTED is set, STATUS reads BUSY = 1 with phase 0, which firmware takes as the end of the sequence.
 
 If the link drops during a capture (also while waiting for its first beat 0), the sequence aborts. BUSY falls, ABORTED is set, ABORT is raised, DONE is not raised and the results are invalid. A link drop during correlation or the peak pass does not abort, and the next capture waits for the link to come up again.
 
