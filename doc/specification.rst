@@ -77,6 +77,8 @@ The writer never stops on a full flag of its own. Its copy of the read pointer i
 
 The lane side keeps a sticky overflow status, counted only while the link is up. Its copy of the read pointer runs up to three words behind the reader, so a threshold of eight would read high whenever the true fill of an early lane reaches 6 or 7, which is normal at the chosen release delay. We set the bit only when the write pointer less the synchronized read pointer is eleven or more, which is certainly an overwrite of an unread word. It is a diagnostic and never drops the link. The core-side overflow bit in DROP_CAUSE is the one that counts.
 
+The core side cannot see an overflow that happens while core_clk is stopped. A stop longer than about 16 words less a lane's fill wraps the 4-bit core-side fill, and the link may then stay up and stream words from 16 words later. Only the lane-side overflow status shows this case. The core clock is not expected to stop while the link is up, and we list the case as a known weakness.
+
 
 Release
 =======
