@@ -33,3 +33,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - n/a
      - n/a
      - 6,459
+   * - ``port_and_hold_buffers``
+     - 0469fdb
+     - sign-off
+     - +41.7
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 6,591
