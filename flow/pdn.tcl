@@ -25,10 +25,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MEMORY GRID
+# MEMORY GRIDS
 # The memories have supply bars on M4 across their full width. The core M5 straps run over them and drop
-# vias onto every bar they cross.
-define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -grid_over_boundary
+# vias onto every bar they cross. A regfile is only 8.36 um wide, so at some phases of the core straps
+# one of its supplies met a single strap, which left 23 mV of drop at the east column. Each regfile gets
+# three strap pairs of its own.
+define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -pitch 2.7 -offset 0.7
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
+define_pdn_grid -name memories -macro -cells fakeram_256x128 -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
