@@ -24,14 +24,16 @@ proc eco_round {repairs} {
 }
 
 # FUNCTIONAL MODE
-set hold_options [list -hold_margin $routed_hold_margin]
+# Sign-off read hold and removal at FF up to 4.5 ps lower than this stage on input paths, so the ECO keeps
+# eco_hold_margin in hand and starts a round whenever an end has less.
+set hold_options [list -hold_margin $eco_hold_margin]
 run_hook eco
 extract 6_eco_func
 set worst [report_worst_slack_by_scene "routed"]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: $slew_misses slew and $cap_misses capacitance violations"
-if {[dict get $worst setup] < 0 || [dict get $worst hold] < 0 || $slew_misses || $cap_misses} {
+if {[dict get $worst setup] < 0 || [dict get $worst hold] < $eco_hold_margin || $slew_misses || $cap_misses} {
     eco_round {
         repair_design
         repair_timing -setup -setup_margin $setup_margin
@@ -47,7 +49,7 @@ if {[dict get $worst setup] < 0 || [dict get $worst hold] < 0 || $slew_misses ||
 read_sdc -mode shift $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_shift.sdc
 set_propagated_clock [all_clocks]
 set worst [report_worst_slack_by_scene "routed, shift"]
-if {[dict get $worst hold] < 0} {
+if {[dict get $worst hold] < $eco_hold_margin} {
     eco_round { repair_timing -hold {*}$hold_options }
     extract 6_eco_shift
     report_worst_slack_by_scene "after the shift round"

@@ -13,10 +13,11 @@ source $flow_dir/pins.tcl
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which no later repair may remove or resize. The
 # functional constraints hold test_mode and scan_en by case analysis, and buffer_ports passes over such
-# inputs, so those two are buffered one by one.
+# inputs, so those two are buffered one by one. Their nets reach every scan flop, and a small buffer that
+# no repair may resize left the first branch of scan_en over the slew limit.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port {test_mode scan_en} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+    insert_buffer -buffer_cell $test_port_buffer -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_port -net_name ${port}_port
 }
 set port_buffers {}

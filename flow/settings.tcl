@@ -41,6 +41,7 @@ set sync_first_stage {*.stage1*}           ;# first register of every synchroniz
 # PLACEMENT
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R
+set test_port_buffer BUFx12f_ASAP7_75t_R    ;# test_mode and scan_en reach every scan flop
 set place_seed 1
 
 # CLOCK TREE
@@ -59,7 +60,8 @@ set memory_group_reach 12.0                 ;# um, pins closer than this share a
 # TIMING REPAIR
 set setup_margin 10                         ;# ps
 set hold_margin 5                           ;# ps, on placement estimates at the tree
-set routed_hold_margin 1                    ;# ps, on global routes and extracted wires
+set routed_hold_margin 1                    ;# ps, on global routes
+set eco_hold_margin 5                       ;# ps, on extracted wires
 set port_register_spread 30                 ;# ps around the mean of the 131 core_clk port registers
 
 # ROUTING

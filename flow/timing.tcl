@@ -146,16 +146,19 @@ proc repair_shift_hold {parasitics} {
 
 # CLOCK FIGURES
 # Insertion and skew of each clock in every scene, over its registers, over the memory clock pins, and over
-# both together, and the spread of the core_clk port registers around their mean. The memories are no
-# registers to the timer, so their clock pins are found in the layout.
+# both together, and the spread of the core_clk port registers around their mean. The timer takes the
+# memories' clk and rclk pins for register clocks but not wclk, so all 20 are found in the layout and kept
+# apart from the flops.
 proc report_clock_figures {file} {
     set out [open $file w]
     puts $out [format "%-10s %-8s %-9s %6s %9s %13s %8s" clock corner sinks count min_ps insertion_ps skew_ps]
     set memory_pins [lmap iterm [memory_clock_pins] { sta::find_pin [pin_name $iterm] }]
+    set memory_names [lmap pin $memory_pins { get_full_name $pin }]
     foreach scene [sta::scenes] {
         foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
             set arrivals {registers {} memories {} all {}}
             foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+                if {[get_full_name $pin] in $memory_names} continue
                 set time [clock_arrival $pin $clock $scene]
                 if {$time eq ""} continue
                 dict lappend arrivals registers $time
