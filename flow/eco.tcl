@@ -24,8 +24,8 @@ proc eco_round {repairs} {
 }
 
 # FUNCTIONAL MODE
-# Sign-off read hold and removal at FF up to 4.5 ps lower than this stage on input paths, so the ECO keeps
-# eco_hold_margin in hand and starts a round whenever an end has less.
+# Sign-off reads hold and removal at FF on some input paths several ps lower than this stage, so the ECO
+# keeps eco_hold_margin in hand and starts a round whenever an end has less.
 set hold_options [list -hold_margin $eco_hold_margin]
 run_hook eco
 extract 6_eco_func
