@@ -42,3 +42,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,591
+   * - ``regfile_straps``
+     - a694f40
+     - quick sign-off
+     - +85.7
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 6,613
