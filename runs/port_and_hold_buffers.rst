@@ -73,18 +73,9 @@ Timing of the final layout on extracted parasitics, from the stage logs::
     after the shift round: fast setup wns 6576.9 tns 0.0 hold wns 4.7 tns 0.0
 
 All 510 switching ports have a buffer of their own, and the Gray bus check still finds no buffer on the
-eight buses. The clock figures now list the 20 memory clock pins at SS and FF:
-
-=========  ======  =========  =====  ===========  ==============  ========
-Clock      Corner  Sinks      Count  Earliest ps  Insertion ps    Skew ps
-=========  ======  =========  =====  ===========  ==============  ========
-core_clk   SS      registers   5656        237.2           289.8      52.7
-core_clk   SS      memories      20        264.0           289.8      25.9
-core_clk   SS      both        5676        237.2           289.8      52.7
-core_clk   FF      registers   5656        127.6           154.4      26.7
-core_clk   FF      memories      20        133.5           154.4      20.9
-core_clk   FF      both        5676        127.6           154.4      26.7
-=========  ======  =========  =====  ===========  ==============  ========
+eight buses. The clock figures now list the 20 memory clock pins at SS and FF. In this run the register
+rows still held the 14 clk and rclk pins, which the timer takes for register clocks, so the corrected
+figures stand in the record "Regfile supply straps".
 
 Sign-off
 --------
