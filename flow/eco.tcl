@@ -49,8 +49,36 @@ if {[dict get $worst setup] < 0 || [dict get $worst hold] < $eco_hold_margin || 
 read_sdc -mode shift $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_shift.sdc
 set_propagated_clock [all_clocks]
 set worst [report_worst_slack_by_scene "routed, shift"]
-if {[dict get $worst hold] < $eco_hold_margin} {
-    eco_round { repair_timing -hold {*}$hold_options }
+
+# SCAN INPUTS
+# On the paths from the scan inputs sign-off read hold at FF 14 ps lower than this session (-1.7 against
+# +12.4 ps into the first flop of chain 3), so each first SI pin with less than scan_in_hold_margin here
+# gets one delay cell in front of it.
+set scan_in_ends {}
+foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -group_path_count 100 -endpoint_path_count 1] {
+    if {[sta::time_sta_ui [$path slack]] < $scan_in_hold_margin} {
+        lappend scan_in_ends [get_full_name [$path pin]]
+    }
+}
+puts "eco: [llength $scan_in_ends] scan input ends under $scan_in_hold_margin ps of hold"
+
+proc pad_scan_inputs {ends} {
+    set index 0
+    foreach end $ends {
+        set inst [$::block findInst [string range $end 0 [expr {[string last / $end] - 1}]]]
+        set location [$inst getLocation]
+        insert_buffer -buffer_cell $::hold_delay_cell -load_pins [list [get_pins $end]] \
+            -location [lmap value $location { expr {$value / double($::dbu)} }] \
+            -buffer_name scan_in_hold_$index -net_name scan_in_hold_$index
+        incr index
+    }
+}
+
+if {[dict get $worst hold] < $eco_hold_margin || [llength $scan_in_ends]} {
+    eco_round {
+        pad_scan_inputs $::scan_in_ends
+        repair_timing -hold {*}$hold_options
+    }
     extract 6_eco_shift
     report_worst_slack_by_scene "after the shift round"
 } else {

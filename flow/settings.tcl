@@ -62,6 +62,8 @@ set setup_margin 10                         ;# ps
 set hold_margin 5                           ;# ps, on placement estimates at the tree
 set routed_hold_margin 1                    ;# ps, on global routes
 set eco_hold_margin 5                       ;# ps, on extracted wires
+set scan_in_hold_margin 20                  ;# ps, on the scan input paths in the ECO's shift round
+set hold_delay_cell HB1xp67_ASAP7_75t_R
 set port_register_spread 30                 ;# ps around the mean of the 131 core_clk port registers
 
 # ROUTING
