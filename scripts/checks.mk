@@ -3,7 +3,9 @@
 # the placed one until then, and fails when that layout is missing rather than building it. Every check has
 # a damaged case under tests/cases, whose target passes only when the check fails and reports each planted
 # fault.
-SIGNOFF_SCRIPTS := check-gray-buses check-clock-targets check-vt-share check-scan-shift
+LAYOUT_CHECKS := check-gray-buses check-clock-targets check-vt-share check-scan-shift
+SIMULATION_CHECKS := check-four-state check-random-start
+SIGNOFF_SCRIPTS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS)
 CHECK_DIR := $(BUILD)/checks
 CHECK_DB ?= $(if $(wildcard $(FLOW_DIR)/final.odb),$(FLOW_DIR)/final.odb,$(FLOW_DIR)/3_2_detail_place.odb)
 CHECK_SPEF ?=
@@ -14,11 +16,11 @@ CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_DIR) CHECK_SPEF=$(
 	CHECK_CLOCKS="$(CLOCK_PORTS)"
 CLOCK_TARGET_RUNS := $(addprefix check-clock-targets-,$(CHECK_CORNERS))
 
-.PHONY: checks checks-bad $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) $(CLOCK_TARGET_RUNS)
+.PHONY: checks checks-bad $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(LAYOUT_CHECKS)) $(CLOCK_TARGET_RUNS)
 
 checks: $(SIGNOFF_SCRIPTS)
 
-checks-bad: $(addsuffix -bad,$(SIGNOFF_SCRIPTS))
+checks-bad: $(addsuffix -bad,$(LAYOUT_CHECKS))
 
 # $(call run_check,NAME,ENVIRONMENT,SCRIPT): prints the report, keeps the session in NAME.log, and fails
 # unless the script ends well with a PASS line.
@@ -82,3 +84,13 @@ check-scan-shift-bad:
 	-$(call run_check,scan_shift_bad,$(SCAN_ENV) CHECK_OUT=$(CHECK_DIR)/scan_bad \
 	  CHECK_DAMAGE=tests/cases/scan_shift_damage.tcl,scripts/scan_shift.tcl)
 	$(call run_bad,scan_shift_bad,tests/cases/scan_shift_damage.tcl)
+
+# SIMULATION CHECKS
+# A short four-state run of the testbench in which no control output may be unknown once the resets have
+# acted, and the same test from an all-ones and four random start states of the block. They have no damaged
+# case here; both were seen to fail on a scratch copy whose dpd_valid took a register with no reset.
+check-four-state:
+	tools/sim_four_state.sh
+
+check-random-start:
+	tools/sim_random_start.sh
