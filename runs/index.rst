@@ -51,3 +51,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,613
+   * - ``signoff_pass``
+     - b2fd05c
+     - sign-off, SIGNOFF PASS
+     - +85.7
+     - 0
+     - +3.7 (FF, shift)
+     - 0
+     - 0
+     - 6,613

@@ -1,0 +1,16 @@
+name,figure,value
+shanxi_rlm,bench_release_latency_cycles,4
+shanxi_rlm,bench_snapshot_cycles,527789
+shanxi_rlm,cell_area_um2,6613.37
+shanxi_rlm,core_area_um2,35149.5
+shanxi_rlm,die_area_um2,36013.8
+shanxi_rlm,excepted_endpoints,6896
+shanxi_rlm,exceptions,22
+shanxi_rlm,hold_slack_ns,0.00365
+shanxi_rlm,max_delays_ns,0.85
+shanxi_rlm,period_ns,0.941
+shanxi_rlm,power_mw,114.494
+shanxi_rlm,setup_slack_ns,0.085689
+shanxi_rlm,synth_cells,38638
+shanxi_rlm,timed_endpoints,40565
+shanxi_rlm,wire_length_um,366536
