@@ -88,13 +88,13 @@ One chip reset pulse of at least 90.3 ns serves all three. Each reset may also b
 Power
 =====
 
-The estimated power at SS is 64 mW, of which 44 mW are the memories (4 mW per capture memory and 2 mW per regfile, all active) and about 20 mW the standard cells. That is about 102 mA per rail at 0.63 V. The block's own static drop from its M9 pins is estimated at about 5 mV against its limit of 3% (18.9 mV). The chip grid's drop to those pins adds to it, so the top must keep its own share of the supply budget on top of the block's 3%.
+The signed-off run (``runs/signoff_pass.rst``) measured 114.5 mW at SS on the ``workload`` run of the testbench, of which 97.7 mW are the memories' own Liberty power and the rest the standard cells. The static drop from the block's M9 pins, with 4 mW added for each capture memory and 2 mW for each regfile, all active, was 16.2 mV (2.56%) on VSS against the limit of 3% (18.9 mV). Both figures rest on the memories' typical-only views and are estimates. The chip grid's drop to the M9 pins adds to the block's, so the top must keep its own share of the supply budget on top of the block's 3%.
 
 
 Hand-off views
 ==============
 
-All views will come from the signed-off run, or from the best routed run if sign-off is not reached, and will say which. None exists yet.
+``make views`` writes every view under ``build/views/`` from the signed-off layout (``build/flow/final.odb``, commit b2fd05c). The views are built files and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -105,21 +105,21 @@ All views will come from the signed-off run, or from the best routed run if sign
      - Status
    * - GDS
      - Layout of ``shanxi_rlm`` with the memories as instances
-     - Not yet available
+     - Written by ``make views``
    * - LEF
      - Abstract with pins, the M9 supply straps and obstructions on M1 to M9
-     - Not yet available
+     - Written by ``make views``
    * - Liberty
      - Extracted timing model at SS, TT and FF, each corner written on its own, from constraints without driving cells
-     - Not yet available
+     - Written by ``make views``
    * - Netlist
      - Final Verilog netlist with the scan chains stitched
-     - Not yet available
+     - Written by ``make views``
    * - SPEF
      - Parasitics of the routed block at each corner
-     - Not yet available
+     - Written by ``make views``
    * - SDC
      - Constraints of the functional and shift modes, with the budgets above
-     - Not yet available
+     - Written by ``make views``
 
-Available now are the RTL port list and this note. The memories' timing rests on their typical-only views, so every figure through a memory pin in these views will be an estimate.
+The memories' timing rests on their typical-only views, so every figure through a memory pin in these views is an estimate.

@@ -471,21 +471,23 @@ The memory pins are all on the long west edge of each macro, in M4 (267 on a cap
 Measured figures
 ----------------
 
-This table is filled from the first synthesis and the first routed run.
+These figures come from the signed-off run of commit b2fd05c (``runs/signoff_pass.rst``) and from the project's checks on its layout. They replace the estimates above.
 
-==================================  ==================
+==================================  ==============================================
 Figure                              Measured
-==================================  ==================
-Standard cells after synthesis      not yet measured
-Flops (lane, core, ``hclk``)        not yet measured
-Standard-cell area (µm²)            not yet measured
-Core and die (µm)                   not yet measured
-Gray bus delay d, SS and FF (ps)    not yet measured
-Spread Δd (ps)                      not yet measured
-Release window (core cycles)        not yet measured
-Power at SS (mW)                    not yet measured
-Static IR drop (mV)                 not yet measured
-==================================  ==================
+==================================  ==============================================
+Standard cells after synthesis      38,620 (9,366 registers)
+Flops (lane, core, ``hclk``)        3,600, 5,642, 124 (scan chains)
+Standard-cell area (µm²)            6,613 placed, 44,365 cells with taps
+Core and die (µm)                   265.68 × 132.30 core, 267.84 × 134.46 die (36,014 µm²)
+Utilization                         56.1% (cells, taps and memories over the core)
+Gray bus delay d, SS (ps)           230 to 352 write pointers, 334 to 428 read pointers
+Spread across a bus, SS (ps)        53 to 94
+Power at SS (mW)                    114.5, of which 97.7 in the memories (estimate)
+Static IR drop (mV)                 16.2 on VSS (2.56%), 12.0 on VDD (1.90%) (estimate)
+==================================  ==============================================
+
+The Gray bus delays include the source clock insertion. The latency run passes at RBD = 26 for every skew from 0 to 4 words, so the measured spread leaves the window of the table above intact. The outline is that of the frozen RTL (commit 1c15bbc).
 
 
 Power grid and IR drop
