@@ -2,7 +2,7 @@
 Shanxi-RLM design review
 =========================
 
-These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. None of these has passed yet, so the table records what will be run, not a result.
+These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run named here passed in the signed-off run of commit b2fd05c (``runs/signoff_pass.rst``).
 
 Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state) and ``link_errors`` (lock loss, underflow and drops during capture), plus short runs for single cases.
 
@@ -27,7 +27,7 @@ First review
    * - DR2
      - A lane writer that stops on its own full flag sees eight words at four words of skew while the reader still waits for the latest lane. It drops a word, so lanes mix sample times, or flags a false overflow at every link-up.
      - serious
-     - The writer never stops on its own flag. Overflow that drops the link is judged on the core side with the exact read pointer. The lane-side status counts only after release and is a diagnostic, because it still reads high at normal fills.
+     - The writer never stops on its own flag. Overflow that drops the link is judged on the core side with the exact read pointer. The lane-side status counts only after release and is a diagnostic. Its copy of the read pointer is up to three words late, so it is set only at a late fill of eleven, which only a certain overwrite gives.
      - ``latency`` at skews 0 and 4 words, with no core-side overflow and every beat checked against the model
    * - DR3
      - With the give-up at seven words plus the phase and quantization terms, the release window that works after every reset shrank to about 2 core cycles at four words of skew.
@@ -57,7 +57,7 @@ First review
    * - DR8
      - The ``core_clk`` port registers lie at both ends of the die. An 80 ps tree leaves the SYSREF flop about 79 ps from the mean, over the 47 ps that sign-off allows for port registers.
      - serious
-     - The 131 port registers get a balanced branch and a target of 30 ps from their mean at SS and FF.
+     - The 131 port registers get a target of 30 ps from their mean at SS and FF. The planned tree met it without a branch of their own (6.9 ps at SS, 6.3 ps at FF), so none was built.
      - Sign-off clock check, and the project's port-skew script
    * - DR9
      - In shift mode the test clock reaches both ends of each crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF, and hold repair would load the Gray buses.
