@@ -320,7 +320,7 @@ Clock                             Source           Period    Setup / hold margin
 All six are mutually asynchronous. Setup and hold are timed at SS with 5% OCV, and hold also at FF. The typical-only SRAM views carry a 10% derate, so every slack that runs through a memory pin is an estimate. Every clock must have an insertion delay of at most 350 ps and a skew of at most 80 ps within its domain.
 
 * ``core_clk`` is one tree from the middle of the north edge. It reaches about 6,000 flops and 20 macro clock pins (8 capture memories, and ``rclk`` and ``wclk`` on each of the six regfiles).
-* The 131 port registers of ``core_clk`` (the SYSREF flop at the west edge, and the 130 DPD output registers at the east edge) get a balanced branch of their own. Their arrivals must lie within 30 ps of their mean at SS and at FF. An ordinary 80 ps tree would leave the SYSREF flop about 79 ps from the mean, over the 47 ps (5% of the period) that sign-off allows for port registers.
+* The 131 port registers of ``core_clk`` (the SYSREF flop at the west edge, and the 130 DPD output registers at the east edge) must arrive within 30 ps of their mean at SS and at FF. The planned tree met this without a branch of their own (6.9 ps at SS, 6.3 ps at FF in the signed-off run), so none was built. An ordinary 80 ps tree would leave the SYSREF flop about 79 ps from the mean, over the 47 ps (5% of the period) that sign-off allows for port registers.
 * Each lane tree is local to its lane band, and the ``hclk`` tree to the north strip.
 * The memories need 50 ps of input hold at every corner. Their clock pins hang on the register tree one level above the leaves, so they arrive one buffer delay before the registers that drive them. The remaining hold is repaired in the pin channels, with room for a few delay cells per input. This costs the write paths about 40 ps, and they have several hundred picoseconds to spare (estimate).
 
