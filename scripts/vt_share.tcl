@@ -4,20 +4,7 @@ set block [ord::get_db_block]
 if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }
 set dbu [$block getDbUnitsPerMicron]
 
-# RESULTS
-set report [open $::env(CHECK_REPORT) w]
-set failures {}
-proc say {text} { puts $text; puts $::report $text }
-proc fail {text} { lappend ::failures $text }
-proc finish {check passed} {
-    if {[llength $::failures] > 0} {
-        say "FAIL $check: [join $::failures {; }]"
-        close $::report
-        exit 1
-    }
-    say "PASS $check: $passed"
-    close $::report
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # COUNTS
 # Taps, fill and decap cells carry no logic and are left out of the shares. Taps still count as area.
