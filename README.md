@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's source checks (lock, design, bench), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL, the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. It took about 30 minutes on this machine, most of it in the mutant runs.
+It runs the sign-off command's source checks (lock, design, bench), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL, the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. It took about 12 minutes on this machine from a clean checkout, with the mutant runs on twelve jobs.
 
 `make signoff` rebuilds the block from synthesis to GDS (clock trees, routing, ECO, fill, GDS merge), runs the whole sign-off and the project's own checks (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain). `make views` writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/views/`. `build/` may be a link to a cache folder.
 
