@@ -433,6 +433,8 @@ Outline
 
 The outline is a 2:1 rectangle with its long side west to east. The core height is sqrt(36,700 / 2) = 135.5 µm, which rounds down to 135.0 µm (250 double rows of 0.54 µm), and the width follows as 271.9 µm. A margin of 1.08 µm (four rows) on every side gives the die.
 
+The same derivation on the frozen netlist (commit 1c15bbc), with 6,062 µm² of cells after the scan swap and 12,921 µm² of memories, gave a core of 265.68 × 132.30 µm and a die of 267.84 × 134.46 µm (36,014 µm²). That outline is now fixed in the flow settings, so a later netlist changes the utilization and never the block's edge. The floorplan stage prints the utilization of the netlist it reads and stops if the memory rows no longer fit the core. The die area is a sign-off goal of at most 36,014 µm².
+
 ============  ====================  ==============
 Item          Estimate              Measured
 ============  ====================  ==============

@@ -36,9 +36,11 @@ foreach library [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_area [expr {($cell_area + $memory_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# The outline is frozen, so a later netlist changes the utilization, never the block's edge.
+if {abs([snap $core_height $row_height] - $core_height) > 1e-6 || abs([snap $core_width $site_width] - $core_width) > 1e-6} {
+    error [format "floorplan: core %.2f x %.2f um is off the %.3f um row and %.3f um site grid" $core_width $core_height $row_height $site_width]
+}
+set utilization [expr {($cell_area + $memory_area) / ($core_width * $core_height)}]
 
 set capture_master [[lindex $captures 0] getMaster]
 set regfile_master [[lindex $regfiles 0] getMaster]
@@ -48,7 +50,11 @@ set regfile_height [microns [$regfile_master getHeight]]
 set macro_span [expr {$west_band + 8 * $capture_width + 4 * $capture_channel + $regfile_channel + 2 * $regfile_width
                     + $regfile_column_channel + $east_logic_min}]
 if {$macro_span > $core_width || 3 * $regfile_height > $core_height - 2 * $row_height} {
-    error [format "floorplan: core %.2f x %.2f um is too small for the macro rows (%.2f um wide)" $core_width $core_height $macro_span]
+    error [format "floorplan: the memories no longer fit the frozen core %.2f x %.2f um (macro rows %.2f um wide, regfile columns %.2f um high)" \
+        $core_width $core_height $macro_span [expr {3 * $regfile_height}]]
+}
+if {$utilization >= 1.0} {
+    error [format "floorplan: cells and memories take %.1f%% of the frozen core" [expr {100 * $utilization}]]
 }
 
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -58,8 +64,8 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $memory_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%% (%.0f%% at the freeze)" \
+    $cell_area $memory_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 
 # CAPTURE ROW
 # Memories sit on the south core edge, so no short rows below them go without taps. Each pair faces

@@ -8,8 +8,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # FLOORPLAN
-set core_utilization 0.54                   ;# cells after the scan swap, and memories, over the core
-set core_aspect 2.0                         ;# width over height
+set core_width 265.68                       ;# um, frozen with the RTL, 54% start on its netlist
+set core_height 132.30                      ;# um, 245 rows
+set core_utilization 0.54                   ;# cells after the scan swap, and memories, over the core at the freeze
 set core_margin 1.08                        ;# die edge to core, four rows
 set west_band 42.0                          ;# lane receivers, buffers and release logic
 set capture_channel 7.29                    ;# pin channel shared by a face-to-face pair of capture memories

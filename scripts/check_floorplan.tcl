@@ -11,11 +11,10 @@ proc microns {value} { expr {double($value) / $::dbu} }
 
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
-set core_width [microns [$core dx]]
-set core_height [microns [$core dy]]
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $core_aspect) > 0.02 * $core_aspect} {
-    fail [format "core aspect %.3f, planned %.3f" $aspect $core_aspect]
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+if {abs($width - $core_width) > 0.001 || abs($height - $core_height) > 0.001} {
+    fail [format "core %.2f x %.2f um, frozen outline %.2f x %.2f um" $width $height $core_width $core_height]
 }
 set used 0.0
 set memories {}
@@ -24,11 +23,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend memories $inst }
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set utilization [expr {$used / ($core_width * $core_height)}]
+set utilization [expr {$used / ($width * $height)}]
 if {$utilization < $core_utilization - 0.01 || $utilization > $core_utilization + 0.06} {
     fail [format "utilization %.3f, planned %.3f (at most 6 points of repair growth)" $utilization $core_utilization]
 }
-puts [format "core %.2f x %.2f um, aspect %.3f, utilization %.3f" $core_width $core_height $aspect $utilization]
+puts [format "core %.2f x %.2f um, utilization %.3f" $width $height $utilization]
 
 # MEMORIES
 # All fourteen sit on the south core edge, within one M4 pitch, or on a regfile below them, in R0 or MY only. Capture

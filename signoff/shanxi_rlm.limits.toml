@@ -91,3 +91,10 @@ max = 530000
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 5
+
+# OUTLINE
+# Fixed at RTL freeze: the 2:1 outline that 54% starting utilization gives the frozen netlist
+# (core 265.68 x 132.30 um, die 267.84 x 134.46 um).
+[[goal]]
+figure = "die_area_um2"
+max = 36014

@@ -3,6 +3,7 @@
 # expect: lies_in_the_halo_of
 # expect: holds_[0-9]*_flops,_limit_500
 # expect: signal_routing_reaches_M8
+# expect: frozen_outline
 
 # A capture memory turned away from its pin channel
 foreach inst [$block getInsts] {
@@ -28,3 +29,4 @@ foreach inst [$block getInsts] {
 # Settings that no longer match the layout
 set scan_chain_limit 500
 set signal_layers M2-M8
+set core_width 270.00
