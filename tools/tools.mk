@@ -12,6 +12,7 @@ PNR_RUN = $(PNR_TOOL) -exit -no_init
 EQ_TOOL = eqcheck
 EQ_THREADS ?= 4
 EQ_WALL ?= 1800
+EQ_SCRIPT = tools/eqcheck_job.sh
 
 # PICTURES
 PICTURE_TOOL = openroad
@@ -32,9 +33,19 @@ SYNTH_PARAMETERS ?= $(if $(filter 2,$(LAG_LANES)),LAG_LANES=2,)
 SYNTH_SUMMARY = FLOW-040|SLVT
 
 # EQUIVALENCE JOB
-EQ_RUN = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) tools/eqcheck_job.sh
+EQ_RUN = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) $(EQ_SCRIPT)
 
 # LAYOUT HOOKS
 # Options that only the installed router takes, sourced by the stage of the same name.
 FLOW_HOOKS = tools/hooks
 FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# TOOLS PRESENT
+# Every command that a make target runs, checked before continuous integration starts.
+SIM_TOOL = poppy
+REQUIRED_TOOLS = make python3 verilator yosys klayout $(PICTURE_TOOL) $(SIGNOFF_TOOL) $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
+
+.PHONY: tools-present
+tools-present:
+	@missing=""; for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; echo "tools present: $(REQUIRED_TOOLS)"
