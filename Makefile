@@ -8,7 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 CLOCK_PORTS := lane_clk0 lane_clk1 lane_clk2 lane_clk3 core_clk hclk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -17,7 +17,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/setup.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow \
-	eqcheck early check-floorplan check-floorplan-bad picture clean FORCE
+	equivalence early check-floorplan check-floorplan-bad picture clean FORCE
 SHELL := /bin/bash
 
 all: place
@@ -181,31 +181,14 @@ $(FLOW_DIR)/reports/final.done: $(FLOW_DIR)/final.def flow/report.tcl
 	cat $(FLOW_DIR)/reports/final_clocks.txt
 	touch $@
 
-# HAND-OFF VIEWS
-# One session a corner, so each Liberty view holds its own corner's delays. The constraints are read without
-# the outside drivers, which the timing model would otherwise count into every arc.
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-
-views: $(VIEWS_DIR)/$(TOP).gds
-
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  $(TREE_ENV) FLOW_CORNERS=$$corner FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(TOP).spef
-	cp $(FLOW_DIR)/final.gds $@
-
 # SIGN-OFF
 # The whole flow from synthesis to GDS, the sign-off command, and then each of the project's own checks,
 # named by their make targets. Every check runs even after a failure, and any failure fails the target.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_ARGS ?= -j $(SIGNOFF_THREADS)
+SIGNOFF_ARGS ?= --record -j $(SIGNOFF_THREADS)
 
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done views
 	status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
@@ -221,12 +204,12 @@ ci-flow: $(FLOW_DIR)/3_1_global_place.odb
 	  grep "^check:" $(FLOW_DIR)/checks_$$mode.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # EQUIVALENCE
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
-$(EQ_DIR)/passed: $(FLOW_DIR)/3_1_global_place.v $(SYNTH_DIR)/$(TOP).v tools/eqcheck_job.sh
+$(EQ_DIR)/passed: $(FLOW_DIR)/3_1_global_place.v $(SYNTH_DIR)/$(TOP).v $(EQ_SCRIPT)
 	rm -f $@
 	EQ_DIR=$(EQ_DIR) EQ_TOP=$(TOP) EQ_NETLIST=$(FLOW_DIR)/3_1_global_place.v EQ_STAGES=$(SYNTH_DIR)/stages \
 	EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" EQ_CLOCKS="$(CLOCK_PORTS)" \
@@ -268,3 +251,4 @@ ci-signoff:
 ci: ci-signoff ci-flow early check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
+include flow/views.mk
