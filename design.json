@@ -109,7 +109,9 @@
       "+test=link_errors +seed=2",
       "+test=short",
       "+test=registers",
-      "+test=registers +seed=2"
+      "+test=registers +seed=2",
+      "+test=reset_sweep",
+      "+test=reset_sweep +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -407,6 +407,8 @@ module shanxi_rlm_tb;
   bit sysref_echo = 0;
   bit sysref_last = 0;
   longint sysref_edges [16] = '{default: 0};
+  longint sysref_blocks [16] = '{default: 0};    // multiblock boundary that each edge marks
+  longint sysref_pulse_block = 0;
   int sysref_edge_count = 0;
 
   function automatic void drive_sysref();
@@ -420,6 +422,7 @@ module shanxi_rlm_tb;
     else if ($realtime >= real'(sysref_next_block) * lane_period) begin
       sysref = 1'b1;
       sysref_high_left = 4;
+      sysref_pulse_block = sysref_next_block;
       sysref_next_block += 32;
       if (sysref_echo)
         sysref_extra_cycle = core_cycle + 6;
@@ -612,6 +615,7 @@ module shanxi_rlm_tb;
       core_reset_recent--;
     if (sysref && !sysref_last) begin
       sysref_edges[sysref_edge_count % 16] = core_cycle;
+      sysref_blocks[sysref_edge_count % 16] = sysref_pulse_block;
       sysref_edge_count++;
     end
     sysref_last = sysref;
@@ -833,6 +837,43 @@ module shanxi_rlm_tb;
     monitor_error_first = monitor_data_phase && hresp && !hreadyout;
     if (hready || !monitor_data_phase)
       monitor_data_phase = hresetn && hready && hsel && htrans[1];
+  end
+
+  // RESET OUTPUT RULES
+  // A reset that falls between two edges may miss the first edge of its clock at the flops
+  // with synchronous resets, so the outputs are held to their reset values from the second
+  // edge. irq follows the core reset through its synchronizer and output register.
+  longint core_fall_cycle = -1;
+  longint core_quiet_hclk = -1;
+  longint hresetn_fall_hclk = -1;
+
+  always @(negedge core_rst_n)
+    core_fall_cycle = core_cycle;
+
+  always @(negedge hresetn)
+    hresetn_fall_hclk = hclk_cycle;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n)
+      core_quiet_hclk = -1;
+    else if (checks_armed && core_fall_cycle >= 0 && core_cycle >= core_fall_cycle + 2) begin
+      if (dpd_valid || dpd_mb_start)
+        miss($sformatf("dpd_valid %b dpd_mb_start %b %0d core edges into a core reset", dpd_valid,
+                       dpd_mb_start, core_cycle - core_fall_cycle));
+      if (core_quiet_hclk < 0)
+        core_quiet_hclk = hclk_cycle;
+    end
+  end
+
+  always @(hclk_sample) begin
+    if (checks_armed && !hresetn && hresetn_fall_hclk >= 0 && hclk_cycle >= hresetn_fall_hclk + 2)
+      if (!hreadyout || hresp || irq)
+        miss($sformatf("hreadyout %b hresp %b irq %b %0d hclk edges into hresetn", hreadyout, hresp,
+                       irq, hclk_cycle - hresetn_fall_hclk));
+    if (checks_armed && !core_rst_n && core_quiet_hclk >= 0 && hclk_cycle >= core_quiet_hclk + 4
+        && irq)
+      miss($sformatf("irq high %0d hclk edges after the core reset took effect",
+                     hclk_cycle - core_quiet_hclk));
   end
 
   // WATCHDOG
@@ -1710,6 +1751,181 @@ module shanxi_rlm_tb;
                      LATE_WORD, late, first_late));
   endtask
 
+  // RESET SWEEP
+  localparam int SWEEP_STEPS = 12;
+  localparam longint SWEEP_WORDS = 70;
+
+  task automatic wait_lane_edge(input int lane);
+    case (lane)
+      0: @(posedge lane_clk[0]);
+      1: @(posedge lane_clk[1]);
+      2: @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+  endtask
+
+  task automatic restore_link_setup();
+    rbd_value = release_delay();
+    reg_write(ADDR_RBD, rbd_value);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1C);
+    reg_write(ADDR_CTRL, 1);
+  endtask
+
+  // SYSREF is held off until every lane is locked again, so the first SYSREF edge after that
+  // must release the multiblock it marks, from empty buffers and with the same latency.
+  task automatic sweep_release(input string what);
+    logic [31:0] value;
+    int count_before;
+    int first;
+    bit started;
+    longint enable_cycle;
+    wait_lane_locks();
+    reg_read(ADDR_LINK_STATUS, value);
+    if (value[11:0] != 12'h0FF)
+      miss($sformatf("%s: LINK_STATUS %h before the release", what, value));
+    clear_irq_status();
+    count_before = streams_started;
+    enable_cycle = core_cycle;
+    sysref_enable = 1'b1;
+    wait_stream_start(count_before, 300, started);
+    if (!started) begin
+      miss($sformatf("%s: no release at the first SYSREF edge", what));
+      show_link_state();
+      return;
+    end
+    first = -1;
+    for (int i = sysref_edge_count - 1; i >= 0 && i >= sysref_edge_count - 16; i--)
+      if (sysref_edges[i % 16] >= enable_cycle)
+        first = i;
+    if (first < 0 || sysref_edges[first % 16] + 1 + rbd_value != release_edge)
+      miss($sformatf("%s: release at edge %0d is not RBD cycles after the first SYSREF edge", what,
+                     release_edge));
+    else if (stream_word0 != sysref_blocks[first % 16])
+      miss($sformatf("%s: released block %0d, SYSREF marked block %0d", what, stream_word0,
+                     sysref_blocks[first % 16]));
+    while (stream_on && stream_n < SWEEP_WORDS)
+      @(negedge core_clk);
+    if (!stream_on)
+      miss($sformatf("%s: stream stopped at word %0d", what, stream_n));
+    reg_expect(ADDR_IRQ_STATUS, 32'h10, 32'h1F, $sformatf("%s: LINK_UP alone", what));
+    reg_expect(ADDR_DROP_CAUSE, 0, 32'h1FFFF, $sformatf("%s: no drop cause", what));
+    reg_expect(ADDR_LINK_STATUS, 32'h0FF, 32'hFFF, $sformatf("%s: locks, no lane-side overflow", what));
+  endtask
+
+  task automatic test_reset_sweep();
+    longint late;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    int lane;
+    int ended;
+    real offset;
+    string what;
+    other_mix = 1'b1;
+    reg_write(ADDR_IRQ_ENABLE, 32'h1C);
+    bring_link_up(late);
+
+    // LANE RESETS OVER A POINTER TRANSFER
+    // Steps of one core cycle with a random fraction, counted from a write of the lane, span
+    // the write pointer's path into the core, the read pointer's path back and the whole
+    // buffer reset handshake.
+    for (int reset_lane = 0; reset_lane < 4; reset_lane++)
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        what = $sformatf("lane %0d reset at step %0d", reset_lane, step);
+        sysref_enable = 1'b0;
+        wait_lane_edge(reset_lane);
+        #((step + random_unit()) * core_period);
+        lane_reset(reset_lane, LANE_RESET_CYCLES);
+        expect_link_dropped(20, what);
+        reg_expect(ADDR_DROP_CAUSE, 32'h1100 << reset_lane, 32'h1FFFF, what);
+        reg_expect(ADDR_IRQ_STATUS, 32'h4, 32'hF, what);
+        sweep_release(what);
+      end
+
+    // CORE RESETS OVER A POINTER TRANSFER
+    // Each assertion falls at a random phase of every clock, with a register read in flight.
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      what = $sformatf("core reset at step %0d", step);
+      lane = random_range(0, 3);
+      sysref_enable = 1'b0;
+      wait_lane_edge(lane);
+      fork
+        begin
+          #((step + random_unit()) * core_period);
+          core_reset(CORE_RESET_CYCLES);
+        end
+        begin
+          #(random_unit() * 20.0);
+          data = 0;
+          ahb_access(1'b0, ADDR_ID, 3'd2, data, error);
+          if (!error && data !== ID_VALUE)
+            miss($sformatf("%s: ID read OKAY with %h", what, data));
+        end
+      join
+      wait_core_cycles(4);
+      reg_expect(ADDR_CTRL, 0, 32'h1, what);
+      reg_expect(ADDR_IRQ_STATUS, 0, 32'h1F, what);
+      reg_expect(ADDR_DROP_CAUSE, 0, 32'h1FFFF, what);
+      restore_link_setup();
+      sweep_release(what);
+    end
+
+    // LANE AND CORE RESETS OVER EACH OTHER'S HANDSHAKE
+    for (int order = 0; order < 2; order++)
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        lane = random_range(0, 3);
+        what = $sformatf("%s reset %0d steps after the %s reset", order == 0 ? "core" : $sformatf("lane %0d", lane),
+                         step, order == 0 ? $sformatf("lane %0d", lane) : "core");
+        sysref_enable = 1'b0;
+        wait_lane_edge(lane);
+        offset = (step + random_unit()) * core_period;
+        fork
+          begin
+            if (order == 1)
+              #(offset);
+            lane_reset(lane, LANE_RESET_CYCLES);
+          end
+          begin
+            if (order == 0)
+              #(offset);
+            core_reset(CORE_RESET_CYCLES);
+          end
+        join
+        wait_core_cycles(4);
+        reg_expect(ADDR_IRQ_STATUS, 0, 32'h1F, what);
+        reg_expect(ADDR_DROP_CAUSE, 0, 32'h1FFFF, what);
+        restore_link_setup();
+        sweep_release(what);
+      end
+
+    // HRESETN OVER A BRIDGE TRANSFER
+    // Each assertion falls at a random phase of hclk and lasts at least the minimum, because
+    // the release must come just after a falling edge.
+    ended = streams_ended;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      reg_write(ADDR_SNAPSHOTS, 32'h5);
+      interrupted_write(ADDR_SNAPSHOTS, 32'hA, step);
+      #(random_unit() * hclk_period);
+      hresetn = 1'b0;
+      data_owner = OWNER_NONE;
+      drive_address(MAX_TRANSFERS);
+      #(HCLK_RESET_CYCLES * hclk_period);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      wait_core_cycles(20);
+      reg_read(ADDR_SNAPSHOTS, value);
+      if (value[7:0] != 8'h5 && value[7:0] != 8'hA)
+        miss($sformatf("hresetn at step %0d of a write: SNAPSHOTS %h", step, value));
+      reg_write(ADDR_SNAPSHOTS, 32'h3);
+      wait_core_cycles(60);
+      reg_expect(ADDR_SNAPSHOTS, 32'h3, 32'hFF, $sformatf("no replay after hresetn at step %0d", step));
+    end
+    if (streams_ended != ended)
+      miss("hresetn stopped the stream");
+    reg_expect(ADDR_IRQ_STATUS, 32'h10, 32'h1F, "interrupt status kept over hresetn");
+    check_irq_pin("after the hresetn sweep");
+  endtask
+
   task automatic test_link_errors();
     longint late;
     longint block;
@@ -2152,6 +2368,7 @@ module shanxi_rlm_tb;
       "link_errors": test_link_errors();
       "short": test_short();
       "registers": test_registers();
+      "reset_sweep": test_reset_sweep();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d beats checked, %0d releases, %0d stream stops", beats_checked, streams_started,
