@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/sim_four_state
+out=${SIM_OUT:-build/sim_four_state}
 mkdir -p "$out"
 
 python3 - > "$out/files.f" <<'PY' || { echo "FAIL: cannot read design.json"; exit 1; }
@@ -12,6 +12,18 @@ if os.path.exists("sim/ICGx1_ASAP7_75t_R.sv"):
     files.append("sim/ICGx1_ASAP7_75t_R.sv")
 print("\n".join(files))
 PY
+
+# DAMAGED CASE
+# SIM_DAMAGE names a sed script whose "# file:" line gives the design file that it edits into a copy.
+if [ -n "${SIM_DAMAGE:-}" ]; then
+  target=$(sed -n 's/^# file: //p' "$SIM_DAMAGE")
+  grep -qx -- "$target" "$out/files.f" || { echo "FAIL: $SIM_DAMAGE names no design file"; exit 1; }
+  mkdir -p "$out/damaged"
+  copy="$out/damaged/$(basename "$target")"
+  sed -f "$SIM_DAMAGE" "$target" > "$copy" || { echo "FAIL: $SIM_DAMAGE does not apply to $target"; exit 1; }
+  if cmp -s "$target" "$copy"; then echo "FAIL: $SIM_DAMAGE changes nothing in $target"; exit 1; fi
+  sed -i "s|^$target\$|$copy|" "$out/files.f"
+fi
 
 # The bench reports a miss for a control output at X or Z once the resets have acted
 seed=${1:-1}

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/sim_random_start
+out=${SIM_OUT:-build/sim_random_start}
 mkdir -p "$out"
 
 python3 - > "$out/files.f" <<'PY' || { echo "FAIL: cannot read design.json"; exit 1; }
@@ -12,6 +12,18 @@ if os.path.exists("sim/ICGx1_ASAP7_75t_R.sv"):
     files.append("sim/ICGx1_ASAP7_75t_R.sv")
 print("\n".join(files))
 PY
+
+# DAMAGED CASE
+# SIM_DAMAGE names a sed script whose "# file:" line gives the design file that it edits into a copy.
+if [ -n "${SIM_DAMAGE:-}" ]; then
+  target=$(sed -n 's/^# file: //p' "$SIM_DAMAGE")
+  grep -qx -- "$target" "$out/files.f" || { echo "FAIL: $SIM_DAMAGE names no design file"; exit 1; }
+  mkdir -p "$out/damaged"
+  copy="$out/damaged/$(basename "$target")"
+  sed -f "$SIM_DAMAGE" "$target" > "$copy" || { echo "FAIL: $SIM_DAMAGE does not apply to $target"; exit 1; }
+  if cmp -s "$target" "$copy"; then echo "FAIL: $SIM_DAMAGE changes nothing in $target"; exit 1; fi
+  sed -i "s|^$target\$|$copy|" "$out/files.f"
+fi
 
 # The DUT starts from all ones, then from random contents once per seed argument
 status=0
@@ -24,6 +36,7 @@ for start in 1 $(for seed in ${@:-1 2 3 4}; do echo "random:$seed"; done); do
   code=$?
   last=$(grep -v '^ *$' "$log" | tail -n 1)
   if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    grep -m 3 -E "^(MISS|BENCH FAIL)" "$log"
     echo "FAIL: start $start, exit $code, last line: $last (log $log)"
     status=1
   else
