@@ -16,11 +16,11 @@ CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_DIR) CHECK_SPEF=$(
 	CHECK_CLOCKS="$(CLOCK_PORTS)"
 CLOCK_TARGET_RUNS := $(addprefix check-clock-targets-,$(CHECK_CORNERS))
 
-.PHONY: checks checks-bad $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(LAYOUT_CHECKS)) $(CLOCK_TARGET_RUNS)
+.PHONY: checks checks-bad $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) $(CLOCK_TARGET_RUNS)
 
 checks: $(SIGNOFF_SCRIPTS)
 
-checks-bad: $(addsuffix -bad,$(LAYOUT_CHECKS))
+checks-bad: $(addsuffix -bad,$(SIGNOFF_SCRIPTS))
 
 # $(call run_check,NAME,ENVIRONMENT,SCRIPT): prints the report, keeps the session in NAME.log, and fails
 # unless the script ends well with a PASS line.
@@ -87,10 +87,24 @@ check-scan-shift-bad:
 
 # SIMULATION CHECKS
 # A short four-state run of the testbench in which no control output may be unknown once the resets have
-# acted, and the same test from an all-ones and four random start states of the block. They have no damaged
-# case here; both were seen to fail on a scratch copy whose dpd_valid took a register with no reset.
+# acted, and the same test from an all-ones and four random start states of the block. Each damaged case is a
+# sed script that the simulation script applies to a copy of one design file.
+# A dpd_valid register without its reset makes no damaged case for either run, because it loads the reset
+# east_valid on the first edge after the reset, before the smoke test looks at the outputs.
 check-four-state:
-	tools/sim_four_state.sh
+	SIM_OUT=$(BUILD)/sim_four_state tools/sim_four_state.sh
 
 check-random-start:
-	tools/sim_random_start.sh
+	SIM_OUT=$(BUILD)/sim_random_start tools/sim_random_start.sh
+
+check-four-state-bad:
+	@mkdir -p $(CHECK_DIR)
+	-SIM_OUT=$(BUILD)/sim_four_state_bad SIM_DAMAGE=tests/cases/four_state_damage.sed tools/sim_four_state.sh \
+	  > $(CHECK_DIR)/four_state_bad.txt; cat $(CHECK_DIR)/four_state_bad.txt
+	$(call run_bad,four_state_bad,tests/cases/four_state_damage.sed)
+
+check-random-start-bad:
+	@mkdir -p $(CHECK_DIR)
+	-SIM_OUT=$(BUILD)/sim_random_start_bad SIM_DAMAGE=tests/cases/random_start_damage.sed tools/sim_random_start.sh \
+	  > $(CHECK_DIR)/random_start_bad.txt; cat $(CHECK_DIR)/random_start_bad.txt
+	$(call run_bad,random_start_bad,tests/cases/random_start_damage.sed)
