@@ -42,3 +42,27 @@ proc load_parasitics {spef_name} {
     }
     return $parasitics
 }
+
+# LIBRARIES
+# Cells of one corner and the memories' typical view, so that no session mixes two corners.
+proc load_libraries {corner} {
+    set platform_dir $::platform_dir
+    read_lef $::tech_lef
+    foreach vt $::vt_flavours {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach memory $::memory_masters {
+        read_lef $platform_dir/lef/$memory.lef
+    }
+    foreach vt $::vt_flavours {
+        set tag [dict get {R RVT L LVT SL SLVT} $vt]
+        foreach group {AO OA SIMPLE} {
+            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+        }
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+    foreach memory $::memory_masters {
+        read_liberty $platform_dir/lib/NLDM/$memory.lib
+    }
+}

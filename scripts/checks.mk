@@ -20,7 +20,7 @@ CLOCK_TARGET_RUNS := $(addprefix check-clock-targets-,$(CHECK_CORNERS))
 
 checks: $(SIGNOFF_SCRIPTS)
 
-checks-bad: $(addsuffix -bad,$(SIGNOFF_SCRIPTS))
+checks-bad: $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) worst-paths-bad
 
 # $(call run_check,NAME,ENVIRONMENT,SCRIPT): prints the report, keeps the session in NAME.log, and fails
 # unless the script ends well with a PASS line.
@@ -108,3 +108,36 @@ check-random-start-bad:
 	-SIM_OUT=$(BUILD)/sim_random_start_bad SIM_DAMAGE=tests/cases/random_start_damage.sed tools/sim_random_start.sh \
 	  > $(CHECK_DIR)/random_start_bad.txt; cat $(CHECK_DIR)/random_start_bad.txt
 	$(call run_bad,random_start_bad,tests/cases/random_start_damage.sed)
+
+# WORST PATHS
+# A report for the run record, not a check: the ten worst setup and hold endpoints of every clock in each mode
+# and corner of the final layout, read with the layout's own parasitics, one corner a session, and a summary of
+# the worst slack of each path class. It fails only when it cannot run.
+WORST_PATH_DIR = $(CHECK_DIR)/worst_paths
+WORST_PATH_RUNS := $(foreach mode,$(MODES),$(addprefix worst-paths-$(mode)-,$(CHECK_CORNERS)))
+WORST_PATH_SUMMARIES = $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(WORST_PATH_DIR)/$(mode)_$(corner)_summary.txt))
+
+.PHONY: worst-paths worst-paths-bad $(WORST_PATH_RUNS)
+
+worst-paths worst-paths-bad $(WORST_PATH_RUNS): CHECK_DB = $(FLOW_DIR)/final.odb
+$(WORST_PATH_RUNS): CHECK_SPEF = $(FLOW_DIR)/final.spef
+
+worst-paths:
+	@mkdir -p $(WORST_PATH_DIR); rm -f $(WORST_PATH_DIR)/*summary.txt
+	@status=0; $(MAKE) -k --no-print-directory $(WORST_PATH_RUNS) || status=1; \
+	awk 'FNR > 1 || NR == 1' $(WORST_PATH_SUMMARIES) > $(WORST_PATH_DIR)/summary.txt || status=1; \
+	echo; cat $(WORST_PATH_DIR)/summary.txt; exit $$status
+
+$(WORST_PATH_RUNS): worst-paths-%:
+	@mkdir -p $(WORST_PATH_DIR)
+	$(call run_check,worst_paths/$(subst -,_,$*),$(CHECK_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	  CHECK_CORNER=$(word 2,$(subst -, ,$*)),scripts/worst_paths.tcl)
+
+# Without its parasitics file the report must stop and say so.
+worst-paths-bad:
+	@mkdir -p $(WORST_PATH_DIR)
+	-$(call run_check,worst_paths/bad,$(CHECK_ENV) CHECK_SPEF=$(WORST_PATH_DIR)/missing.spef CHECK_MODE=func \
+	  CHECK_CORNER=SS,scripts/worst_paths.tcl)
+	@grep -q "^FAIL worst paths: no parasitics at $(WORST_PATH_DIR)/missing.spef" $(WORST_PATH_DIR)/bad.txt \
+	  && echo "worst-paths-bad: failed as it must (no parasitics)" \
+	  || { echo "worst-paths-bad: did not fail on the missing parasitics"; exit 1; }
