@@ -191,7 +191,7 @@ SIGNOFF_ARGS ?= --record -j $(SIGNOFF_THREADS)
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done views
 	status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check || status=1; done; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

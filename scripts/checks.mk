@@ -5,7 +5,7 @@
 # fault.
 LAYOUT_CHECKS := check-gray-buses check-clock-targets check-vt-share check-scan-shift
 SIMULATION_CHECKS := check-four-state check-random-start
-SIGNOFF_SCRIPTS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS)
+SIGNOFF_SCRIPTS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS) worst-paths
 CHECK_DIR := $(BUILD)/checks
 CHECK_DB ?= $(if $(wildcard $(FLOW_DIR)/final.odb),$(FLOW_DIR)/final.odb,$(FLOW_DIR)/3_2_detail_place.odb)
 CHECK_SPEF ?=
@@ -111,8 +111,9 @@ check-random-start-bad:
 
 # WORST PATHS
 # A report for the run record, not a check: the ten worst setup and hold endpoints of every clock in each mode
-# and corner of the final layout, read with the layout's own parasitics, one corner a session, and a summary of
-# the worst slack of each path class. It fails only when it cannot run.
+# and corner of the final layout, one corner a session, and a summary of the worst slack of each path class. It
+# fails only when it cannot run. It reads the layout's own parasitics, or with WORST_PATH_SPEF_DIR the sign-off's
+# extraction of each corner (SS.spef, FF.spef), which sets its own via resistances and reads up to 8.5 ps apart.
 WORST_PATH_DIR = $(CHECK_DIR)/worst_paths
 WORST_PATH_RUNS := $(foreach mode,$(MODES),$(addprefix worst-paths-$(mode)-,$(CHECK_CORNERS)))
 WORST_PATH_SUMMARIES = $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(WORST_PATH_DIR)/$(mode)_$(corner)_summary.txt))
@@ -120,7 +121,7 @@ WORST_PATH_SUMMARIES = $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS)
 .PHONY: worst-paths worst-paths-bad $(WORST_PATH_RUNS)
 
 worst-paths worst-paths-bad $(WORST_PATH_RUNS): CHECK_DB = $(FLOW_DIR)/final.odb
-$(WORST_PATH_RUNS): CHECK_SPEF = $(FLOW_DIR)/final.spef
+$(WORST_PATH_RUNS): CHECK_SPEF = $(if $(WORST_PATH_SPEF_DIR),$(WORST_PATH_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef,$(FLOW_DIR)/final.spef)
 
 worst-paths:
 	@mkdir -p $(WORST_PATH_DIR); rm -f $(WORST_PATH_DIR)/*summary.txt
