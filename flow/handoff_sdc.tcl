@@ -5,24 +5,31 @@ set sdc_dir $::env(FLOW_SDC_DIR)
 set source_sdc $sdc_dir/$::env(FLOW_TOP)_$flow_mode.sdc
 
 # REFERENCE PINS
-# The port budgets count from the register of each clock that lies nearest its mean arrival at every corner
-# of the session. It is chosen here on the extracted layout and written out by name, so the hand-off file
-# needs none of the procedures that the block's own constraints source.
+# The port budgets count from the register of each clock that lies nearest its mean arrival. Sign-off chooses
+# that register at each corner on its own, so it is chosen here in one session a corner on the extracted
+# layout: setup budgets from the register of SS and hold budgets from that of FF. The FF session only writes
+# its choice, and the SS session writes the hand-off file by name, which then needs none of the procedures
+# that the block's own constraints source.
+set corner [dict get $corner_tags [lindex $corner_names 0]]
 set references {}
-set reference_notes {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set words [at_mean_arrival $clock]
     if {[llength $words] != 4} { error "no reference register for $clock" }
     set pin [lindex $words 3]
-    set name [get_full_name $pin]
-    dict set references $clock $name
-    set times {}
-    foreach scene [sta::scenes] {
-        set time [clock_arrival $pin $clock [$scene name]]
-        lappend times [format "%.1f ps at %s" $time [dict get $corner_tags [$scene name]]]
-    }
-    dict set reference_notes $clock "$clock budgets count from the clock at $name,\n# which arrives [join $times { and }] after the clock pin."
+    dict set references $clock [list [get_full_name $pin] [format %.1f [clock_arrival $pin $clock [[lindex [sta::scenes] 0] name]]]]
 }
+if {![info exists ::env(HANDOFF_SDC)]} {
+    set out [open $::env(HANDOFF_REFERENCES) w]
+    puts $out [list $corner $references]
+    close $out
+    puts "handoff sdc: wrote the $corner reference registers to $::env(HANDOFF_REFERENCES)"
+    exit
+}
+set in [open $::env(HANDOFF_REFERENCES)]
+lassign [read $in] hold_corner hold_references
+close $in
+set references [dict create max $references min $hold_references]
+set reference_corners [dict create max $corner min $hold_corner]
 
 # RECORDING
 # Each constraint command is written with its arguments as they stand once variables and loops are resolved.
@@ -48,11 +55,36 @@ set constraint_commands {create_clock set_clock_uncertainty set_propagated_clock
     set_multicycle_path set_clock_groups set_max_transition set_input_transition set_disable_timing}
 set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks}
 
+# A budget names its reference register once its -max or -min side is known.
 foreach command $constraint_commands {
     rename $command real_$command
     proc $command {args} [string map [list COMMAND $command] {
+        set at [lsearch -exact $args -reference_pin]
+        if {$at >= 0} {
+            set side [expr {"-max" in $args ? "max" : ("-min" in $args ? "min" : "")}]
+            if {$side eq ""} { error "COMMAND with a reference register must give -max or -min: $args" }
+            set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+            lassign [dict get $::references $side $clock] name time
+            set check [dict get {max setup min hold} $side]
+            set note "$clock $check budgets count from $name, $time ps after the clock pin at [dict get $::reference_corners $side]."
+            if {$note ni $::written_notes} {
+                emit "# [join [split [wrap_text $note] "\n"] "\n# "]"
+                lappend ::written_notes $note
+            }
+            lset args [expr {$at + 1}] [get_pins $name]
+        }
         emit [join [concat COMMAND [lmap word $args { quote_word $word }]]]
     }]
+}
+
+proc wrap_text {text} {
+    set lines {}
+    set line ""
+    foreach word [split $text " "] {
+        if {[string length "$line $word"] > 110 && $line ne ""} { lappend lines $line; set line $word } else { set line [string trim "$line $word"] }
+    }
+    lappend lines $line
+    join $lines "\n"
 }
 
 foreach command $query_commands {
@@ -70,14 +102,8 @@ foreach command $query_commands {
 
 rename at_mean_arrival real_at_mean_arrival
 proc at_mean_arrival {clock} {
-    set clock [string trim $clock {[]}]
-    if {![dict exists $::references $clock]} { error "no reference register for $clock" }
-    if {$clock ni $::written_notes} {
-        emit "# [dict get $::reference_notes $clock]"
-        lappend ::written_notes $clock
-    }
-    set pin_query [get_pins [dict get $::references $clock]]
-    list -clock $clock -reference_pin $pin_query
+    if {![dict exists $::references max $clock] || ![dict exists $::references min $clock]} { error "no reference register for $clock" }
+    list -clock $clock -reference_pin REFERENCE
 }
 
 # SOURCE FILES
@@ -140,7 +166,8 @@ proc copy_command {command first} {
 # HAND-OFF FILE
 set ::block_views 0
 emit "# Generated by flow/handoff_sdc.tcl from constraints/[file tail $source_sdc] on the final layout."
-emit "# Port budgets count from the named reference registers, and the clock trees are built."
+emit "# Port budgets count from the named reference registers at SS for setup and FF for hold, and the clock trees"
+emit "# are built."
 emit ""
 set in [open $source_sdc]
 set text [read $in]
@@ -150,4 +177,4 @@ emit ""
 emit "# CLOCK TREES"
 set_propagated_clock [all_clocks]
 close $out
-puts "handoff sdc: wrote $::env(HANDOFF_SDC) with [llength [dict keys $references]] reference registers"
+puts "handoff sdc: wrote $::env(HANDOFF_SDC) with reference registers for [llength [dict keys [dict get $references max]]] clocks"

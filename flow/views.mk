@@ -1,31 +1,83 @@
 # HAND-OFF VIEWS
 # One session a corner, so each Liberty view holds its own corner's delays. The constraints are read without
 # the outside drivers, which the timing model would otherwise count into every arc. The hand-off constraints
-# are resolved on the extracted layout at SS and FF together, one session a mode.
+# are resolved on the extracted layout in one session a corner and mode.
 # Views of a layout built elsewhere, without rebuilding it:
 #   make views FLOW_DIR=DIR VIEWS_DIR=OUT -o DIR/final.gds
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_LAYOUT := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.odb
+VIEW_LOGS = $(VIEWS_DIR)/logs
 VIEW_SCRIPTS := flow/views.tcl flow/handoff_sdc.tcl flow/views_manifest.py flow/setup.tcl flow/timing.tcl
+
+SDC_ENV = $(TREE_ENV) FLOW_MODE=$$mode FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef \
+	HANDOFF_REFERENCES=$(VIEW_LOGS)/references_$$mode.tcl
 
 .PHONY: views
 
 views: $(VIEWS_DIR)/MANIFEST
 
 $(VIEWS_DIR)/MANIFEST: $(FLOW_DIR)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEW_LOGS)
 	rm -f $@
 	for corner in $(VIEW_CORNERS); do \
 	  $(TREE_ENV) FLOW_CORNERS=$$corner FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in $(MODES); do \
-	  $(TREE_ENV) FLOW_MODE=$$mode FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef \
-	  HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
-	  $(PNR_RUN) flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
+	  $(SDC_ENV) FLOW_CORNERS=fast \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(VIEW_LOGS)/sdc_$${mode}_fast.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$${mode}_fast.log; exit 1; }; \
+	  $(SDC_ENV) FLOW_CORNERS=slow HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(VIEW_LOGS)/sdc_$${mode}_slow.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$${mode}_slow.log; exit 1; }; \
 	done
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(TOP).spef
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	python3 flow/views_manifest.py $(VIEWS_DIR) $@ $(VIEW_LAYOUT)
+
+# VIEWS CHECK
+# The views are read back in fresh sessions and compared with the final layout: the abstract with the DEF,
+# each timing view in a wrapper with the extracted layout under the same budgets at SS and FF, and the
+# hand-off constraints on the hand-off netlist and SPEF with the block's own constraints on the layout.
+# Each session leaves its results in the check's folder, and the last one compares them.
+SIGNOFF_SCRIPTS += check-views
+VIEWS_CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef \
+	CHECK_DEF=$(FLOW_DIR)/final.def FLOW_TREE=1
+
+# $(call views_sessions,OUT,VIEWS): every session but the comparison. A session that stops leaves no results,
+# which the comparison reports as a failure.
+define views_sessions
+rm -rf $(1); mkdir -p $(1)
+$(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=pins \
+	$(PNR_RUN) scripts/check_views.tcl > $(1)/pins.log 2>&1 || true
+for corner in slow fast; do \
+  for mode in $(MODES); do \
+    for step in flat handoff; do \
+      $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=$$step FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+	  $(PNR_RUN) scripts/check_views.tcl > $(1)/$${step}_$${mode}_$$corner.log 2>&1 || true; \
+    done; \
+  done; \
+  $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=model FLOW_MODE=func FLOW_CORNERS=$$corner \
+    $(PNR_RUN) scripts/check_views.tcl > $(1)/model_$$corner.log 2>&1 || true; \
+done
+endef
+
+.PHONY: check-views check-views-bad
+
+check-views:
+	@[ -f $(VIEWS_DIR)/MANIFEST ] || { echo "FAIL views: no views at $(VIEWS_DIR)"; exit 1; }
+	$(call views_sessions,$(CHECK_DIR)/views,$(VIEWS_DIR))
+	$(call run_check,views,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views CHECK_VIEWS=$(VIEWS_DIR) CHECK_STEP=compare,scripts/check_views.tcl)
+
+# A damaged copy of the views, made from the real ones at run time, goes through the same sessions.
+DAMAGED_VIEWS = $(CHECK_DIR)/views_damaged
+
+check-views-bad:
+	@[ -f $(VIEWS_DIR)/MANIFEST ] || { echo "FAIL views: no views at $(VIEWS_DIR)"; exit 1; }
+	rm -rf $(DAMAGED_VIEWS); mkdir -p $(DAMAGED_VIEWS)
+	VIEWS_DIR=$(VIEWS_DIR) DAMAGE_DIR=$(DAMAGED_VIEWS) $(PNR_RUN) tests/cases/views_damage.tcl \
+	  > $(CHECK_DIR)/views_damage.log 2>&1 || { tail -20 $(CHECK_DIR)/views_damage.log; exit 1; }
+	$(call views_sessions,$(CHECK_DIR)/views_bad,$(DAMAGED_VIEWS))
+	-$(call run_check,views_bad,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views_bad CHECK_VIEWS=$(DAMAGED_VIEWS) \
+	  CHECK_STEP=compare,scripts/check_views.tcl)
+	$(call run_bad,views_bad,tests/cases/views_damage.tcl)

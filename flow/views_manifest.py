@@ -28,7 +28,8 @@ if not layout:
 lines = [f"commit {commit()}"]
 for path in layout:
     lines.append(f"layout {sha256(path)} {os.path.basename(path)}")
-names = sorted(name for name in os.listdir(views_dir) if name != os.path.basename(manifest) and not name.endswith(".log"))
+names = sorted(name for name in os.listdir(views_dir)
+               if name != os.path.basename(manifest) and os.path.isfile(os.path.join(views_dir, name)))
 if not names:
     sys.exit(f"views_manifest.py: no views in {views_dir}")
 for name in names:
