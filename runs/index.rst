@@ -60,3 +60,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,613
+   * - ``fixed_outline``
+     - 034f0d9
+     - sign-off, SIGNOFF PASS
+     - +85.7
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 6,613
