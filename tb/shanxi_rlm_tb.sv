@@ -344,6 +344,7 @@ module shanxi_rlm_tb;
   longint fault_to [4] = '{default: 0};
   int fault_stride [4] = '{default: 0};
   longint generated [4] = '{default: 0};
+  longint lane_slip [4] = '{default: 0};            // blocks the transmitter has skipped
   logic [57:0] scrambler [4] = '{default: 0};
   logic [65:0] block_cache [4][8] = '{default: '{default: 0}};
 
@@ -383,8 +384,8 @@ module shanxi_rlm_tb;
     logic [131:0] both;
     if (fault_kind[lane] == FAULT_ZERO && word >= fault_from[lane] && word <= fault_to[lane])
       return '0;
-    current = block_at(lane, word);
-    next = block_at(lane, word + 1);
+    current = block_at(lane, word + lane_slip[lane]);
+    next = block_at(lane, word + 1 + lane_slip[lane]);
     both = {next, current};
     return both[lane_bit_offset[lane] +: 66];
   endfunction
@@ -847,13 +848,24 @@ module shanxi_rlm_tb;
   longint core_quiet_hclk = -1;
   longint hresetn_fall_hclk = -1;
 
-  always @(negedge core_rst_n)
+  real core_fall_time = -1.0;
+  real core_sample_time = 0.0;
+  bit core_sample_high = 0;
+
+  always @(negedge core_rst_n) begin
     core_fall_cycle = core_cycle;
+    core_fall_time = $realtime;
+  end
 
   always @(negedge hresetn)
     hresetn_fall_hclk = hclk_cycle;
 
+  // A reset driven at a falling edge of core_clk may be seen here before its own event.
   always @(negedge core_clk) begin
+    if (!core_rst_n && core_sample_high && core_fall_time <= core_sample_time)
+      core_fall_cycle = core_cycle;
+    core_sample_high = core_rst_n;
+    core_sample_time = $realtime;
     if (core_rst_n)
       core_quiet_hclk = -1;
     else if (checks_armed && core_fall_cycle >= 0 && core_cycle >= core_fall_cycle + 2) begin
@@ -1345,6 +1357,8 @@ module shanxi_rlm_tb;
   endtask
 
   // Tries every choice of capture start that gives the power sums read back.
+  longint capture_first_word = -1;    // first word of the last capture that matched
+
   task automatic check_sequence_now(input int samples, input int snapshots, input bit read_capture);
     int choice [4];
     int tried;
@@ -1383,6 +1397,7 @@ module shanxi_rlm_tb;
         if (compare_results(1'b0) == 0) begin
           matched = 1'b1;
           first_of_last = candidate_word[snapshots - 1][choice[snapshots - 1]];
+          capture_first_word = first_of_last;
           done = 1'b1;
         end
       end
@@ -1397,6 +1412,7 @@ module shanxi_rlm_tb;
       end
     end
     if (!matched) begin
+      capture_first_word = -1;
       miss($sformatf("power sums %0d and %0d match no capture start (%0d choices with a match)",
                      read_pf, read_pr, tried));
       clear_results();
@@ -1753,6 +1769,7 @@ module shanxi_rlm_tb;
 
   // RESET SWEEP
   localparam int SWEEP_STEPS = 12;
+  localparam int THRESHOLD_STOPS = 24;
   localparam longint SWEEP_WORDS = 70;
 
   task automatic wait_lane_edge(input int lane);
@@ -1926,6 +1943,74 @@ module shanxi_rlm_tb;
     check_irq_pin("after the hresetn sweep");
   endtask
 
+  // ABORTED CAPTURE CHECK
+  // The words taken run from the one in forward bank 0, row 0 to the last word that left
+  // the stream before the drop. The drop may cut that last word after its forward beat or
+  // before it, because a read one or two edges before the link goes down leaves beats in
+  // the stream after the capture has stopped. Words of the previous snapshot stay where
+  // this capture did not reach.
+  longint capture_shadow [2][64] = '{default: '{default: -1}};
+
+  task automatic check_aborted_capture(inout logic [7:0] positions);
+    logic [31:0] value;
+    logic [127:0] first_beat;
+    logic [127:0] found [2][6];
+    logic [127:0] taken;
+    logic [127:0] kept;
+    longint first_word;
+    longint last_word;
+    int last;
+    int low;
+    int beat_last [2];
+    for (int j = 0; j < 4; j++) begin
+      reg_read(ADDR_CAPTURE + 16'(4 * j), value);
+      first_beat[32*j +: 32] = value;
+    end
+    last_word = stream_word0 + stream_n - 1;
+    first_word = -1;
+    for (longint word = last_word; word >= stream_word0 && word > last_word - 64; word--)
+      if (beat_data(word, 0) == first_beat)
+        first_word = word;
+    if (first_word < 0) begin
+      miss($sformatf("forward bank 0 row 0 holds no word of the aborted capture: %h", first_beat));
+      return;
+    end
+    last = int'(last_word - first_word);
+    if (last >= 63) begin
+      miss($sformatf("aborted capture took %0d words", last + 1));
+      return;
+    end
+    low = last > 2 ? last - 2 : 0;
+    for (int m = low; m < low + 6; m++)
+      for (int beat = 0; beat < 2; beat++)
+        for (int j = 0; j < 4; j++) begin
+          reg_read(ADDR_CAPTURE + 16'(16'h1000 * (4 * beat + m % 4) + 16 * (m / 4) + 4 * j), value);
+          found[beat][m - low][32*j +: 32] = value;
+        end
+    beat_last[0] = found[0][last - low] == beat_data(first_word + last, 0) ? last : last - 1;
+    beat_last[1] = found[1][last - low] == beat_data(first_word + last, 1) ? last : last - 1;
+    if (beat_last[1] > beat_last[0])
+      miss($sformatf("aborted capture of %0d words kept the reverse beat of its last word alone",
+                     last + 1));
+    for (int m = low; m < low + 6; m++)
+      for (int beat = 0; beat < 2; beat++) begin
+        taken = beat_data(first_word + m, beat);
+        kept = capture_shadow[beat][m] < 0 ? found[beat][m - low] : beat_data(capture_shadow[beat][m], beat);
+        if (found[beat][m - low] != (m <= beat_last[beat] ? taken : kept))
+          miss($sformatf("aborted capture of %0d words: %s bank %0d row %0d is %h, expected %h",
+                         last + 1, beat == 0 ? "forward" : "reverse", 4 * beat + m % 4, m / 4,
+                         found[beat][m - low], m <= beat_last[beat] ? taken : kept));
+      end
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int m = 0; m <= beat_last[beat]; m++)
+        capture_shadow[beat][m] = first_word + m;
+      positions[4 * beat + (beat_last[beat] + 4) % 4] = 1'b1;
+    end
+    if (verbose)
+      $display("aborted capture: words %0d to %0d, forward to %0d, reverse to %0d", first_word,
+               last_word, beat_last[0], beat_last[1]);
+  endtask
+
   task automatic test_link_errors();
     longint late;
     longint block;
@@ -1935,6 +2020,10 @@ module shanxi_rlm_tb;
     int count_before;
     int lane;
     bit overflow_seen;
+    bit clear_seen;
+    bit started;
+    real stop_words;
+    logic [7:0] positions;
     other_mix = 1'b1;
     reg_write(ADDR_IRQ_ENABLE, 32'h1E);
     bring_link_up(late);
@@ -1998,6 +2087,27 @@ module shanxi_rlm_tb;
     clear_irq_status();
     expect_rerelease("after block lock loss");
 
+    // MULTIBLOCK BOUNDARY MOVED ON ONE LANE
+    // The transmitter of the earliest lane sends one block twice (or, near the late end of
+    // the skew, leaves one out), so its pilot no longer ends the multiblock that the
+    // receiver counts. The tags follow that count and stay in step with the other lanes, so
+    // the link must drop for the lost multiblock lock alone, after two missed pilots, and
+    // never for a tag mismatch. The lane then locks one word later (or earlier).
+    lane = 0;
+    for (int i = 1; i < 4; i++)
+      if (lane_offset[i] < lane_offset[lane])
+        lane = i;
+    lane_slip[lane] += lane_offset[lane] <= 3.0 ? -1 : 1;
+    spoiled_from[lane] = reference_block() - 4;
+    spoiled_to[lane] = reference_block() + 1000;
+    expect_link_dropped(600, "moved multiblock boundary");
+    spoiled_to[lane] = reference_block() + 8;
+    reg_expect(ADDR_DROP_CAUSE, 32'h1000 << lane, 32'h1FFFF,
+               $sformatf("multiblock boundary moved on lane %0d", lane));
+    reg_expect(ADDR_IRQ_STATUS, 32'h4, 32'h4, "LINK_DROP after a moved multiblock boundary");
+    clear_irq_status();
+    expect_rerelease("after a moved multiblock boundary");
+
     // SILENT LANE
     drop_link(1, 1'b0);
     expect_drop_cause(9, "zeros on lane 1");
@@ -2052,6 +2162,7 @@ module shanxi_rlm_tb;
     sysref_enable = 1'b0;
     for (int i = 0; i < 4; i++) begin
       lane_offset[i] = 4.0;
+      lane_slip[i] = 0;
       lane_retime[i] = 1'b1;
     end
     fork
@@ -2096,6 +2207,49 @@ module shanxi_rlm_tb;
     reg_expect(ADDR_LINK_STATUS, 32'h0, 32'hF00, "lane-side overflow cleared by the core reset");
     reg_write(ADDR_IRQ_ENABLE, 32'h1E);
     bring_link_up(late);
+
+    // LANE-SIDE OVERFLOW THRESHOLD
+    // The lanes still share one offset, so their fills are equal and every lane's status bit
+    // must match the others after each core clock stop. The stops start at random reads and
+    // last 5 to 7 words, which takes the largest fill to ten or eleven (the bit sets from
+    // about 6 words here), so the threshold is met with the frozen read pointer at every
+    // value.
+    overflow_seen = 1'b0;
+    clear_seen = 1'b0;
+    for (int stop = 0; stop < THRESHOLD_STOPS; stop++) begin
+      stop_words = 5.0 + random_unit() * 2.0;
+      core_reset(CORE_RESET_CYCLES);
+      wait_core_cycles(4);
+      count_before = streams_started;
+      restore_link_setup();
+      wait_stream_start(count_before, 400, started);
+      if (!started) begin
+        miss("no release before a core clock stop");
+        break;
+      end
+      while (stream_on && stream_n < 16 + random_range(0, 7))
+        @(negedge core_clk);
+      @(posedge core_clk);
+      stream_lapped = 1'b1;
+      core_stretch = stop_words * lane_period;
+      wait_core_cycles(100);
+      reg_read(ADDR_LINK_STATUS, value);
+      if (verbose)
+        $display("stop of %0.2f words: LINK_STATUS %h", stop_words, value);
+      if (value[11:8] != 4'h0 && value[11:8] != 4'hF)
+        miss($sformatf("lanes of equal fill disagree after a stop of %0.2f words: LINK_STATUS %h",
+                       stop_words, value));
+      overflow_seen |= value[11:8] == 4'hF;
+      clear_seen |= value[11:8] == 4'h0;
+    end
+    if (!overflow_seen || !clear_seen)
+      miss($sformatf("the stops did not straddle the lane-side threshold: set %b, clear %b",
+                     overflow_seen, clear_seen));
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_cycles(4);
+    restore_link_setup();
+    clear_irq_status();
+    expect_rerelease("after the threshold stops");
 
     // RELEASE FAIL
     reg_write(ADDR_RBD, 0);
@@ -2143,6 +2297,32 @@ module shanxi_rlm_tb;
     check_sequence(256, 1, 1'b1);
     if (streams_started == count_before || !stream_on)
       miss("no release after the drop in correlation");
+
+    // ABORTED CAPTURE CONTENTS
+    // A lane reset drops the link at once, one word later on each try, until the last word
+    // taken has been in every bank of its group of four, forward and reverse.
+    for (int beat = 0; beat < 2; beat++)
+      for (int m = 0; m < 64; m++)
+        capture_shadow[beat][m] = capture_first_word < 0 ? -1 : capture_first_word + m;
+    positions = 0;
+    for (int attempt = 0; attempt < 16 && positions != 8'hFF; attempt++) begin
+      start_sequence(0, 0);
+      do
+        poll_status(status);
+      while (status[4:3] != 2'd1 && status[STATUS_BUSY]);
+      wait_core_cycles(30 + 3 * attempt);
+      lane_reset(random_range(0, 3), LANE_RESET_CYCLES);
+      follow_sequence(1, 3, 20000, status);
+      if (status[2:0] != 3'b100) begin
+        miss($sformatf("STATUS %h after a lane reset in capture, expected ABORTED alone", status));
+        break;
+      end
+      check_aborted_capture(positions);
+      clear_irq_status();
+      expect_rerelease("after an aborted capture");
+    end
+    if (positions != 8'hFF)
+      miss($sformatf("the last word of an aborted capture missed some banks: %b", positions));
   endtask
 
   task automatic test_short();
