@@ -2,50 +2,101 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7 that fills the slot between the PHY (west) and the DPD adaptation block (east), with the fabric far to the north. It holds 14 memories and about 48,000 standard cells. This is a first version for the top level. The outline and the power are estimates until the first synthesis and the first routed run, and no physical view exists yet.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The layout of commit b2fd05c gave SIGNOFF PASS in both modes, and every figure below comes from that layout unless another source is named. The figures will be refreshed from the release run.
 
-Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). The derivations are in the specification (document "Shanxi-RLM specification").
+Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification").
 
 
-Outline and pins
-================
+Outline and layers
+==================
 
-The block is a 2:1 rectangle, long side west to east, of about 274.0 × 137.2 µm (die) around a core of 271.9 × 135.0 µm at 54% utilization. These sizes will change with the measured cell area. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The supply pins are the M9 straps (1.6 µm wide, VDD and VSS every 21.6 µm). Signals use M1 to M7 only, so M8 and M9 above the block belong to its grid.
+The die is 267.84 × 134.46 µm and the core 265.68 × 132.30 µm, with 1.08 µm between them on every side. The outline is fixed in the flow settings, so a later netlist changes the utilization inside it and never the edge.
+
+Signals use M1 to M7. M8 and M9 carry the block's own grid, and the M9 straps are its supply pins. The abstract blocks every layer from M1 to M9 over the whole die and leaves only the pin shapes open, so the top routes nothing over the block.
+
+
+Signal pins
+===========
+
+Every signal pin is a shape of 0.084 × 0.024 µm on M4 (west and east) or 0.024 × 0.084 µm on M5 (north and south), flush with the die edge. The table was measured from the final DEF with ``scripts/pin_groups.py``. A range is along the edge from the die origin, y on the west and east edges and x on the north and south edges, and gives the pin centres.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 44 16 30
+   :widths: 46 12 10 32
 
-   * - Edge
-     - Ports
-     - Clock
-     - Budget
-   * - West
-     - ``lane_clk0`` to ``lane_clk3``, ``lane_rst_n0`` to ``lane_rst_n3``, ``lane_data0[65:0]`` to ``lane_data3[65:0]``, lane 0 at the north end to lane 3 at the south end, each in its own quarter of the edge
-     - ``lane_clkN``
-     - Input 1,100 ps
-   * - West, mid-height
-     - ``sysref``
-     - ``core_clk``
-     - Input 425 ps
-   * - East, above the regfiles
-     - ``dpd_valid``, ``dpd_mb_start``, ``dpd_data[127:0]``
-     - ``core_clk``
-     - Output 375 ps
-   * - North, middle
-     - ``core_clk``, with ``core_rst_n`` just west of it
-     -
-     -
-   * - North, east of middle
-     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
-     - ``hclk``
-     - Input and output 1,250 ps
-   * - South, clear of the memories
-     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - test clock
-     - 3 ns each way in shift mode
+   * - Ports
+     - Edge
+     - Layer
+     - Range (µm)
+   * - ``lane_rst_n0``, ``lane_clk0``, ``lane_data0[65:0]``
+     - West
+     - M4
+     - 113.916 to 122.940
+   * - ``lane_clk1``, ``lane_data1[65:0]``, ``lane_rst_n1``
+     - West
+     - M4
+     - 74.076 to 97.788
+   * - ``sysref``
+     - West
+     - M4
+     - 68.220
+   * - ``lane_rst_n2``, ``lane_data2[65:0]``, ``lane_clk2``
+     - West
+     - M4
+     - 59.100 to 66.204
+   * - ``lane_rst_n3``, ``lane_data3[65:0]``, ``lane_clk3``
+     - West
+     - M4
+     - 26.652 to 33.084
+   * - ``dpd_data[127:0]``, ``dpd_mb_start``, ``dpd_valid``
+     - East
+     - M4
+     - 102.972 to 115.356
+   * - ``core_rst_n``, ``core_clk``
+     - North
+     - M5
+     - 131.868, 133.932
+   * - ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``, ``htrans[1]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[16:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
+     - North
+     - M5
+     - 149.436 to 166.620
+   * - ``hwdata[31:22]``
+     - North
+     - M5
+     - 135.996 to 136.860
+   * - ``hwdata[21:17]``, ``htrans[0]``
+     - North
+     - M5
+     - 240.156 to 240.636
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - South
+     - M5
+     - 5.052 to 251.292, each chain's pair near its strip of flops
+   * - ``test_mode``
+     - South
+     - M5
+     - 61.308
+   * - ``scan_en``
+     - South
+     - M5
+     - 164.604
 
-The budgets count from the mean clock arrival at the block's port registers. The block holds its port registers of ``core_clk`` within 30 ps of their mean, so the top can time these ports against one arrival per clock. The block was sized for inputs driven by ``BUFx4_ASAP7_75t_R`` and for loads of 4 fF (west, east, south) and 10 fF (north).
+The slave reads neither ``htrans[0]`` nor ``hwdata[31:17]``, so the pin placement put them away from the bus. They still carry budgets, and their pins must be connected at the top.
+
+Inputs are sized for a driver like ``BUFx4_ASAP7_75t_R``, and outputs for a load of 4 fF (west, east and south) or 10 fF (north).
+
+
+Supply pins
+===========
+
+The supply pins are the M9 straps of the block's grid, 1.6 µm wide and 21.6 µm apart for each net. They run from y = 1.071 µm to y = 133.389 µm.
+
+======  ======  ==========================================
+Net     Straps  Centres (x, µm)
+======  ======  ==========================================
+VDD     13      6.48 to 265.68, every 21.6
+VSS     12      17.28 to 254.88, every 21.6
+======  ======  ==========================================
 
 
 Clocks
@@ -59,67 +110,125 @@ Clock                             Frequency    Period    Source
 ``hclk``                          400 MHz      2,500 ps  Fabric
 ================================  ===========  ========  =================================
 
-The six clocks are asynchronous to each other inside the block. The top must still derive the lane clocks and ``core_clk`` from one reference, because the block reads the buffers at exactly 18,432 words per 53,125 core cycles. A sustained offset of 100 ppm drops the link after about 7,100 words.
+The six clocks are asynchronous to each other inside the block. The top must still derive the lane clocks and ``core_clk`` from one reference, because the block reads the buffers at exactly 18,432 words per 53,125 core cycles (see the specification, section "Frequency offset").
 
-The block's target for every clock is an insertion delay of at most 350 ps from its pin. In shift mode one test clock at 100 MHz drives all six clock pins, with ``test_mode`` = 1 and ``scan_en`` = 1. ``test_mode`` is static and must be 0 in functional use.
+The top balances its trees against the insertion delay inside the block. The Liberty views give it as the earliest and latest path from the clock pin to a clock pin inside. The table reads them at an input transition of 20 ps. They are nominal delays, since the views do not derate these paths.
 
-SYSREF
-------
+=============  ==================  ==================
+Clock          SS (ps)             FF (ps)
+=============  ==================  ==================
+``lane_clk0``  112.0 to 124.4      65.5 to 73.4
+``lane_clk1``  106.6 to 118.5      61.2 to 67.6
+``lane_clk2``  116.2 to 128.8      67.9 to 75.7
+``lane_clk3``  120.1 to 134.9      70.8 to 80.8
+``core_clk``   218.7 to 277.2      118.1 to 151.4
+``hclk``       68.9 to 74.9        40.2 to 44.5
+=============  ==================  ==================
 
-``sysref`` must be launched on ``core_clk`` and meet the 425 ps budget. The block releases the link a fixed number of core cycles after the first rising edge it samples, so that edge must have a fixed relation to the transmitter's multiblocks. A periodic SYSREF must therefore have a period that is a whole number of multiblocks and of core cycles, which is a multiple of 50 µs (576 multiblocks, 53,125 core cycles). A single pulse for each link start serves too. Rising edges while the link is up are ignored.
+The range of ``core_clk`` is wide because the tree clocks the memories about 50 ps ahead of the flops behind them. The clock check of the same layout, which adds the ``BUFx4_ASAP7_75t_R`` driver at the pin and the derates, read a latest arrival of 308.8 ps for ``core_clk`` at SS and 163.5 ps at FF over its flops and memory clock pins, within the 350 ps target, with a spread of 51.4 ps at SS.
+
+
+Port budgets
+============
+
+The block was closed against these budgets. Each counts from the clock's arrival at one register of the block that lies nearest the clock's mean arrival, which the hand-off constraints name, chosen at SS for setup and at FF for hold.
+
+=======================================  ==============  ================  =====================================
+Ports                                    Clock           Budget            Reference arrival, SS / FF (ps)
+=======================================  ==============  ================  =====================================
+``lane_dataN``                           ``lane_clkN``   input 1,100 ps    122.0 to 151.7 / 65.7 to 81.4
+``sysref``                               ``core_clk``    input 425 ps      251.6 / 135.2
+``dpd_*``                                ``core_clk``    output 375 ps     251.6 / 135.2
+AHB inputs                               ``hclk``        input 1,250 ps    80.2 / 43.2
+AHB outputs and ``irq``                  ``hclk``        output 1,250 ps   80.2 / 43.2
+=======================================  ==============  ================  =====================================
+
+Every minimum budget is 0. The reset inputs, and in the functional mode the scan ports, are bounded instead: the path between the pin and the register behind or in front of it may take at most 850 ps, which sign-off checks inside the block. The top should treat the resets as asynchronous, as the block does, and bound only its own wiring to them.
+
+In shift mode every port except the clocks, ``test_mode`` and ``scan_en`` has 3 ns each way against the test clock.
+
+
+Timing views and modes
+======================
+
+The Liberty views model the functional mode, with ``test_mode`` and ``scan_en`` held at 0. Each corner's view was written in a session of its own, from constraints without the input drivers, and it holds the derates of the block's constraints: 5% on cells and wires, and 10% on the memories' arcs. The top must therefore give the block's cell no derate of its own (for example ``set_timing_derate -cell_delay 1.0`` on its library cell), or the block's OCV counts twice.
+
+The views time a port against the clock at the block's clock pin, with the insertion delay inside. The reset and scan inputs appear as setup checks against the clocks and the scan outputs as clock-to-output arcs. These arcs do not carry the 850 ps bound above and are not the block's constraint on those ports.
+
+The views do not model shift mode. The top times shift flat, with the block's netlist and SPEF read under its own instance and the block's shift constraints for the block's part. The closest margin there is shift hold at FF on the scan inputs, 3.3 ps on the router's extraction and 3.7 ps at sign-off, so the top must not make its scan inputs arrive earlier than the hold budget allows.
 
 
 Resets
 ======
 
-Each domain has its own active-low reset. Assertion may be asynchronous, and each reset is released through a synchronizer inside the block. ``hresetn`` must be released synchronously to ``hclk``, as the AMBA rules require. Every clock must keep running during every reset.
-
-==================  ===============================  ==================
-Reset               Minimum length                   Domain
-==================  ===============================  ==================
-``lane_rst_nN``     32 lane cycles (86.8 ns)         lane N
-``core_rst_n``      96 core cycles (90.3 ns)         core
-``hresetn``         32 ``hclk`` cycles (80 ns)       AHB slave
-==================  ===============================  ==================
-
-One chip reset pulse of at least 90.3 ns serves all three. Each reset may also be applied alone. A lane reset or a core reset drops the link, and the next SYSREF edge releases it again with the same latency, once firmware has set LINK_EN after a core reset.
+The minimum length of each reset is given in the specification, section "Minimum lengths", and the rules for applying the resets in the interface specification, section "Resets". Each reset input is asserted asynchronously and released through a synchronizer inside the block, so the top needs no reset synchronizer for the block's own domains.
 
 
-Power
-=====
+Power and supply drop
+=====================
 
-The signed-off run (``runs/signoff_pass.rst``) measured 114.5 mW at SS on the ``workload`` run of the testbench, of which 97.7 mW are the memories' own Liberty power and the rest the standard cells. The static drop from the block's M9 pins, with 4 mW added for each capture memory and 2 mW for each regfile, all active, was 16.2 mV (2.56%) on VSS against the limit of 3% (18.9 mV). Both figures rest on the memories' typical-only views and are estimates. The chip grid's drop to the M9 pins adds to the block's, so the top must keep its own share of the supply budget on top of the block's 3%.
+The workload run of the testbench gave 114.5 mW at SS on the b2fd05c layout, of which the memories take 97.7 mW. The memories come with typical views only, so this figure is an estimate.
+
+Sign-off fed the block at its M9 pins and took every memory as active (4 mW for each capture memory and 2 mW for each regfile). The static drop was 2.56% on VSS (16.2 mV) and 1.90% on VDD against the 3% limit per rail. The drop of the chip's grid to the M9 pins adds to these. If 3% is the limit from the bumps to the cells, the top has 0.44% (2.8 mV) left on VSS and 1.10% (6.9 mV) on VDD at the block's pins. These figures rest on the memories' typical views and are estimates.
+
+
+Scan
+====
+
+Every flop is a scan flop, and the chains never mix clock domains, so no chain has a lockup latch. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths come from the chain list of the b2fd05c layout.
+
+=========  ===============  ================  =========  ==========
+Chains     Domain           Flops per chain   Output     Flops
+=========  ===============  ================  =========  ==========
+0 to 6     ``core_clk``     806, chain 6 804  plain      5,640
+7          ``hclk``         122               plain      122
+8, 9       ``lane_clk0``    449               inverted   898
+10, 11     ``lane_clk1``    449               inverted   898
+12, 13     ``lane_clk2``    449               inverted   898
+14, 15     ``lane_clk3``    449               inverted   898
+=========  ===============  ================  =========  ==========
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and drives one test clock of up to 100 MHz on all six clock pins. ``test_mode`` is static, and with it at 1 the reset synchronizers pass the raw reset inputs. The scan flops have only an inverting output, so a chain of odd length gives its pattern inverted at ``scan_out``. The scan shift simulation (``make check-scan-shift``) shifted a pattern through every chain of the layout with the expected polarity. Capture with ``scan_en`` at 0 is not a timed mode of the block, and no test patterns were generated.
 
 
 Hand-off views
 ==============
 
-``make views`` writes every view under ``build/views/`` from the signed-off layout (``build/flow/final.odb``, commit b2fd05c). The views are built files and are not committed.
+``make views`` writes every view into ``build/views/`` from the database, DEF and SPEF that the sign-off reads, and ``make signoff`` runs it. The views are built files and are not committed. A file ``MANIFEST`` beside them lists the sha256 of each view, the commit they were written from (marked ``-dirty`` when the working tree had changes), and the sha256 of the final DEF, GDS and database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 26 74
 
-   * - View
+   * - File
      - Content
-     - Status
-   * - GDS
-     - Layout of ``shanxi_rlm`` with the memories as instances
-     - Written by ``make views``
-   * - LEF
-     - Abstract with pins, the M9 supply straps and obstructions on M1 to M9
-     - Written by ``make views``
-   * - Liberty
-     - Extracted timing model at SS, TT and FF, each corner written on its own, from constraints without driving cells
-     - Written by ``make views``
-   * - Netlist
-     - Final Verilog netlist with the scan chains stitched
-     - Written by ``make views``
-   * - SPEF
-     - Parasitics of the routed block at each corner
-     - Written by ``make views``
-   * - SDC
-     - Constraints of the functional and shift modes, with the budgets above
-     - Written by ``make views``
+   * - ``shanxi_rlm.gds``
+     - The final GDS. The memories are instances of empty cells, since the kit's memories have no layout
+   * - ``shanxi_rlm.lef``
+     - Abstract of the die, with the signal pins, the M9 supply straps and obstructions on every layer
+   * - ``shanxi_rlm_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views at SS, TT and FF, functional mode, cell ``shanxi_rlm``
+   * - ``shanxi_rlm.v``
+     - Final netlist with the scan chains stitched
+   * - ``shanxi_rlm.spef``
+     - Parasitics of the routed block, one set for all corners, as the kit's extraction rules give
+   * - ``shanxi_rlm_func.sdc``, ``shanxi_rlm_shift.sdc``
+     - Standalone constraints of each mode, with the budgets' reference registers written by name and the comments of the block's constraints
 
-The memories' timing rests on their typical-only views, so every figure through a memory pin in these views is an estimate.
+``make check-views`` reads the views back in fresh sessions and compares them with the final layout, and ``make signoff`` runs it among the project checks. On the b2fd05c layout it passed:
+
+- The abstract has the size of the die, and its 532 signal pins and two supply pins have the DEF's layers, edges and shapes.
+- Each timing view in a wrapper, under the budgets above, gave every port group's worst setup and hold slack within 3.4 ps of the extracted layout at SS and FF. The layout side is read without clock reconvergence pessimism removal, because a budget's reference register shares the block's clock root with the port registers and the top's registers do not. The bounded reset and scan groups are listed as allowances, for the reason given above.
+- The hand-off constraints, read on the hand-off netlist and SPEF, left no unconstrained endpoint, unclocked register, missing clock or loop, and gave the same worst setup at SS and hold at FF for every clock of both modes as the block's own constraints on the layout.
+
+``make check-views-bad`` runs the same check on a damaged copy of the views, with a pin moved in the abstract, a hold arc lengthened in the SS and FF views and a budget left out of the functional constraints, and passes only when each of them is reported.
+
+
+Estimates and gaps
+==================
+
+- Every path through a memory, the power and the supply drop rest on the memories' typical-only views.
+- The TT timing view was written but not compared with the layout. The hand-off constraints take their reference registers at SS and FF, so budgets read at TT are off the mean arrival by a few ps.
+- The timing views' clock-to-output arcs were scaled by the derates after writing, because the router's model writer leaves them nominal. The scaling holds because every output starts at a register.
+- The abstract was compared with the DEF only, not with the GDS, and it carries no antenna figures.
+- Shift mode, the reset bounds and capture under scan are outside the timing views.
