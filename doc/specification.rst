@@ -390,7 +390,7 @@ Modes, scan and clock gates
 
 The modes are functional and shift. In shift mode one test clock at 100 MHz drives all six clock pins, with ``test_mode`` = 1 and ``scan_en`` = 1. Scan ports have 3 ns each way against it. ``test_mode`` is static, and the reset synchronizers are bypassed while it is 1.
 
-Every flop is a scan flop (full scan). There are 16 chains. Chains never mix domains, so no lockup latches are needed, and each domain gets chains in proportion to its flops, at most 1,000 a chain. With the estimate of about 850 flops per lane, 6,400 core flops and 200 ``hclk`` flops this is one chain per lane, eleven core chains and one ``hclk`` chain, the longest near 850 flops (estimate). No chain ends on a synchronizer's first stage.
+Every flop is a scan flop (full scan). There are 16 chains. Chains never mix domains, so no lockup latches are needed, and each domain gets chains in proportion to its flops, at most 1,000 a chain. On the signed-off layout this gives two chains per lane of 449 flops, seven core chains of up to 806 flops and one ``hclk`` chain of 122 flops, 9,354 scan flops in all. No chain ends on a synchronizer's first stage.
 
 In shift mode the test clock reaches both ends of every crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF. These D pins are not captured while ``scan_en`` is 1, and the shift constraints say so with commented exceptions that the scan shift simulation backs, so no hold buffers go onto the Gray buses.
 

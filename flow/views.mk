@@ -81,3 +81,5 @@ check-views-bad:
 	-$(call run_check,views_bad,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views_bad CHECK_VIEWS=$(DAMAGED_VIEWS) \
 	  CHECK_STEP=compare,scripts/check_views.tcl)
 	$(call run_bad,views_bad,tests/cases/views_damage.tcl)
+
+checks-bad: check-views-bad
