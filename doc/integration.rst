@@ -155,7 +155,7 @@ The Liberty views model the functional mode, with ``test_mode`` and ``scan_en`` 
 
 The views time a port against the clock at the block's clock pin, with the insertion delay inside. The reset and scan inputs appear as setup checks against the clocks and the scan outputs as clock-to-output arcs. These arcs do not carry the 850 ps bound above and are not the block's constraint on those ports.
 
-The views do not model shift mode. The top times shift flat, with the block's netlist and SPEF read under its own instance and the block's shift constraints for the block's part. The closest margin there is shift hold at FF on the scan inputs, 3.3 ps on the router's extraction and 3.7 ps at sign-off, so the top must not make its scan inputs arrive earlier than the hold budget allows.
+The views do not model shift mode. The top times shift flat, with the block's netlist and SPEF read under its own instance and the block's shift constraints for the block's part. The closest margin there is the removal check of ``core_rst_n`` at its reset synchronizer in shift mode at FF, 3.3 ps on the router's extraction and 3.7 ps at sign-off, so the top must not bring ``core_rst_n`` to the block earlier than its shift budget allows. The scan inputs have 13.2 ps of hold at FF.
 
 
 Resets
