@@ -866,15 +866,18 @@ module shanxi_rlm_tb;
       core_fall_cycle = core_cycle;
     core_sample_high = core_rst_n;
     core_sample_time = $realtime;
-    if (core_rst_n)
-      core_quiet_hclk = -1;
-    else if (checks_armed && core_fall_cycle >= 0 && core_cycle >= core_fall_cycle + 2) begin
+    if (checks_armed && !core_rst_n && core_fall_cycle >= 0 && core_cycle >= core_fall_cycle + 2)
       if (dpd_valid || dpd_mb_start)
         miss($sformatf("dpd_valid %b dpd_mb_start %b %0d core edges into a core reset", dpd_valid,
                        dpd_mb_start, core_cycle - core_fall_cycle));
-      if (core_quiet_hclk < 0)
-        core_quiet_hclk = hclk_cycle;
-    end
+  end
+
+  // hclk edges are counted from the second core edge of the reset.
+  always @(posedge core_clk) begin
+    if (core_rst_n)
+      core_quiet_hclk = -1;
+    else if (core_quiet_hclk < 0 && core_fall_cycle >= 0 && core_cycle >= core_fall_cycle + 2)
+      core_quiet_hclk = hclk_cycle;
   end
 
   always @(hclk_sample) begin
@@ -1768,7 +1771,7 @@ module shanxi_rlm_tb;
   endtask
 
   // RESET SWEEP
-  localparam int SWEEP_STEPS = 12;
+  localparam int SWEEP_STEPS = 18;
   localparam int THRESHOLD_STOPS = 24;
   localparam longint SWEEP_WORDS = 70;
 
