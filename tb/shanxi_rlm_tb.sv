@@ -851,6 +851,16 @@ module shanxi_rlm_tb;
   real core_fall_time = -1.0;
   real core_sample_time = 0.0;
   bit core_sample_high = 0;
+  longint lane_fall_cycle [4] = '{default: -1};
+  real lane_fall_time [4] = '{default: -1.0};
+  bit lane_sample_high [4] = '{default: 0};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset_watch
+    always @(negedge lane_rst_n[lane]) begin
+      lane_fall_cycle[lane] = core_cycle;
+      lane_fall_time[lane] = $realtime;
+    end
+  end
 
   always @(negedge core_rst_n) begin
     core_fall_cycle = core_cycle;
@@ -865,11 +875,20 @@ module shanxi_rlm_tb;
     if (!core_rst_n && core_sample_high && core_fall_time <= core_sample_time)
       core_fall_cycle = core_cycle;
     core_sample_high = core_rst_n;
-    core_sample_time = $realtime;
     if (checks_armed && !core_rst_n && core_fall_cycle >= 0 && core_cycle >= core_fall_cycle + 2)
       if (dpd_valid || dpd_mb_start)
         miss($sformatf("dpd_valid %b dpd_mb_start %b %0d core edges into a core reset", dpd_valid,
                        dpd_mb_start, core_cycle - core_fall_cycle));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lane_rst_n[lane] && lane_sample_high[lane] && lane_fall_time[lane] <= core_sample_time)
+        lane_fall_cycle[lane] = core_cycle;
+      lane_sample_high[lane] = lane_rst_n[lane];
+      if (checks_armed && !lane_rst_n[lane] && lane_fall_cycle[lane] >= 0
+          && core_cycle >= lane_fall_cycle[lane] + 9 && dpd_valid)
+        miss($sformatf("dpd_valid %0d core edges into a lane %0d reset",
+                       core_cycle - lane_fall_cycle[lane], lane));
+    end
+    core_sample_time = $realtime;
   end
 
   // hclk edges are counted from the second core edge of the reset.
@@ -1880,6 +1899,9 @@ module shanxi_rlm_tb;
           ahb_access(1'b0, ADDR_ID, 3'd2, data, error);
           if (!error && data !== ID_VALUE)
             miss($sformatf("%s: ID read OKAY with %h", what, data));
+          if (transfer_done_hclk[transfer_count - 1] - transfer_accept_hclk[transfer_count - 1] > 16)
+            miss($sformatf("%s: ID read took %0d hclk cycles from its address phase", what,
+                           transfer_done_hclk[transfer_count - 1] - transfer_accept_hclk[transfer_count - 1]));
         end
       join
       wait_core_cycles(4);
