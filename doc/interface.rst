@@ -218,7 +218,7 @@ A write that ends with ERROR has no effect. Unmapped offsets below 0x2000 read 0
 Around resets
 -------------
 
-While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` is 0 and no transfer is accepted. The address-phase register is reset by ``hresetn`` itself as a synchronous reset, so an address phase in the first ``hclk`` cycle after ``hresetn`` rises is captured. Its data phase keeps ``hreadyout`` low until the internal reset has ended (two more cycles) and the bridge is idle, and then the access is served.
+From the second ``hclk`` edge after ``hresetn`` falls until it rises, ``hreadyout`` is 1, ``hresp`` is 0 and no transfer is accepted (section "Assertion at any phase"). The address-phase register is reset by ``hresetn`` itself as a synchronous reset, so an address phase in the first ``hclk`` cycle after ``hresetn`` rises is captured. Its data phase keeps ``hreadyout`` low until the internal reset has ended (two more cycles) and the bridge is idle, and then the access is served.
 
 An access whose request reaches the core while it is in reset ends with ERROR. At the pins, an access whose address phase ends 5 ns or more before ``core_rst_n`` rises ends with ERROR, and one whose address phase ends 5 ns or more after it is served. In between either outcome is correct. A write answered with ERROR has no effect that outlives the reset.
 
@@ -429,6 +429,59 @@ The minimum length of each reset is given in the specification, section "Minimum
    * - ``lane_rst_nN``
      - ``lane_dataN`` is ignored. The lane's block and multiblock lock bits fall. If the link is up it drops (LINK_DROP, both lock-lost bits of lane N), a running capture aborts, and ``dpd_valid`` stays low until the lane has relocked and the next SYSREF edge releases again with the same latency. The other lanes, the registers and the AHB side are unaffected
    * - ``core_rst_n``
-     - All registers return to their reset values and ``irq`` falls. ``sysref`` is ignored, ``dpd_valid`` and ``dpd_mb_start`` are 0 from the first core edge of the reset, a running sequence stops without an interrupt, and AHB accesses end with ERROR. The lanes keep their lock, and their words are discarded until the link is released again. Memory contents are kept but are invalid
+     - All registers return to their reset values and ``irq`` falls. ``sysref`` is ignored, ``dpd_valid`` and ``dpd_mb_start`` are 0 from the second core edge of the reset, a running sequence stops without an interrupt, and AHB accesses end with ERROR. The lanes keep their lock, and their words are discarded until the link is released again. Memory contents are kept but are invalid
    * - ``hresetn``
      - No AHB transfer is accepted, ``hreadyout`` is 1 and ``irq`` is 0. No register access is invented or repeated in the core. The core domain keeps running, and a sequence or the stream continues
+
+Assertion at any phase
+----------------------
+
+Every reset pin may fall at any time. Its reset synchronizer passes the assertion on at once, and the registers behind it, which have synchronous resets, take it at the next edge of their clock. A pin that falls just before that edge can be missed there and is then taken one edge later. Edges are counted from the pin: edge 1 is the first edge of the clock after it falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Output
+     - Around the assertion
+   * - ``core_rst_n``
+     - ``dpd_valid``, ``dpd_mb_start``
+     - At ``core_clk`` edge 1 each shows its next value or 0, and from edge 2 both are 0 until the link is released again. A beat that leaves with ``dpd_valid`` high is always a whole beat of a word read before the reset, because ``dpd_data`` has no reset. The reset can cut a word after its beat 0. At edge 1 ``dpd_mb_start`` can be high with ``dpd_valid`` low
+   * - ``core_rst_n``
+     - ``hreadyout``, ``hresp``
+     - Not reset. An access in flight ends with its own response if the core answered it before the reset, and otherwise with ERROR, within the wait states above. The ERROR keeps its two-cycle form
+   * - ``core_rst_n``
+     - ``irq``
+     - 0 from the fourth ``hclk`` edge after ``core_clk`` edge 2, and stays 0 for the rest of the reset
+   * - ``hresetn``
+     - ``hreadyout``, ``hresp``
+     - At ``hclk`` edge 1 they show their next values or 1 and 0, and from edge 2 ``hreadyout`` is 1 and ``hresp`` is 0. A data phase in flight is abandoned
+   * - ``hresetn``
+     - ``irq``
+     - 0 from ``hclk`` edge 2
+   * - ``hresetn``
+     - ``dpd_valid``, ``dpd_mb_start``
+     - Not affected
+   * - ``lane_rst_nN``
+     - ``dpd_valid``, ``dpd_mb_start``
+     - The request reaches the core through a synchronizer and the link drops at ``core_clk`` edge 4 or 5. Words read before the drop leave whole, the last of them by edge 8, and then ``dpd_valid`` stays 0 until the next release
+
+Rules for the top level
+-----------------------
+
+The block behaves as above only if the top keeps these rules.
+
+* Each reset pin stays low for at least its minimum length, which is a whole number of cycles of its own clock. The table gives the same length in the other clocks, which run the reset's handshakes. The derivation is in the specification, section "Minimum lengths".
+* All six clocks run at their stated periods for the whole of every assertion. A clock that stops leaves the buffer handshake, the bridge or the interrupt crossing unfinished.
+* ``hresetn`` rises just after an ``hclk`` edge, within its input delay, because the address-phase register takes it as a synchronous reset. ``core_rst_n`` and ``lane_rst_nN`` may rise at any time.
+* ``test_mode`` stays 0 in functional use, because while it is 1 each reset bypasses its synchronizer.
+* The DPD block takes ``dpd_mb_start`` only together with ``dpd_valid``, and takes a word whose beat 1 does not follow as the end of the stream.
+
+===============  ========  ==============  ===============  ===========
+Reset            Minimum   ``core_clk``    ``lane_clkN``    ``hclk``
+===============  ========  ==============  ===============  ===========
+``lane_rst_nN``  86.8 ns   92.2            32               34.7
+``core_rst_n``   90.3 ns   96              33.3             36.1
+``hresetn``      80 ns     85.0            29.5             32
+===============  ========  ==============  ===============  ===========
