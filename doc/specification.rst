@@ -303,6 +303,8 @@ A buffer reset request on any lane drops the link at once, without waiting for a
 
 Words between a line error and the loss of block lock are passed on as received, because the link has no error correction.
 
+The tag comparison is a guard that no input at the pins raises alone. Each receiver writes one word into its buffer for every step of its multiblock count and tags the word at count 0, and the count runs on unchanged for as long as the multiblock lock holds. The buffers keep each lane's words in order, so four lanes released on tagged words and read in lockstep carry equal tags at every strobe until a lane loses lock or a word is lost. A lane whose multiblock boundary moves keeps its count, misses two pilots and drops the link for its multiblock lock alone. A writer that laps its reader is seen as a core-side overflow at that strobe or an earlier one, and a stop of ``core_clk`` long enough to wrap a fill wraps every lane alike or shows a full lane. What the comparison catches alone is a count or a buffer entry disturbed inside the block, for example by an upset flop, which the pilot check would see only up to two multiblocks later. No run sets DROP_CAUSE[16]. The link error run moves one lane's boundary and checks that DROP_CAUSE shows that lane's multiblock lock alone.
+
 A link drop while a snapshot is being captured, including the wait for its first beat, aborts the whole sequence. DONE is not raised. ABORTED and the ABORT interrupt are raised, the results are invalid, and the next START begins afresh at the first beat 0 after it. A drop during correlation or the peak pass does not abort, because the samples are already in the capture memories, and the next capture waits for the link to come up again.
 
 
@@ -542,3 +544,69 @@ Memories
      - One read and one write port, 128 words of 64 bits
 
 An accumulator word holds one lag group: lag j of group a has its real part at bits [96j + 47 : 96j] and its imaginary part at [96j + 95 : 96j + 48] of the 384-bit word, and regfile i holds bits [64i + 63 : 64i]. Both macros have only a typical Liberty view, so every memory timing figure here is an estimate. The capture memory's read clock-to-output is 218 ps typical (240 ps with the 10% derate) and its setup and hold are 50 ps, which leaves about 650 ps for the wire and logic after a read.
+
+
+Verification
+============
+
+The testbench drives the four lanes, SYSREF and the AHB bus and checks every port against the reference model. Every beat with ``dpd_valid`` high is compared bit for bit, the latency of every release is measured from its SYSREF edge, and the results of every sequence are read back and compared. Sign-off runs the twelve runs below in Verilator, and the four-state and random-start simulations run the bench in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained stream and one 4,096-sample snapshot, its time from START to the interrupt, and the activity for power
+   * - ``latency`` (2 seeds)
+     - 50 randomized resets with skews of 0 to 4 words and random clock phases, each with the same output time of word 300
+   * - ``resets`` (2 seeds)
+     - Each reset alone and all together at their minimum lengths from a random start state, the core reset and ``hresetn`` in each cycle of a bridge transfer, and the first access after each reset
+   * - ``link_errors`` (2 seeds)
+     - Lock losses, underflow, overflow, stopped clocks, drops in capture and correlation, the lane-side overflow threshold, a moved multiblock boundary and the capture words left by an abort
+   * - ``short``
+     - Multi-snapshot sequences, the rounding and saturation cases and equal peak magnitudes
+   * - ``registers`` (2 seeds)
+     - Fields, ERROR cases, accesses in every phase of a sequence, SYSREF in a countdown and the write-one-to-clear races
+   * - ``reset_sweep`` (2 seeds)
+     - Each reset at every step of a pointer transfer and of the buffer reset handshake, below
+
+Reset sweep
+-----------
+
+Each reset is asserted at its minimum length at 18 steps of one core cycle (16.9 ns, longer than the 16 ns handshake of section "Minimum lengths"), counted from a rising edge of a lane clock, with a random fraction of a cycle added to each step. The steps cover the write pointer's two core stages, the read pointer's two lane stages and every stage of the buffer reset handshake. The run takes each lane reset at every step (72 resets), the core reset at every step with a register read in flight (18), a lane reset and the core reset apart by every step in both orders (36), and ``hresetn`` at every ``hclk`` cycle of a register write, at a random phase (18). An ``hresetn`` asserted at a random phase lasts 32 to 33 cycles, because it must rise just after an ``hclk`` edge.
+
+The pointers are not visible at the ports, so we check them through what a wrong pointer would cause. SYSREF is held off until every lane has relocked, and the first SYSREF edge after that must release the multiblock it marks, with beat 1 of word 0 four cycles after the release instant. The stream must then run 70 words with every beat correct. DROP_CAUSE must show exactly both lock-lost bits of the reset lane, or nothing after a core reset, IRQ_STATUS must show LINK_UP alone after the release, and the lane-side overflow bits must be 0. A read cut by the core reset must end with ERROR or with the right data, within 15 wait states.
+
+Every run also holds the outputs to the rules of the interface specification, section "Assertion at any phase". ``dpd_valid`` and ``dpd_mb_start`` must be 0 from the second core edge of a core reset, ``dpd_valid`` from the ninth core edge of a lane reset, ``hreadyout`` must be 1 and ``hresp`` and ``irq`` 0 from the second ``hclk`` edge of ``hresetn``, and ``irq`` 0 from the fourth ``hclk`` edge after the second core edge of a core reset. A simulation never misses the first edge of a reset, so the runs see the outputs settle one edge earlier than the rules allow. Each of these checks was seen to fail when its bound was tightened below what the simulation gives.
+
+Mutants
+-------
+
+The mutant check of the signed-off run (commit b2fd05c) left six survivors. Two now fail a run. The other four change nothing that an input within the limits of the interface specification can show, so we add no test for them. Each mutant below was run on the mutated design with the new runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Mutant
+     - What it changes
+     - Answer
+   * - Capture write strobe, ``word_index[0]`` stuck at 1 in the bank compare (survivor 9, bank 5)
+     - An odd bank also takes the word meant for the bank below it, at the same row. The right word overwrites it one word later, so a finished capture is unchanged
+     - ``link_errors`` aborts captures with a lane reset until the last word taken has been in all four banks of its group, forward and reverse, and reads the words around it back. The capture window must hold every word taken at its bank and row and the previous snapshot beyond it. Caught in both seeds
+   * - Read pointer synchronizer of lane 2, first stage bit 0 stuck at 0 (survivor 18)
+     - The lane-side fill is one word off when the read pointer is 1 or 2 modulo 4. Only the lane-side overflow status reads it
+     - ``link_errors`` stops ``core_clk`` for 5 to 7 words 24 times with all lanes at one offset. The status bit sets from about 6 words, and the four lanes must agree after every stop. Caught in both seeds
+   * - Bridge ``withdrawn`` flag never set (survivor 6)
+     - An access whose request was withdrawn by ``hresetn`` would answer the next request if that request arrived while the access still ran in the core
+     - No test. ``hresetn`` lasts at least 32 ``hclk`` cycles (80 ns) and the next request waits two more for the synchronized reset, while a core access ends within about 8 core cycles. Only a shorter ``hresetn`` or a stopped ``core_clk`` can show it
+   * - Lane 2's registered request stuck at 1 (survivor 108), and the lane request synchronizer of lane 0 inverted (survivor 91)
+     - The core clears its read pointer at the first edge of its own request, without waiting for the lane side's. The inverted synchronizer does the same on a core reset, and on a lane reset it clears the pointer early or, in some phases, not at all (as survivor 103)
+     - No test. The lane side reads that pointer only for its overflow status, which counts only while it sees the link up. On a core reset ``link_up`` falls one core edge before the pointer can clear, and on a lane reset the lane side is itself in reset and counts nothing
+   * - Lane request synchronizer of lane 3, first stage stuck at 0 (survivor 103)
+     - The core never clears lane 3's read pointer
+     - No test. The reader compares Gray pointers modulo 16, so after the reset it discards the entries it sees as full or untagged and falls in step with the writer within 16 reads. A lane needs at least 96 words after its reset to relock, and after a core reset a release needs a LINK_EN write and RBD cycles, by which time the writer has passed the stale entries
+
+The last three rows mean that the read pointer's wait for the lane side's request, and the ``withdrawn`` flag, guard cases that the rules of the interface specification exclude.
