@@ -436,7 +436,7 @@ The minimum length of each reset is given in the specification, section "Minimum
 Assertion at any phase
 ----------------------
 
-Every reset pin may fall at any time. Its reset synchronizer passes the assertion on at once, and the registers behind it, which have synchronous resets, take it at the next edge of their clock. A pin that falls just before that edge can be missed there and is then taken one edge later. Edges are counted from the pin: edge 1 is the first edge of the clock after it falls.
+Every reset pin may fall at any time. Its reset synchronizer passes the assertion on at once, and the registers behind it, which have synchronous resets, take it at the next edge of their clock. A pin that falls just before that edge can be missed there and is then taken one edge later. Edges are counted from the pin, so edge 1 is the first edge of the clock after it falls.
 
 .. list-table::
    :header-rows: 1
