@@ -3,7 +3,7 @@
 # the placed one until then, and fails when that layout is missing rather than building it. Every check has
 # a damaged case under tests/cases, whose target passes only when the check fails and reports each planted
 # fault.
-LAYOUT_CHECKS := check-gray-buses check-clock-targets check-vt-share check-scan-shift
+LAYOUT_CHECKS := check-gray-buses check-clock-targets check-vt-share check-scan-shift check-shift-false-paths
 SIMULATION_CHECKS := check-four-state check-random-start
 SIGNOFF_SCRIPTS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS) worst-paths
 CHECK_DIR := $(BUILD)/checks
@@ -84,6 +84,18 @@ check-scan-shift-bad:
 	-$(call run_check,scan_shift_bad,$(SCAN_ENV) CHECK_OUT=$(CHECK_DIR)/scan_bad \
 	  CHECK_DAMAGE=tests/cases/scan_shift_damage.tcl,scripts/scan_shift.tcl)
 	$(call run_bad,scan_shift_bad,tests/cases/scan_shift_damage.tcl)
+
+# SHIFT FALSE PATHS
+# The shift constraints leave the D pins of synchronizer first stages and held-word registers untimed. This
+# shows on the layout that each of them belongs to a scan flop whose SE comes from scan_en through buffers
+# only, with scan_en held at 1 in shift.
+check-shift-false-paths:
+	$(call run_check,shift_false_paths,$(CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/shift_false_paths,scripts/shift_false_paths.tcl)
+
+check-shift-false-paths-bad:
+	-$(call run_check,shift_false_paths_bad,$(CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/shift_false_paths_bad \
+	  CHECK_DAMAGE=tests/cases/shift_false_paths_damage.tcl,scripts/shift_false_paths.tcl)
+	$(call run_bad,shift_false_paths_bad,tests/cases/shift_false_paths_damage.tcl)
 
 # SIMULATION CHECKS
 # A short four-state run of the testbench in which no control output may be unknown once the resets have
