@@ -4,7 +4,7 @@ Shanxi-RLM design review
 
 These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run named here passed in the signed-off run of commit b2fd05c (``runs/signoff_pass.rst``).
 
-Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state) and ``link_errors`` (lock loss, underflow and drops during capture), plus short runs for single cases.
+Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state), ``reset_sweep`` (each reset at its minimum length at every step of a clock-domain transfer, and asserted mid-stream at random phases) and ``link_errors`` (lock loss, underflow, drops during capture, a moved multiblock boundary and the lane-side overflow threshold), plus short runs for single cases.
 
 
 First review
@@ -43,12 +43,12 @@ First review
      - A core reset alone after an AHB write left the request pending against a cleared acknowledge, so the core replayed the write (a START that firmware never issued). An ``hresetn`` alone invented an access from the held registers.
      - serious
      - The handshake returns to agreement after a reset of either side. An access that reaches the core in reset ends with ERROR, and one withdrawn by ``hresetn`` finishes in the core without a response.
-     - ``resets``, a reset of each side in each cycle of a bridge transfer and an access in the first cycle after each reset
+     - ``resets``, a reset of each side in each cycle of a bridge transfer and an access in the first cycle after each reset; ``reset_sweep``, ``hresetn`` at each ``hclk`` cycle of a register write and the core reset with a read in flight
    * - DR6
      - ``lane_rst_n3`` alone in mid-traffic reset the write pointer while the core still read it, so for one cycle the core saw three words and sent an eight-word-old lane 3 word with ``dpd_valid`` high. A core reset alone showed the mirror case.
      - serious
      - Each buffer stops at once on either reset and clears its pointers through the handshake of R2, so both pointers restart together.
-     - ``resets``, each lane reset and the core reset alone in mid-traffic, every beat checked against the model
+     - ``resets``, each lane reset and the core reset alone in mid-traffic, every beat checked against the model; ``reset_sweep``, each reset at every core-cycle step of one buffer reset handshake
    * - DR7
      - After release lane 3 loses block lock. The other lanes fill, lane 3 relocks a multiblock later, and the reader pairs words about 384 samples apart with ``dpd_valid`` high and no error.
      - serious
@@ -62,8 +62,8 @@ First review
    * - DR9
      - In shift mode the test clock reaches both ends of each crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF, and hold repair would load the Gray buses.
      - medium
-     - The shift constraints state that these D pins are not captured while ``scan_en`` is 1, with commented exceptions backed by the scan shift simulation.
-     - Shift-mode sign-off slack, the scan shift simulation, and the Gray bus script after repair
+     - The shift constraints state that these D pins are not captured while ``scan_en`` is 1, with commented exceptions that a structural check proves on the layout.
+     - Shift-mode sign-off slack, ``make check-shift-false-paths``, the scan shift simulation, and the Gray bus script after repair
    * - DR10
      - Static IR drop was planned at TT, but the requirements set every target at SS, where 3% is 18.9 mV and the memories draw more.
      - medium
@@ -97,7 +97,7 @@ Second review
      - The buffer reset was asserted asynchronously in both domains, so a lane reset reached running core logic with no synchronizer and could leave it partly reset.
      - serious
      - Each side has its own synchronized request, stops at once, and keeps its pointer frozen until it sees the other side's request. Both pointers are then cleared and the buffer starts empty.
-     - ``resets``, a lane reset alone in mid-traffic, with no valid beat carrying wrong data and a clean link drop
+     - ``resets``, a lane reset alone in mid-traffic, with no valid beat carrying wrong data and a clean link drop; ``reset_sweep``, lane and core resets at every step of the handshake and overlapping in both orders
    * - R3
      - A link drop in the middle of a capture was not handled. The capture resumed on the re-released link and joined samples from before and after the drop into one snapshot, reported as done.
      - serious

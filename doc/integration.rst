@@ -161,7 +161,15 @@ The views do not model shift mode. The top times shift flat, with the block's ne
 Resets
 ======
 
-The minimum length of each reset is given in the specification, section "Minimum lengths", and the rules for applying the resets in the interface specification, section "Resets". Each reset input is asserted asynchronously and released through a synchronizer inside the block, so the top needs no reset synchronizer for the block's own domains.
+Each reset input is asserted asynchronously and released through a synchronizer inside the block, so the top needs no reset synchronizer for the block's own domains. The top must keep the rules of the interface specification, section "Rules for the top level":
+
+- ``lane_rst_nN`` stays low for at least 32 lane cycles (86.8 ns), ``core_rst_n`` for 96 core cycles (90.3 ns) and ``hresetn`` for 32 ``hclk`` cycles (80 ns). One chip reset pulse of at least 90.3 ns serves all three.
+- All six clocks run for the whole of every assertion.
+- ``hresetn`` rises just after an ``hclk`` edge. The other resets may rise at any time.
+- ``test_mode`` stays 0 in functional use.
+- The DPD block takes ``dpd_mb_start`` only together with ``dpd_valid``.
+
+What each output shows in the clock edges around an assertion at any phase is in the interface specification, section "Assertion at any phase". The testbench run ``reset_sweep`` asserts every reset at its minimum length at each core-cycle step of a buffer reset handshake, and the core reset and ``hresetn`` mid-stream at random phases, and holds the outputs to those rules.
 
 
 Power and supply drop

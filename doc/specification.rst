@@ -384,7 +384,7 @@ Each reset must last long enough for every handshake it starts to finish while i
      - about 8 ns (3 hclk cycles)
      - 32 hclk cycles (80 ns)
 
-The minimum lengths are about five times the need, and all three are near 90 ns, so one chip reset pulse of at least 90.3 ns serves every domain. The testbench applies exactly these lengths.
+The minimum lengths are about five times the need, and all three are near 90 ns, so one chip reset pulse of at least 90.3 ns serves every domain. The testbench applies these lengths. In the reset sweep ``hresetn`` lasts 32 to 33 ``hclk`` cycles, because it must rise just after an ``hclk`` edge.
 
 
 Modes, scan and clock gates
@@ -394,7 +394,7 @@ The modes are functional and shift. In shift mode one test clock at 100 MHz driv
 
 Every flop is a scan flop (full scan). There are 16 chains. Chains never mix domains, so no lockup latches are needed, and each domain gets chains in proportion to its flops, at most 1,000 a chain. On the signed-off layout this gives two chains per lane of 449 flops, seven core chains of up to 806 flops and one ``hclk`` chain of 122 flops, 9,354 scan flops in all. No chain ends on a synchronizer's first stage.
 
-In shift mode the test clock reaches both ends of every crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF. These D pins are not captured while ``scan_en`` is 1, and the shift constraints say so with commented exceptions that the scan shift simulation backs, so no hold buffers go onto the Gray buses.
+In shift mode the test clock reaches both ends of every crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF. These D pins are not captured while ``scan_en`` is 1, and the shift constraints say so with commented exceptions, so no hold buffers go onto the Gray buses. A project check proves the exceptions on the layout by structure: every D pin they name belongs to a scan flop whose function is the scan mux and whose scan enable comes from ``scan_en`` through buffers only, which the shift mode holds at 1. The scan shift simulation shifts every chain through them.
 
 Two clock gates (``rlm_clock_gate``, an ASAP7 ICG cell with ``scan_en`` as test enable) save power.
 
