@@ -2,7 +2,7 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The layout of commit b2fd05c gave SIGNOFF PASS in both modes, and every figure below comes from that layout unless another source is named. The figures will be refreshed from the release run.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. Release 1.0 is the layout of commit 9fe43f6, which gave SIGNOFF PASS in both modes and passed the release bar (``runs/release_1_0.rst``). Every figure below comes from that run unless another source is named. Its layout equals that of the earlier signed-off runs of commits b2fd05c and 034f0d9.
 
 Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification").
 
@@ -175,7 +175,7 @@ What each output shows in the clock edges around an assertion at any phase is in
 Power and supply drop
 =====================
 
-The workload run of the testbench gave 114.5 mW at SS on the b2fd05c layout, of which the memories take 97.7 mW. The memories come with typical views only, so this figure is an estimate.
+The workload run of the testbench gave 114.5 mW at SS in the release run, of which the memories take 97.7 mW. The memories come with typical views only, so this figure is an estimate.
 
 Sign-off fed the block at its M9 pins and took every memory as active (4 mW for each capture memory and 2 mW for each regfile). The static drop was 2.56% on VSS (16.2 mV) and 1.90% on VDD against the 3% limit per rail. The drop of the chip's grid to the M9 pins adds to these. If 3% is the limit from the bumps to the cells, the top has 0.44% (2.8 mV) left on VSS and 1.10% (6.9 mV) on VDD at the block's pins. These figures rest on the memories' typical views and are estimates.
 
@@ -183,7 +183,7 @@ Sign-off fed the block at its M9 pins and took every memory as active (4 mW for 
 Scan
 ====
 
-Every flop is a scan flop, and the chains never mix clock domains, so no chain has a lockup latch. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths come from the chain list of the b2fd05c layout.
+Every flop is a scan flop, and the chains never mix clock domains, so no chain has a lockup latch. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths come from the chain list of the release layout.
 
 =========  ===============  ================  =========  ==========
 Chains     Domain           Flops per chain   Output     Flops
@@ -223,7 +223,7 @@ Hand-off views
    * - ``shanxi_rlm_func.sdc``, ``shanxi_rlm_shift.sdc``
      - Standalone constraints of each mode, with the budgets' reference registers written by name and the comments of the block's constraints
 
-``make check-views`` reads the views back in fresh sessions and compares them with the final layout, and ``make signoff`` runs it among the project checks. On the b2fd05c layout it passed:
+``make check-views`` reads the views back in fresh sessions and compares them with the final layout, and ``make signoff`` runs it among the project checks. In the release run it passed:
 
 - The abstract has the size of the die, and its 532 signal pins and two supply pins have the DEF's layers, edges and shapes.
 - Each timing view in a wrapper, under the budgets above, gave every port group's worst setup and hold slack within 3.4 ps of the extracted layout at SS and FF. The layout side is read without clock reconvergence pessimism removal, because a budget's reference register shares the block's clock root with the port registers and the top's registers do not. The bounded reset and scan groups are listed as allowances, for the reason given above.
