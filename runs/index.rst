@@ -69,3 +69,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,613
+   * - ``release_1_0``
+     - 9fe43f6
+     - sign-off and release bar, SIGNOFF PASS
+     - +85.7
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 6,613
