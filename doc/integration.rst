@@ -2,7 +2,7 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. Release 1.0 is the layout of commit 9fe43f6, which gave SIGNOFF PASS in both modes and passed the release bar (``runs/release_1_0.rst``). Every figure below comes from that run unless another source is named. Its layout equals that of the earlier signed-off runs of commits b2fd05c and 034f0d9.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. Release 1.0 is the layout of commit 4a4ec42, which gave SIGNOFF PASS in both modes and passed the release bar (``runs/release_1_0.rst``). Every figure below comes from that run unless another source is named. Its layout equals that of the earlier signed-off runs of commits b2fd05c and 034f0d9.
 
 Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification").
 

@@ -475,7 +475,7 @@ The memory pins are all on the long west edge of each macro, in M4 (267 on a cap
 Measured figures
 ----------------
 
-These figures come from the release 1.0 run of commit 9fe43f6 (``runs/release_1_0.rst``) and from the project's checks on its layout, which equals the layout of the signed-off run of commit b2fd05c. They replace the estimates above.
+These figures come from the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``) and from the project's checks on its layout, which equals the layout of the signed-off run of commit b2fd05c. They replace the estimates above.
 
 ==================================  ==============================================
 Figure                              Measured
@@ -584,7 +584,7 @@ Every run also holds the outputs to the rules of the interface specification, se
 Mutants
 -------
 
-The mutant check of the signed-off run (commit b2fd05c) left six survivors. Two now fail a run. The other four change nothing that an input within the limits of the interface specification can show, so we add no test for them. Each mutant below was run on the mutated design with the new runs. The mutant check of the release run (commit 9fe43f6) caught 29 of 30 and 17 of 20 control mutants, and the four survivors were the four below.
+The mutant check of the signed-off run (commit b2fd05c) left six survivors. Two now fail a run. The other four change nothing that an input within the limits of the interface specification can show, so we add no test for them. Each mutant below was run on the mutated design with the new runs. The mutant check of the release run (commit 4a4ec42) caught 29 of 30 and 17 of 20 control mutants, and the four survivors were the four below.
 
 .. list-table::
    :header-rows: 1

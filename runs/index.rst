@@ -70,7 +70,7 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 6,613
    * - ``release_1_0``
-     - 9fe43f6
+     - 4a4ec42
      - sign-off and release bar, SIGNOFF PASS
      - +85.7
      - 0

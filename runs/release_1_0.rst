@@ -1,18 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 is the layout of commit 9fe43f6 (RTL of commit 1c15bbc). We cloned that commit into a fresh folder with an empty build folder and ran ``make signoff`` with ``--record`` (four router threads, ten sign-off jobs), and then ``signoff run signoff/shanxi_rlm.toml --release`` on the same build. The hand-off views were written by the same ``make signoff`` from the database, DEF and SPEF that the sign-off read.
+Release 1.0 is the layout of commit 4a4ec42 (RTL of commit 1c15bbc). We cloned that commit into a fresh folder with an empty build folder and ran ``make signoff`` with ``--record`` (four router threads, twelve sign-off jobs), and then ``signoff run signoff/shanxi_rlm.toml --release`` on the same build. The hand-off views were written by the same ``make signoff`` from the database, DEF and SPEF that the sign-off read.
 
 .. image:: route.png
    :width: 600
 
-``make signoff`` took 25.5 minutes from an empty build folder to the last project check. The floorplan read the frozen outline::
+``make signoff`` took 22.4 minutes from an empty build folder to the last project check. The floorplan read the frozen outline::
 
     floorplan: cells 6062.2 um2, memories 12921.2 um2, core 265.68 x 132.30 um, die 267.84 x 134.46 um, utilization 54.0% (54% at the freeze)
 
 Its sign-off run and project checks ended::
 
-    PASS  mutants      2 of 2 items passed, 1338 s
+    PASS  mutants      2 of 2 items passed, 1156 s
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS shanxi_rlm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     PASS Gray buses (propagated clocks, extract parasitics, SS with derates): spread at most 200.0 ps, delay at most 850.0 ps, no buffers
@@ -20,20 +20,21 @@ Its sign-off run and project checks ended::
     PASS clock targets at FF (extract parasitics): insertion at most 350.0 ps, skew at most 80.0 ps, port registers within 30.0 ps of their mean
     PASS Vt share: SLVT is 0.0% of the cells, limit 25%
     PASS scan shift: 16 chains shift their pattern with the expected polarity
+    PASS shift false paths: 392 D pins on scan flops whose SE is scan_en through buffers only, held at 1 in shift
     PASS views: abstract equals the DEF, timing views within 5.0 ps of the layout, hand-off constraints complete and equal
 
-The four-state run and the five random-start runs passed, and the worst-path report ran in all four mode and corner sessions. The release bar ended::
+The four-state run and the five random-start runs passed, and the worst-path report ran in all four mode and corner sessions. The release bar took 20 minutes and ended::
 
-    PASS  slack        48 of 48 items passed, 143 s
-    PASS  drc          3 of 3 items passed, 1052 s
-    PASS  mutants      2 of 2 items passed, 1255 s
+    PASS  slack        48 of 48 items passed, 108 s
+    PASS  drc          3 of 3 items passed, 860 s
+    PASS  mutants      2 of 2 items passed, 1194 s
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS shanxi_rlm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-It took 21 minutes on twelve jobs. The record check compared the run's main figures with ``runs/signoff.csv``, which the ``--record`` run left unchanged. The command notes that the two shift-mode false paths inside the test clock are not proved by it and need the project's own proof. That proof (``make check-shift-false-paths``) was added after this commit, and we ran it from commit 9be5fe4 on the same build::
+The record check compared the run's main figures with ``runs/signoff.csv``, which the ``--record`` run left unchanged. The command notes that the two shift-mode false paths inside the test clock are not proved by it and need the project's own proof, which ``make check-shift-false-paths`` gives above.
 
-    PASS shift false paths: 392 D pins on scan flops whose SE is scan_en through buffers only, held at 1 in shift
+The same pair of runs on commit 9fe43f6, before that proof joined ``make signoff``, gave the same verdicts, the same final DEF and database, the same views but the GDS (whose file carries its write time), and the same check and worst-path tables.
 
 Figures
 -------
@@ -45,7 +46,7 @@ The layout equals that of ``fixed_outline.rst`` and ``signoff_pass.rst`` (final 
 
    * - figure
      - fixed outline (034f0d9)
-     - release 1.0 (9fe43f6)
+     - release 1.0 (4a4ec42)
    * - bench runs
      - 10
      - 12 (``reset_sweep`` with two seeds)
@@ -90,11 +91,11 @@ Views
 
 ``build/views/MANIFEST`` of the run (sha256, first 16 digits)::
 
-    commit 9fe43f691523139b0e6fd93d35743675b4e79dbd
+    commit 4a4ec4257755905cb22282161a4f2598ce812a81
     layout 6b2ac8198a1ad5dd final.def
-    layout 3c68a8ea7394ed8e final.gds
+    layout 0595c44a1033e90f final.gds
     layout 996e3075bc968a08 final.odb
-    view   3c68a8ea7394ed8e shanxi_rlm.gds
+    view   0595c44a1033e90f shanxi_rlm.gds
     view   ac12e94788d07a46 shanxi_rlm.lef
     view   77054087592de436 shanxi_rlm.spef
     view   61fbed73d29a9e61 shanxi_rlm.v
@@ -109,7 +110,7 @@ Views
 CI
 --
 
-A dry run of ``.ci/run`` (``make ci``) from a clean clone of commit 1719018 with an empty HOME took 6.1 minutes and ended with ``5 passed, 0 failed``: the sign-off command's source checks (lock, design, bench, coverage, mutants on twelve jobs), the flow through global placement with its checks in both modes and the equivalence proof, the early sign-off, and the floorplan check with its damaged case. Its source is that of 9fe43f6 with the shift false-path check and documents added.
+A dry run of ``.ci/run`` (``make ci``) from a clean clone of commit 1719018 with an empty HOME took 6.1 minutes and ended with ``5 passed, 0 failed``: the sign-off command's source checks (lock, design, bench, coverage, mutants on twelve jobs), the flow through global placement with its checks in both modes and the equivalence proof, the early sign-off, and the floorplan check with its damaged case. Commit 4a4ec42 changes only records and documents against it.
 
 What was not run or only sampled
 --------------------------------

@@ -4,11 +4,11 @@ Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital fr
 
 ![Routed layout](runs/route.png)
 
-The block is **signed off and released as 1.0**: one clean `make signoff` of commit 9fe43f6 gave SIGNOFF PASS in both modes, the release bar of the sign-off command passed on the same build, and every project check passed on the same layout (`runs/release_1_0.rst`). The hand-off views come from that run. Figures through the memories rest on their typical-only timing and power views and are estimates.
+The block is **signed off and released as 1.0**: one clean `make signoff` of commit 4a4ec42 gave SIGNOFF PASS in both modes, the release bar of the sign-off command passed on the same build, and every project check passed on the same layout (`runs/release_1_0.rst`). The hand-off views come from that run. Figures through the memories rest on their typical-only timing and power views and are estimates.
 
 ## Targets and results
 
-All figures are from the release 1.0 run of commit 9fe43f6 (`runs/release_1_0.rst`): the sign-off's report for the first rows, the project's checks on the same layout for the rest.
+All figures are from the release 1.0 run of commit 4a4ec42 (`runs/release_1_0.rst`): the sign-off's report for the first rows, the project's checks on the same layout for the rest.
 
 | target | limit | measured | source |
 |---|---|---|---|
