@@ -23,7 +23,7 @@ Its sign-off run and project checks ended::
     PASS shift false paths: 392 D pins on scan flops whose SE is scan_en through buffers only, held at 1 in shift
     PASS views: abstract equals the DEF, timing views within 5.0 ps of the layout, hand-off constraints complete and equal
 
-The four-state run and the five random-start runs passed, and the worst-path report ran in all four mode and corner sessions. The release bar took 20 minutes and ended::
+The four-state run and the five random-start runs passed, and the worst-path report ran in all four mode and corner sessions. ``make checks-bad`` on the same build then ran every project check on its damaged case, and each of the nine failed as it must, with every planted fault reported. The release bar took 20 minutes and ended::
 
     PASS  slack        48 of 48 items passed, 108 s
     PASS  drc          3 of 3 items passed, 860 s

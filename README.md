@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. A dry run of `.ci/run` from a clean clone of commit 1719018 with an empty HOME took 6.1 minutes on this machine, with the mutant runs on twelve jobs, and ended with 5 passed, 0 failed.
+It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. A dry run of `.ci/run` from a clean clone of commit 1719018 with an empty HOME took 6.1 minutes on this machine, with the mutant runs on twelve jobs, and ended with 5 passed, 0 failed (commit e59d54a: 7.2 minutes, the same result).
 
 `make signoff` rebuilds the block from synthesis to GDS (clock trees, routing, ECO, fill, GDS merge), writes the hand-off views under `build/views/`, runs the whole sign-off with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the four-state and random-start simulations, the views check and the worst-path report). `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm.toml --release` on the same build. `build/` may be a link to a cache folder.
 
