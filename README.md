@@ -44,7 +44,7 @@ Closed:
 - The outline, fixed at the frozen netlist's 54% start (`runs/fixed_outline.rst`).
 - Scan (16 chains, per domain), planned clock trees with memory branches, routing, ECO, fill and GDS.
 - The hand-off views from the signed-off run (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode, and a manifest of their checksums with the commit and the layout they come from), read back against the layout by `make check-views`.
-- Whole sign-off and release bar in both modes, and the project's checks: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`).
+- Whole sign-off and release bar in both modes, and the project's checks: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`).
 
 Open and known weaknesses:
 
@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. A dry run of `.ci/run` from a clean clone of commit 1719018 with an empty HOME took 6.1 minutes on this machine, with the mutant runs on twelve jobs, and ended with 5 passed, 0 failed (commit e59d54a: 7.2 minutes, the same result).
 
-`make signoff` rebuilds the block from synthesis to GDS (clock trees, routing, ECO, fill, GDS merge), writes the hand-off views under `build/views/`, runs the whole sign-off with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the four-state and random-start simulations, the views check and the worst-path report). `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm.toml --release` on the same build. `build/` may be a link to a cache folder.
+`make signoff` rebuilds the block from synthesis to GDS (clock trees, routing, ECO, fill, GDS merge), writes the hand-off views under `build/views/`, runs the whole sign-off with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm.toml --release` on the same build. `build/` may be a link to a cache folder.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. Synthesis, placement and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), with their versions and the step each one runs. Pictures, the GDS merge and the checks inside the sign-off command use OpenROAD, KLayout, Yosys and Verilator as installed.
 
