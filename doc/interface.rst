@@ -4,6 +4,8 @@ Shanxi-RLM interface
 
 ``shanxi_rlm`` takes four JESD204C lanes and SYSREF at its west edge, drives the DPD sample stream at its east edge, and is controlled over AHB-Lite at its north edge. This document gives what is seen at each port and register, and the outcome wherever two requests can meet on one address or resource. The derivations behind the numbers are in the specification (document "Shanxi-RLM specification").
 
+This is the interface of release 1.1. It differs from release 1.0 only in the peak list: the registers PEAK_MODE and PEAK_STATUS, the rule for local maxima and the ID value. With PEAK_MODE.LOCAL = 0 every register that release 1.0 defines reads exactly as in 1.0, and firmware tells the two releases apart by ID.
+
 
 Ports
 =====
@@ -245,8 +247,8 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
    * - 0x000
      - ID
      - RO
-     - 0x524C4D01
-     - [31:0] block identifier
+     - 0x524C4D02
+     - [31:0] block identifier. Release 1.0 reads 0x524C4D01
    * - 0x004
      - CTRL
      - RW
@@ -297,6 +299,11 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
      - RW1C
      - 0
      - [3:0] underflow per lane, [7:4] core-side overflow per lane, [11:8] block lock lost per lane, [15:12] multiblock lock lost per lane, [16] tag mismatch
+   * - 0x02C
+     - PEAK_MODE
+     - RW
+     - 0
+     - [0] LOCAL, list local maxima only. Sampled at START
    * - 0x030
      - POWER_F_LO
      - RO
@@ -332,6 +339,11 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
      - RO
      - 0
      - [15:0] M [47:32] of entry i
+   * - 0x04C
+     - PEAK_STATUS
+     - RO
+     - 0
+     - [3:0] VALID, bit i for entry i, [4] LOCAL as sampled at the last START
    * - 0x2000 to 0x3FFC
      - ACC window
      - RO
@@ -350,7 +362,9 @@ Field notes
 * LINK_STATUS shows the lane status after its synchronizers, two to three core cycles late. The lane-side overflow bit is sticky in the lane domain until that buffer's next reset. It is set when the writer's fill against its late copy of the read pointer reaches eleven, which only a real overwrite of an unread word can give, so a working link keeps it at 0. It is a diagnostic and never drops the link.
 * DROP_CAUSE records every condition found at the read that dropped the link. A buffer reset request (a lane or core reset) drops the link at once and sets both lock-lost bits of that lane.
 * POWER_* hold the sums over every captured sample of the sequence, Q1.11 values, I² + Q². They are cleared at START.
-* PEAK_* are rebuilt during the peak pass. They are valid while STATUS.DONE is 1.
+* The peak pass starts by clearing the list, so PEAK_LAG, PEAK_MAG_* and PEAK_STATUS.VALID read 0 until entries are written. The list and PEAK_STATUS are the result of the last sequence while STATUS.DONE is 1. An entry whose VALID bit is 0 reads lag 0 and magnitude 0.
+* PEAK_MODE is a sequence setting like CAPLEN and SNAPSHOTS. It is kept apart from CTRL because link software rewrites CTRL whole after a link drop. PEAK_STATUS.LOCAL tells firmware which rule made the list that it reads.
+* PEAK_STATUS sits in the free fourth word of entry 0, so the read path keeps its two levels of eight-way selection. The fourth words of entries 1 to 3 (0x05C, 0x06C, 0x07C) still read 0.
 * The ACC window holds C[k] of the last completed correlation. The CAPTURE window holds the last captured snapshot. Rows beyond N / 16 keep older data.
 * A 48-bit value is read as two words. While BUSY is 1 the halves can come from different cycles.
 
@@ -369,7 +383,25 @@ Correlation result
 
 For lags k = 0 to 511, C[k] is the sum over the snapshots and over n = 0 to N − 1 of r[n] · conj(f[n − k]), with f[i] = 0 for i < 0. Each component is first rounded half to even and saturated from Q1.15 to Q1.11 (y = x / 16 rounded, limited to −2,048 to 2,047). With r = (rr, ri) and f = (fr, fi), the real part adds rr·fr + ri·fi and the imaginary part ri·fr − rr·fi, in 48-bit two's complement.
 
-The peak list holds the four lags with the largest M = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 1), 48 bits unsigned, largest first. On equal M the lower lag ranks first.
+For each lag k the magnitude is M[k] = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 1), 48 bits unsigned. The peak list holds four entries, largest M first, and on equal M the lower lag ranks first. Which lags may enter depends on PEAK_MODE.LOCAL as sampled at START:
+
+* LOCAL = 0: every lag may enter, so the list holds the four largest M over all 512 lags, and all four entries are valid after the pass. This is the release 1.0 list, bit for bit.
+* LOCAL = 1: only a local maximum may enter. A maximum is a run of one or more consecutive lags of equal M whose neighbours on both sides are lower. M[−1] and M[512] count as lower than every value, because the lags are a line and not a circle. The run enters once, at its lowest lag, with its M.
+
+With LOCAL = 1 the list can hold fewer than four entries. A non-decreasing M over all lags has exactly one maximum (the last run), and a constant M has one at lag 0. Some examples of M over lags 9 to 13 inside a longer sequence, with lower values on both sides:
+
+========================  =================================================
+M at lags 9 to 13         Entries from these lags
+========================  =================================================
+3, 8, 8, 9, 2             lag 12 only. The run 8, 8 lies on a rising slope
+3, 9, 9, 9, 2             lag 10, the lowest lag of the plateau
+3, 9, 5, 5, 2             lag 10 only. The run 5, 5 lies on a falling slope
+3, 9, 2, 9, 2             lags 10 and 12, in lag order when their M are equal
+========================  =================================================
+
+A run that starts at lag 0 is a maximum when the lag after it is lower, since M[−1] is taken as lower. A flat start followed by a rise therefore lists nothing. An entry at lag 0 or lag 511 may be the flank of a reflection that lies outside the lag range (before the coupler or beyond 511 samples of delay), and firmware should not take it as a peak without that check.
+
+With LOCAL = 1 the peak pass takes two more core cycles than with LOCAL = 0.
 
 
 Concurrent requests
@@ -391,8 +423,10 @@ Concurrent requests
      - Ignored, OKAY
    * - Write of 0 to START.[0]
      - No effect, OKAY
-   * - CTRL, RBD, CAPLEN or SNAPSHOTS written while BUSY is 1
-     - The register takes the value at once and reads it back. CAPLEN and SNAPSHOTS are sampled at START, so the running sequence is unaffected
+   * - CTRL, RBD, CAPLEN, SNAPSHOTS or PEAK_MODE written while BUSY is 1
+     - The register takes the value at once and reads it back. CAPLEN, SNAPSHOTS and PEAK_MODE are sampled at START, so the running sequence is unaffected and PEAK_STATUS.LOCAL keeps the sampled value
+   * - CTRL written whole
+     - PEAK_MODE is unchanged
    * - RBD written during a release countdown
      - Applies from the next countdown
    * - LINK_EN cleared during a countdown

@@ -44,7 +44,7 @@ Samples enter at the west edge, cross the die as a stream and leave at the east 
      - Forward and reverse power sums of 48 bits
    * - ``rlm_peak``
      - ``core_clk``, gated
-     - Four largest lag magnitudes with their lags
+     - Four largest lag magnitudes, or four largest local maxima, with their lags
    * - ``rlm_ahb_slave``, ``rlm_bridge``
      - ``hclk`` and ``core_clk``
      - AHB-Lite slave and the request and acknowledge handshake into the core domain
@@ -232,7 +232,7 @@ Capture of 1,024 words                      2,950
 Hand-over to correlation                    about 5
 Correlation, 4,096 × 128                    524,288
 Pipeline drain                              about 10
-Peak pass, one lag a cycle                  about 520
+Peak pass, one lag a cycle                  about 520 (522 with LOCAL = 1)
 Interrupt to the ``irq`` pin                about 12
 Total                                       about 527,800
 ==========================================  ====================
@@ -260,7 +260,37 @@ Power and peak
 
 The power unit adds I² + Q² of every captured forward and reverse sample, using the Q1.11 values, into two 48-bit unsigned sums that are cleared at START.
 
-After the last snapshot the peak pass reads the 512 lags in order and computes M = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 1) as a 48-bit unsigned value. It keeps a list of four entries sorted by M, largest first. Lag k enters at position p, the number of entries already in the list with M ≥ M\ :sub:`k`, if p < 4, and the lower entries move down. The result is the first four lags in order of M descending and then lag ascending, so on equal magnitude the lower lag ranks first.
+After the last snapshot the peak pass reads the 512 lags in order and computes M = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 1) as a 48-bit unsigned value. It keeps a list of four entries sorted by M, largest first. A candidate of magnitude M\ :sub:`k` enters at position p, the number of valid entries with M ≥ M\ :sub:`k`, if p < 4, and the lower entries move down. Candidates arrive in lag order, so on equal magnitude the lower lag ranks first.
+
+With PEAK_MODE.LOCAL = 0 every lag is a candidate, which is the release 1.0 list. With LOCAL = 1 only the lowest lag of each local maximum is a candidate. A reflection spreads over neighbouring lags, because the stream runs at 1,474.56 Msps and the coupler path is band limited, so one strong reflection at lag k fills the 1.0 list with k − 1 to k + 2 and a weaker second reflection further down the line is never listed. The local list holds distinct reflections, which is what firmware needs to fit fault distance.
+
+Peak pipeline
+-------------
+
+==============  ===============================================================
+Stage           Registers
+==============  ===============================================================
+Read            Accumulator word of four lags, three edges after the request
+Absolute        \|re\|, \|im\|
+Order           larger, smaller / 2
+Raw magnitude   M[k] and its lag, for the run judge
+Candidate       M and lag of the candidate, its valid flag
+Insert          Four entries, lag, M and valid
+==============  ===============================================================
+
+The run judge compares the raw magnitude with the current run (its M, its lowest lag and a rising flag). Equal values extend the run. A higher value ends the run without a maximum and starts a rising one, and a lower value ends it as a maximum if it was rising and starts a falling one. Lag 0 always starts a rising run, and the run that holds lag 511 is judged one cycle after it, as if M[512] were lower. Both 48-bit compares read registers on both sides, like the insert compare, so the pass fits the 941 ps cycle.
+
+The candidate stage is the 1.0 magnitude register. With LOCAL = 0 it takes M[k] straight from the adder, exactly as in 1.0, and with LOCAL = 1 it takes the judged run. So the 1.0 insert logic is kept whole, which keeps the change on the released layout small. The pass clears the entries, their lags and magnitudes with their valid bits, so no entry of an earlier sequence survives into a shorter list.
+
+PEAK_MODE and its copy taken at START are in the register block on the ungated ``core_clk``. The correlator gate is shut while the block is idle and during capture, so a flop behind it would miss a write at idle, and a copy taken at the first gated edge, about 2,950 cycles into a 4,096-sample sequence, would take a write made during capture into the running sequence. The copy does not change while BUSY is 1, because START is ignored then. The new flops of the peak unit run on the correlator gate's clock with synchronous resets, like the rest of the unit.
+
+Register choices of release 1.1
+-------------------------------
+
+* PEAK_MODE takes 0x02C, the free word after DROP_CAUSE. It is not a CTRL field, because link software writes CTRL whole to restart the link and would clear it.
+* PEAK_STATUS takes 0x04C, the free fourth word of entry 0. The valid bits do not go into PEAK_LAG, because a bit there would change a 1.0 read (0x00000105 would read 0x80000105).
+* The ID value steps from 0x524C4D01 to 0x524C4D02. The low byte counts releases of the register interface.
+* LOCAL = 1 adds two cycles to the pass, and a full sequence at N = 4,096 and S = 1 stays about 2,200 cycles inside its goal.
 
 
 Fixed point
