@@ -4,12 +4,18 @@ cd "$(dirname "$0")/.."
 out=${SIM_OUT:-build/sim_random_start}
 mkdir -p "$out"
 
-python3 - > "$out/files.f" <<'PY' || { echo "FAIL: cannot read design.json"; exit 1; }
-import json, os
-design = json.load(open("design.json"))
+# SOURCES
+# SIM_DESIGN names the design file, whose paths count from the checkout. The clock gate model is taken from the
+# sim folder beside it.
+design=${SIM_DESIGN:-design.json}
+python3 - "$design" > "$out/files.f" <<'PY' || { echo "FAIL: cannot read $design"; exit 1; }
+import json, os, sys
+path = sys.argv[1]
+design = json.load(open(path))
 files = design["files"] + design["bench"]["files"]
-if os.path.exists("sim/ICGx1_ASAP7_75t_R.sv"):
-    files.append("sim/ICGx1_ASAP7_75t_R.sv")
+gate_model = os.path.join(os.path.dirname(path), "sim", "ICGx1_ASAP7_75t_R.sv")
+if os.path.exists(gate_model):
+    files.append(gate_model)
 print("\n".join(files))
 PY
 
