@@ -182,16 +182,26 @@ $(FLOW_DIR)/reports/final.done: $(FLOW_DIR)/final.def flow/report.tcl
 	touch $@
 
 # SIGN-OFF
-# The whole flow from synthesis to GDS, the sign-off command, and then each of the project's own checks,
-# named by their make targets. Every check runs even after a failure, and any failure fails the target.
+# Release 1.0: the whole flow from synthesis to GDS with its views, the sign-off command, and then each of the
+# project's own checks, named by their make targets. Release 1.1: the ECO layout made on that one, its
+# equivalence proof and views, its own sign-off configuration, and the same checks on the ECO layout. Every
+# step runs even after a failure, and any failure fails the target. The worst-path report of each release reads
+# the extraction of its own sign-off.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?= --record -j $(SIGNOFF_THREADS)
+SIGNOFF_ECO := $(TOP)_eco
+SIGNOFF_ECO_STEPS := eco-layout eco-equivalence eco-views
 
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done views
 	status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; done; \
+	for step in $(SIGNOFF_ECO_STEPS); do $(MAKE) $$step || status=1; done; \
+	$(SIGNOFF_TOOL) run signoff/$(SIGNOFF_ECO).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$check $(ECO_CHECK_ARGS) WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(SIGNOFF_ECO)/parasitics || status=1; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

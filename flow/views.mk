@@ -2,38 +2,48 @@
 # One session a corner, so each Liberty view holds its own corner's delays. The constraints are read without
 # the outside drivers, which the timing model would otherwise count into every arc. The hand-off constraints
 # are resolved on the extracted layout in one session a corner and mode.
-# Views of a layout built elsewhere, without rebuilding it:
+# The release layout's views go to VIEWS_DIR and the ECO layout's to ECO_VIEWS_DIR, each from its own final
+# database. Views of a layout built elsewhere, without rebuilding it:
 #   make views FLOW_DIR=DIR VIEWS_DIR=OUT -o DIR/final.gds
+#   make eco-views ECO_FLOW_DIR=DIR ECO_VIEWS_DIR=OUT
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEW_LAYOUT := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.odb
-VIEW_LOGS = $(VIEWS_DIR)/logs
+VIEW_MANIFESTS := $(VIEWS_DIR)/MANIFEST $(ECO_VIEWS_DIR)/MANIFEST
+VIEW_LAYOUT = $(VIEW_FLOW_DIR)/final.def $(VIEW_FLOW_DIR)/final.gds $(VIEW_FLOW_DIR)/final.odb
+VIEW_LOGS = $*/logs
 VIEW_SCRIPTS := flow/views.tcl flow/handoff_sdc.tcl flow/views_manifest.py flow/setup.tcl flow/timing.tcl
 
-SDC_ENV = $(TREE_ENV) FLOW_MODE=$$mode FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef \
+SDC_ENV = $(TREE_ENV) FLOW_MODE=$$mode FLOW_DB=$(VIEW_FLOW_DIR)/final.odb FLOW_SPEF=$(VIEW_FLOW_DIR)/final.spef \
 	HANDOFF_REFERENCES=$(VIEW_LOGS)/references_$$mode.tcl
 
-.PHONY: views
+.PHONY: views eco-views
 
 views: $(VIEWS_DIR)/MANIFEST
 
-$(VIEWS_DIR)/MANIFEST: $(FLOW_DIR)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES)
+eco-views: $(ECO_VIEWS_DIR)/MANIFEST
+
+$(VIEWS_DIR)/MANIFEST: private VIEW_FLOW_DIR = $(FLOW_DIR)
+$(VIEWS_DIR)/MANIFEST: $(FLOW_DIR)/final.gds
+$(ECO_VIEWS_DIR)/MANIFEST: private VIEW_FLOW_DIR = $(ECO_FLOW_DIR)
+$(ECO_VIEWS_DIR)/MANIFEST: $(ECO_FLOW_DIR)/final.gds
+
+$(VIEW_MANIFESTS): %/MANIFEST: $(VIEW_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(VIEW_LOGS)
 	rm -f $@
 	for corner in $(VIEW_CORNERS); do \
-	  $(TREE_ENV) FLOW_CORNERS=$$corner FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR) \
+	  $(TREE_ENV) FLOW_CORNERS=$$corner FLOW_DB=$(VIEW_FLOW_DIR)/final.odb FLOW_SPEF=$(VIEW_FLOW_DIR)/final.spef VIEWS_DIR=$* \
 	  $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in $(MODES); do \
 	  $(SDC_ENV) FLOW_CORNERS=fast \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(VIEW_LOGS)/sdc_$${mode}_fast.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$${mode}_fast.log; exit 1; }; \
-	  $(SDC_ENV) FLOW_CORNERS=slow HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+	  $(SDC_ENV) FLOW_CORNERS=slow HANDOFF_SDC=$*/$(TOP)_$$mode.sdc \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(VIEW_LOGS)/sdc_$${mode}_slow.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$${mode}_slow.log; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(TOP).spef
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	python3 flow/views_manifest.py $(VIEWS_DIR) $@ $(VIEW_LAYOUT)
+	cp $(VIEW_FLOW_DIR)/final.v $*/$(TOP).v
+	cp $(VIEW_FLOW_DIR)/final.spef $*/$(TOP).spef
+	cp $(VIEW_FLOW_DIR)/final.gds $*/$(TOP).gds
+	python3 flow/views_manifest.py $* $@ $(VIEW_LAYOUT)
 
 # VIEWS CHECK
 # The views are read back in fresh sessions and compared with the final layout: the abstract with the DEF,
@@ -41,8 +51,8 @@ $(VIEWS_DIR)/MANIFEST: $(FLOW_DIR)/final.gds $(VIEW_SCRIPTS) $(SDC_FILES)
 # hand-off constraints on the hand-off netlist and SPEF with the block's own constraints on the layout.
 # Each session leaves its results in the check's folder, and the last one compares them.
 SIGNOFF_SCRIPTS += check-views
-VIEWS_CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/final.odb FLOW_SPEF=$(FLOW_DIR)/final.spef \
-	CHECK_DEF=$(FLOW_DIR)/final.def FLOW_TREE=1
+VIEWS_CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(CHECK_FLOW_DIR)/final.odb FLOW_SPEF=$(CHECK_FLOW_DIR)/final.spef \
+	CHECK_DEF=$(CHECK_FLOW_DIR)/final.def FLOW_TREE=1
 
 # $(call views_sessions,OUT,VIEWS): every session but the comparison. A session that stops leaves no results,
 # which the comparison reports as a failure.
@@ -65,21 +75,22 @@ endef
 .PHONY: check-views check-views-bad
 
 check-views:
-	@[ -f $(VIEWS_DIR)/MANIFEST ] || { echo "FAIL views: no views at $(VIEWS_DIR)"; exit 1; }
-	$(call views_sessions,$(CHECK_DIR)/views,$(VIEWS_DIR))
-	$(call run_check,views,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views CHECK_VIEWS=$(VIEWS_DIR) CHECK_STEP=compare,scripts/check_views.tcl)
+	@[ -f $(CHECK_VIEWS_DIR)/MANIFEST ] || { echo "FAIL views: no views at $(CHECK_VIEWS_DIR)"; exit 1; }
+	$(call views_sessions,$(CHECK_DIR)/views,$(CHECK_VIEWS_DIR))
+	$(call run_check,views,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views CHECK_VIEWS=$(CHECK_VIEWS_DIR) CHECK_STEP=compare,scripts/check_views.tcl)
 
 # A damaged copy of the views, made from the real ones at run time, goes through the same sessions.
 DAMAGED_VIEWS = $(CHECK_DIR)/views_damaged
 
 check-views-bad:
-	@[ -f $(VIEWS_DIR)/MANIFEST ] || { echo "FAIL views: no views at $(VIEWS_DIR)"; exit 1; }
+	@[ -f $(CHECK_VIEWS_DIR)/MANIFEST ] || { echo "FAIL views: no views at $(CHECK_VIEWS_DIR)"; exit 1; }
 	rm -rf $(DAMAGED_VIEWS); mkdir -p $(DAMAGED_VIEWS)
-	VIEWS_DIR=$(VIEWS_DIR) DAMAGE_DIR=$(DAMAGED_VIEWS) $(PNR_RUN) tests/cases/views_damage.tcl \
+	VIEWS_DIR=$(CHECK_VIEWS_DIR) DAMAGE_DIR=$(DAMAGED_VIEWS) $(PNR_RUN) tests/cases/views_damage.tcl \
 	  > $(CHECK_DIR)/views_damage.log 2>&1 || { tail -20 $(CHECK_DIR)/views_damage.log; exit 1; }
 	$(call views_sessions,$(CHECK_DIR)/views_bad,$(DAMAGED_VIEWS))
 	-$(call run_check,views_bad,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views_bad CHECK_VIEWS=$(DAMAGED_VIEWS) \
 	  CHECK_STEP=compare,scripts/check_views.tcl)
 	$(call run_bad,views_bad,tests/cases/views_damage.tcl)
 
+checks: check-views
 checks-bad: check-views-bad

@@ -6,8 +6,18 @@
 LAYOUT_CHECKS := check-gray-buses check-clock-targets check-vt-share check-scan-shift check-shift-false-paths
 SIMULATION_CHECKS := check-four-state check-random-start
 SIGNOFF_SCRIPTS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS) worst-paths
+
+# LAYOUT UNDER CHECK
+# The checks read the layout in CHECK_FLOW_DIR and its views in CHECK_VIEWS_DIR, simulate the sources that
+# DESIGN_JSON lists, and write to CHECK_DIR and SIM_DIR. By default that is release 1.0 in the main build folders.
+# These names are kept apart from FLOW_DIR and VIEWS_DIR, which the flow's rules build, so pointing the checks
+# at another layout never rebuilds one.
+CHECK_FLOW_DIR ?= $(FLOW_DIR)
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_DIR := $(BUILD)/checks
-CHECK_DB ?= $(if $(wildcard $(FLOW_DIR)/final.odb),$(FLOW_DIR)/final.odb,$(FLOW_DIR)/3_2_detail_place.odb)
+SIM_DIR ?= $(BUILD)
+DESIGN_JSON ?= design.json
+CHECK_DB ?= $(if $(wildcard $(CHECK_FLOW_DIR)/final.odb),$(CHECK_FLOW_DIR)/final.odb,$(CHECK_FLOW_DIR)/3_2_detail_place.odb)
 CHECK_SPEF ?=
 CHECK_CORNERS := SS FF
 SCAN_SIM ?= tools/sim_scan.sh
@@ -16,9 +26,21 @@ CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_DIR) CHECK_SPEF=$(
 	CHECK_CLOCKS="$(CLOCK_PORTS)"
 CLOCK_TARGET_RUNS := $(addprefix check-clock-targets-,$(CHECK_CORNERS))
 
-.PHONY: checks checks-bad $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) $(CLOCK_TARGET_RUNS)
+.PHONY: checks checks-bad eco-checks $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) $(CLOCK_TARGET_RUNS)
 
 checks: $(SIGNOFF_SCRIPTS)
+
+# ECO LAYOUT
+# The same checks on the ECO layout of release 1.1, with the patched sources and with results under the ECO's
+# build folder. make signoff runs them with the ECO sign-off's own extraction for the worst paths.
+ECO_DIR ?= $(BUILD)/eco
+ECO_FLOW_DIR ?= $(ECO_DIR)/flow
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+ECO_CHECK_ARGS = CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECK_DIR=$(ECO_DIR)/checks \
+	SIM_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DIR)/src/design.json
+
+eco-checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS)
 
 checks-bad: $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) worst-paths-bad
 
@@ -40,7 +62,7 @@ define run_bad
 	$(if $(3),if grep -qF "$(3)" $$report; then echo "$(1): failed as it must ($(3))"; exit 0; fi;) \
 	sed -n 's/^# expect: //p' $(2) | while IFS= read -r fault; do \
 	  grep -qF -- "$$fault" $$report || { echo "$(1): not reported: $$fault"; exit 1; }; \
-	done && echo "$(1): failed as it must, with every planted fault reported"
+	done && echo "$(1): failed as it must, with every fault of $(notdir $(2)) reported"
 endef
 
 # GRAY BUSES
@@ -75,7 +97,7 @@ check-vt-share-bad:
 
 # SCAN SHIFT
 # The chain list is written when the chains are stitched after global placement.
-SCAN_ENV = $(CHECK_ENV) CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt SCAN_SIM=$(SCAN_SIM)
+SCAN_ENV = $(CHECK_ENV) CHECK_CHAINS=$(CHECK_FLOW_DIR)/scan_chains.txt SCAN_SIM=$(SCAN_SIM)
 
 check-scan-shift:
 	$(call run_check,scan_shift,$(SCAN_ENV) CHECK_OUT=$(CHECK_DIR)/scan,scripts/scan_shift.tcl)
@@ -104,20 +126,22 @@ check-shift-false-paths-bad:
 # A dpd_valid register without its reset makes no damaged case for either run, because it loads the reset
 # east_valid on the first edge after the reset, before the smoke test looks at the outputs.
 check-four-state:
-	SIM_OUT=$(BUILD)/sim_four_state tools/sim_four_state.sh
+	SIM_OUT=$(SIM_DIR)/sim_four_state SIM_DESIGN=$(DESIGN_JSON) tools/sim_four_state.sh
 
 check-random-start:
-	SIM_OUT=$(BUILD)/sim_random_start tools/sim_random_start.sh
+	SIM_OUT=$(SIM_DIR)/sim_random_start SIM_DESIGN=$(DESIGN_JSON) tools/sim_random_start.sh
 
 check-four-state-bad:
 	@mkdir -p $(CHECK_DIR)
-	-SIM_OUT=$(BUILD)/sim_four_state_bad SIM_DAMAGE=tests/cases/four_state_damage.sed tools/sim_four_state.sh \
+	-SIM_OUT=$(SIM_DIR)/sim_four_state_bad SIM_DESIGN=$(DESIGN_JSON) SIM_DAMAGE=tests/cases/four_state_damage.sed \
+	  tools/sim_four_state.sh \
 	  > $(CHECK_DIR)/four_state_bad.txt; cat $(CHECK_DIR)/four_state_bad.txt
 	$(call run_bad,four_state_bad,tests/cases/four_state_damage.sed)
 
 check-random-start-bad:
 	@mkdir -p $(CHECK_DIR)
-	-SIM_OUT=$(BUILD)/sim_random_start_bad SIM_DAMAGE=tests/cases/random_start_damage.sed tools/sim_random_start.sh \
+	-SIM_OUT=$(SIM_DIR)/sim_random_start_bad SIM_DESIGN=$(DESIGN_JSON) SIM_DAMAGE=tests/cases/random_start_damage.sed \
+	  tools/sim_random_start.sh \
 	  > $(CHECK_DIR)/random_start_bad.txt; cat $(CHECK_DIR)/random_start_bad.txt
 	$(call run_bad,random_start_bad,tests/cases/random_start_damage.sed)
 
@@ -132,8 +156,8 @@ WORST_PATH_SUMMARIES = $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS)
 
 .PHONY: worst-paths worst-paths-bad $(WORST_PATH_RUNS)
 
-worst-paths worst-paths-bad $(WORST_PATH_RUNS): CHECK_DB = $(FLOW_DIR)/final.odb
-$(WORST_PATH_RUNS): CHECK_SPEF = $(if $(WORST_PATH_SPEF_DIR),$(WORST_PATH_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef,$(FLOW_DIR)/final.spef)
+worst-paths worst-paths-bad $(WORST_PATH_RUNS): CHECK_DB = $(CHECK_FLOW_DIR)/final.odb
+$(WORST_PATH_RUNS): CHECK_SPEF = $(if $(WORST_PATH_SPEF_DIR),$(WORST_PATH_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef,$(CHECK_FLOW_DIR)/final.spef)
 
 worst-paths:
 	@mkdir -p $(WORST_PATH_DIR); rm -f $(WORST_PATH_DIR)/*summary.txt
