@@ -46,10 +46,10 @@ $(VIEW_MANIFESTS): %/MANIFEST: $(VIEW_SCRIPTS) $(SDC_FILES)
 	python3 flow/views_manifest.py $* $@ $(VIEW_LAYOUT)
 
 # VIEWS CHECK
-# The views are read back in fresh sessions and compared with the final layout: the abstract with the DEF,
-# each timing view in a wrapper with the extracted layout under the same budgets at SS and FF, and the
-# hand-off constraints on the hand-off netlist and SPEF with the block's own constraints on the layout.
-# Each session leaves its results in the check's folder, and the last one compares them.
+# The views are read back in fresh sessions and compared with the final layout: the abstract with the DEF and
+# with the GDS, each timing view in a wrapper with the extracted layout under the same budgets at its own
+# corner, and the hand-off constraints on the hand-off netlist and SPEF with the block's own constraints on the
+# layout. Each session leaves its results in the check's folder, and the last one compares them.
 SIGNOFF_SCRIPTS += check-views
 VIEWS_CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(CHECK_FLOW_DIR)/final.odb FLOW_SPEF=$(CHECK_FLOW_DIR)/final.spef \
 	CHECK_DEF=$(CHECK_FLOW_DIR)/final.def FLOW_TREE=1
@@ -60,15 +60,21 @@ define views_sessions
 rm -rf $(1); mkdir -p $(1)
 $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=pins \
 	$(PNR_RUN) scripts/check_views.tcl > $(1)/pins.log 2>&1 || true
-for corner in slow fast; do \
-  for mode in $(MODES); do \
-    for step in flat handoff; do \
-      $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=$$step FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
-	  $(PNR_RUN) scripts/check_views.tcl > $(1)/$${step}_$${mode}_$$corner.log 2>&1 || true; \
-    done; \
+$(GDS_RUN) scripts/check_views_gds.py $(TOP) $(2)/$(TOP).lef $(2)/$(TOP).gds $(PLATFORM_DIR)/KLayout/asap7.lyt $(1)/gds.tcl \
+	> $(1)/gds.log 2>&1 || true
+for corner in $(VIEW_CORNERS); do \
+  for step in flat model; do \
+    $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=$$step FLOW_MODE=func FLOW_CORNERS=$$corner \
+      $(PNR_RUN) scripts/check_views.tcl > $(1)/$${step}_func_$$corner.log 2>&1 || true; \
   done; \
-  $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=model FLOW_MODE=func FLOW_CORNERS=$$corner \
-    $(PNR_RUN) scripts/check_views.tcl > $(1)/model_$$corner.log 2>&1 || true; \
+done
+for corner in slow fast; do \
+  $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=flat FLOW_MODE=shift FLOW_CORNERS=$$corner \
+    $(PNR_RUN) scripts/check_views.tcl > $(1)/flat_shift_$$corner.log 2>&1 || true; \
+  for mode in $(MODES); do \
+    $(VIEWS_CHECK_ENV) CHECK_OUT=$(1) CHECK_VIEWS=$(2) CHECK_STEP=handoff FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+      $(PNR_RUN) scripts/check_views.tcl > $(1)/handoff_$${mode}_$$corner.log 2>&1 || true; \
+  done; \
 done
 endef
 
@@ -77,9 +83,11 @@ endef
 check-views:
 	@[ -f $(CHECK_VIEWS_DIR)/MANIFEST ] || { echo "FAIL views: no views at $(CHECK_VIEWS_DIR)"; exit 1; }
 	$(call views_sessions,$(CHECK_DIR)/views,$(CHECK_VIEWS_DIR))
-	$(call run_check,views,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views CHECK_VIEWS=$(CHECK_VIEWS_DIR) CHECK_STEP=compare,scripts/check_views.tcl)
+	$(call run_check,views,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views CHECK_VIEWS=$(CHECK_VIEWS_DIR) \
+	  CHECK_STEP=compare,scripts/check_views.tcl)
 
-# A damaged copy of the views, made from the real ones at run time, goes through the same sessions.
+# A damaged copy of the views, made from the real ones at run time, goes through the same sessions. The GDS
+# is damaged in a second step, by a script that reads it as the check does.
 DAMAGED_VIEWS = $(CHECK_DIR)/views_damaged
 
 check-views-bad:
@@ -87,10 +95,13 @@ check-views-bad:
 	rm -rf $(DAMAGED_VIEWS); mkdir -p $(DAMAGED_VIEWS)
 	VIEWS_DIR=$(CHECK_VIEWS_DIR) DAMAGE_DIR=$(DAMAGED_VIEWS) $(PNR_RUN) tests/cases/views_damage.tcl \
 	  > $(CHECK_DIR)/views_damage.log 2>&1 || { tail -20 $(CHECK_DIR)/views_damage.log; exit 1; }
+	$(GDS_RUN) tests/cases/views_damage_gds.py $(CHECK_VIEWS_DIR)/$(TOP).gds $(DAMAGED_VIEWS)/$(TOP).gds \
+	  >> $(CHECK_DIR)/views_damage.log 2>&1 || { tail -20 $(CHECK_DIR)/views_damage.log; exit 1; }
 	$(call views_sessions,$(CHECK_DIR)/views_bad,$(DAMAGED_VIEWS))
 	-$(call run_check,views_bad,$(VIEWS_CHECK_ENV) CHECK_OUT=$(CHECK_DIR)/views_bad CHECK_VIEWS=$(DAMAGED_VIEWS) \
 	  CHECK_STEP=compare,scripts/check_views.tcl)
 	$(call run_bad,views_bad,tests/cases/views_damage.tcl)
+	$(call run_bad,views_bad,tests/cases/views_damage_gds.py)
 
 checks: check-views
 checks-bad: check-views-bad

@@ -379,11 +379,23 @@ switch $step {
             foreach fault [dict get $pins faults] { fail $fault }
         }
 
+        # ABSTRACT AGAINST THE GDS
+        set gds [load gds]
+        if {$gds eq ""} {
+            fail "the abstract was not compared with the GDS (see gds.log)"
+        } else {
+            say [format "GDS outline %s um, abstract %s um, %d pins with %d labels in the GDS and %d in the abstract" \
+                [join [dict get $gds outline] " x "] [join [dict get $gds abstract] " x "] [dict get $gds pins] \
+                [dict get $gds labels] [dict get $gds abstract_pins]]
+            say "pin shapes in the GDS: [join [lmap {layer count} [dict get $gds layers] { format "%d on %s" $count $layer }] {, }]"
+            foreach fault [dict get $gds faults] { fail $fault }
+        }
+
         # TIMING VIEWS AGAINST THE LAYOUT
         say "\ntiming views against the layout, worst slack in ps (allowance marked a)"
         say [format "%-12s %-6s %-3s %9s %9s %8s  %s" group check at layout model diff verdict]
         set allowed {}
-        foreach corner {SS FF} {
+        foreach corner {SS FF TT} {
             set flat [load flat_func_$corner]
             set model [load model_$corner]
             if {$flat eq "" || $model eq ""} { fail "timing view at $corner not compared (see its logs)"; continue }
@@ -452,7 +464,8 @@ switch $step {
         if {[info exists unread_inputs]} {
             say "inputs that nothing reads, left out of the endpoint check: [join [lsort -dictionary -unique $unread_inputs] { }]"
         }
-        finish "views" "abstract equals the DEF, timing views within $tolerance ps of the layout, hand-off constraints complete and equal"
+        finish "views" "abstract equals the DEF and the GDS, timing views within $tolerance ps of the layout at SS, FF and TT,\
+            hand-off constraints complete and equal"
     }
 
     default {

@@ -2,6 +2,8 @@
 # expect: pin sysref moved
 # expect: sysref hold at SS
 # expect: sysref hold at FF
+# expect: sysref hold at TT
+# expect: pin sysref differs between the abstract and the GDS
 # expect: func at SS: port without an input delay: sysref
 # expect: func at FF: port without an input delay: sysref
 # expect: view shanxi_rlm.lef differs from its manifest entry
@@ -40,8 +42,8 @@ lassign [string range $lef {*}$span] x1 y1 x2 y2
 set lef [string replace $lef {*}$span [format "%s %.3f %s %.3f" $x1 [expr {$y1 + 0.192}] $x2 [expr {$y2 + 0.192}]]]
 write_file $damaged/shanxi_rlm.lef $lef
 
-# The hold check of sysref made a quarter longer in the slow and fast timing views
-foreach corner {slow fast} {
+# The hold check of sysref made a quarter longer in every timing view
+foreach corner {slow typical fast} {
     set text [read_file $damaged/shanxi_rlm_$corner.lib]
     set start [string first {pin("sysref")} $text]
     set at [string first "timing_type : hold_rising" $text $start]
