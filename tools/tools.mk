@@ -39,11 +39,13 @@ EQ_RUN = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) $(EQ_SCRIPT)
 # Options that only the installed router takes, sourced by the stage of the same name.
 FLOW_HOOKS = tools/hooks
 FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
+# The ECO of release 1.1 has a hook of its own outside that folder, so the 1.0 stages keep their stamps.
+ECO_HOOK = tools/eco_local_peaks_hook.tcl
 
 # TOOLS PRESENT
 # Every command that a make target runs, checked before continuous integration starts.
 SIM_TOOL = poppy
-REQUIRED_TOOLS = make python3 verilator yosys klayout $(PICTURE_TOOL) $(SIGNOFF_TOOL) $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
+REQUIRED_TOOLS = make python3 verilator yosys klayout z3 $(PICTURE_TOOL) $(SIGNOFF_TOOL) $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
 
 .PHONY: tools-present
 tools-present:
