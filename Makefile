@@ -262,3 +262,4 @@ ci: ci-signoff ci-flow early check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk
