@@ -45,7 +45,7 @@ ECO_HOOK = tools/eco_local_peaks_hook.tcl
 # TOOLS PRESENT
 # Every command that a make target runs, checked before continuous integration starts.
 SIM_TOOL = poppy
-REQUIRED_TOOLS = make python3 verilator yosys klayout z3 $(PICTURE_TOOL) $(SIGNOFF_TOOL) $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
+REQUIRED_TOOLS = make patch python3 verilator yosys klayout z3 $(PICTURE_TOOL) $(SIGNOFF_TOOL) $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL)
 
 .PHONY: tools-present
 tools-present:
