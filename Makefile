@@ -16,7 +16,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow \
+.PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow ci-eco-signoff \
 	equivalence early check-floorplan check-floorplan-bad picture clean FORCE
 SHELL := /bin/bash
 
@@ -258,7 +258,11 @@ CI_JOBS ?= 12
 ci-signoff:
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci
 
-ci: ci-signoff ci-flow early check-floorplan check-floorplan-bad
+# The same source checks for release 1.1, on the patched copy of the sources.
+ci-eco-signoff: eco-source
+	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_eco
+
+ci: ci-signoff ci-eco-signoff ci-flow early check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
 include flow/views.mk

@@ -24,10 +24,10 @@ $(ECO_DIR)/source.md5: FORCE
 $(ECO_SRC)/design.json: $(ECO_DIR)/source.md5
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_SOURCE_DIRS) $(ECO_SRC)/
+	cp -r $(ECO_SOURCE_DIRS) design.json $(ECO_SRC)/
 	patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) || \
 	  { echo "eco: $(ECO_PATCH) does not apply to the sources"; rm -rf $(ECO_SRC); exit 1; }
-	python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); p = sys.argv[1] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"] or []]; \
 	  b = d["bench"]; b["files"] = [p + f for f in b["files"]]; b["inc"] = [p + f for f in b["inc"] or []]; \
 	  b["data"] = [p + f for f in b["data"] or []]; d["model"] = p + d["model"]; \
@@ -114,6 +114,14 @@ $(ECO_FLOW)/final.def: $(ECO_FLOW)/finish.md5
 $(ECO_FLOW)/changes/summary.txt: $(ECO_FLOW)/final.def flow/eco_local_peaks_changes.py
 	python3 flow/eco_local_peaks_changes.py $(ECO_FLOW)/eco_0_start.def $< $(ECO_FLOW)/changes \
 	  $$(sed -n 's/^set eco_prefix //p' flow/eco_local_peaks_settings.tcl)
+
+# FROZEN TABLE
+# The sign-off configuration's frozen table names the removed 1.0 cells. After a change to the ECO, make
+# eco-frozen writes the table anew, and the result is committed as signoff/shanxi_rlm_eco_frozen.toml.
+.PHONY: eco-frozen
+
+eco-frozen: $(ECO_FLOW)/changes/summary.txt flow/eco_local_peaks_frozen.py
+	python3 flow/eco_local_peaks_frozen.py $(ECO_FLOW)/changes/cells_removed.txt signoff/$(TOP)_eco_frozen.toml
 
 # GDS
 # The same merge as release 1.0's, on the ECO's DEF.

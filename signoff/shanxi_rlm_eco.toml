@@ -1,4 +1,4 @@
-include = "signoff/shanxi_rlm.limits.toml"
+include = ["signoff/shanxi_rlm.limits.toml", "signoff/shanxi_rlm_eco_frozen.toml"]
 name = "shanxi_rlm_eco"
 design = "$source/design.json"
 
@@ -11,6 +11,29 @@ patience = 3
 synth = "build/eco/synth/shanxi_rlm.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
+
+# ECO GOALS
+# About twice the estimates of the change, derived in the specification (release 1.1, size of the change).
+# No 1.0 cell may move or change size, because every one of them is locked while the new cells are placed.
+[[goal]]
+figure = "cells_added"
+max = 1040
+
+[[goal]]
+figure = "cells_removed"
+max = 1040
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2600
 
 # MODES
 [[mode]]
