@@ -27,7 +27,7 @@ if not layout:
 # MANIFEST
 lines = [f"commit {commit()}"]
 for path in layout:
-    lines.append(f"layout {sha256(path)} {os.path.basename(path)}")
+    lines.append(f"layout {sha256(path)} {os.path.relpath(path)}")
 names = sorted(name for name in os.listdir(views_dir)
                if name != os.path.basename(manifest) and os.path.isfile(os.path.join(views_dir, name)))
 if not names:
