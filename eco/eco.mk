@@ -144,13 +144,12 @@ $(ECO_FLOW)/reports/final.done: $(ECO_FLOW)/final.def flow/report.tcl
 	touch $@
 
 # PICTURE
-# The routed block with the ECO's cells picked out.
+# The routed block from its GDS, with the ECO's cells drawn over it.
 eco-picture: $(ECO_FLOW)/eco.png
 
-$(ECO_FLOW)/eco.png: $(ECO_FLOW)/changes/summary.txt flow/eco_local_peaks_picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1400 \
-	PICTURE_CELLS=$(ECO_FLOW)/changes/cells_added.txt \
-	$(PICTURE_RUN) flow/eco_local_peaks_picture.tcl > $(ECO_FLOW)/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/picture.log; exit 1; }
+$(ECO_FLOW)/eco.png: $(ECO_FLOW)/final.gds $(ECO_FLOW)/changes/summary.txt flow/eco_local_peaks_picture.py
+	python3 flow/eco_local_peaks_picture.py $(ECO_FLOW)/final.def $(ECO_FLOW)/changes/cells_added.txt \
+	  $(ECO_FLOW)/final.gds $@ 1400 > $(ECO_FLOW)/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/picture.log; exit 1; }
 
 # EQUIVALENCE
 # The routed ECO netlist against the patched RTL, by the same job as release 1.0's placed netlist.
