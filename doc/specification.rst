@@ -576,6 +576,36 @@ Memories
 An accumulator word holds one lag group: lag j of group a has its real part at bits [96j + 47 : 96j] and its imaginary part at [96j + 95 : 96j + 48] of the 384-bit word, and regfile i holds bits [64i + 63 : 64i]. Both macros have only a typical Liberty view, so every memory timing figure here is an estimate. The capture memory's read clock-to-output is 218 ps typical (240 ps with the 10% derate) and its setup and hold are 50 ps, which leaves about 650 ps for the wire and logic after a read.
 
 
+Release 1.1 on the released layout
+==================================
+
+Release 1.1 is made as a functional ECO on the release 1.0 layout, so that the block that chip integration already holds changes only where the peak list changes. The 1.0 RTL, flow and sign-off configuration stay as they are, and make still rebuilds 1.0. The change to RTL, model and testbench is the patch ``eco/local_peaks.patch``, which make applies to a copy of the sources under ``build/eco/src``.
+
+The ECO script starts from the 1.0 final database that make has just rebuilt, with its fill removed:
+
+* The patched copy is synthesized with the 1.0 script and settings. The fan-in cones of the changed and new registers are copied into the 1.0 database. A gate whose function a 1.0 net already computes is not copied, and the 1.0 gates that no longer drive anything are removed.
+* The new cells are placed with every 1.0 cell locked. The new flops are made scan flops and join the nearest core chains, an even number on each, so every ``scan_out`` keeps its polarity.
+* The new flops get leaf clock buffers of their own beside the existing leaves: the peak flops on the correlator gate's branch, and the two register-block flops on the ungated branch beside them. The 1.0 leaves keep their loads.
+* The changed nets are routed incrementally, and setup, hold, slew and capacitance are repaired on the ECO's nets and on any endpoint whose clock arrival moved. Fill and GDS follow, and the views are written from the result.
+
+Size of the change
+------------------
+
+The plan of the change estimated about 70 new flops and 250 to 450 gates. The implementation has 120 new flops, because the run judge reads a registered copy of each magnitude and the candidate goes through the 1.0 magnitude register. That keeps the 1.0 sorted-insert logic, four 48-bit compares and about 230 entry bits, whose cones would otherwise be copied whole. Every figure of the ECO's sign-off configuration is bounded at about twice the plan's estimate:
+
+====================  ===========  ==========================================================
+Figure                Bound        Basis
+====================  ===========  ==========================================================
+Cells added           1,040        2 × (70 flops + 450 gates)
+Cells removed         1,040        the replaced 1.0 cones are no larger than the new ones
+Cells moved           0            every 1.0 cell is locked while the new cells are placed
+Cells resized         0            the same
+Nets rerouted         2,600        each new cell drives one net and joins about 1.5 more
+====================  ===========  ==========================================================
+
+The sign-off configuration ``signoff/shanxi_rlm_eco.toml`` has the same locked limits as 1.0 and a frozen table whose start is the 1.0 final layout. Ports, pins, pin order and outline must be unchanged. Placement is kept except for the removed 1.0 cells, which are listed by name, and the clock tree is kept except for the new flops and their leaf buffers. The list is generated from the ECO's removed cells (``make eco-frozen``) and committed as ``signoff/shanxi_rlm_eco_frozen.toml``.
+
+
 Verification
 ============
 
