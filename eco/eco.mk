@@ -161,3 +161,19 @@ $(ECO_EQ_DIR)/passed: $(ECO_FLOW)/final.def $(ECO_SYNTH)/$(TOP).v $(EQ_SCRIPT)
 	EQ_RTL="$(ECO_RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" EQ_CLOCKS="$(CLOCK_PORTS)" \
 	EQ_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" $(EQ_RUN)
 	touch $@
+
+# PATHS THROUGH THE CHANGE
+# For the run record: the ten worst setup and hold paths into the ECO's registers and into the 1.0 registers
+# around the new cells, in the functional mode at SS and FF, on the sign-off's extraction of each corner.
+ECO_PATH_RUNS := $(addprefix eco-paths-,$(CHECK_CORNERS))
+ECO_SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)_eco/parasitics
+
+.PHONY: eco-paths $(ECO_PATH_RUNS)
+
+eco-paths: $(ECO_PATH_RUNS)
+
+$(ECO_PATH_RUNS): CHECK_DIR = $(ECO_DIR)/checks
+$(ECO_PATH_RUNS): CHECK_DB = $(ECO_FLOW)/final.odb
+$(ECO_PATH_RUNS): eco-paths-%:
+	$(call run_check,eco_paths_$*,$(ECO_ENV) FLOW_DB=$(ECO_FLOW)/final.odb CHECK_OUT=$(ECO_DIR)/checks \
+	  CHECK_MODE=func CHECK_CORNER=$* CHECK_SPEF=$(ECO_SIGNOFF_SPEF_DIR)/$*.spef ECO_ADDED=$(ECO_FLOW)/changes/cells_added.txt,flow/eco_local_peaks_paths.tcl)
