@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] eco_local_peaks_settings.tcl]
 set_thread_count $::env(FLOW_THREADS)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -22,7 +21,8 @@ set_propagated_clock [all_clocks]
 
 # ECO CELLS AND NEIGHBOURS
 # The ECO's registers are the new ones and the 1.0 registers of the peak unit and the register block, whose
-# inputs it rewired. Neighbours are the other registers within eco_neighbour_distance of an added cell.
+# inputs it rewired. Neighbours are the other registers within this distance of an added cell.
+set eco_neighbour_distance 10.0
 set added {}
 set in [open $::env(ECO_ADDED)]
 foreach line [split [read $in] \n] {

@@ -16,4 +16,3 @@ set eco_arrival_tolerance 0.5               ;# ps, a clock arrival that moves by
 # ROUTING
 set eco_antenna_rounds 3
 set eco_route_threads 4                     ;# fixed, so a detailed route repeats exactly
-set eco_neighbour_distance 10.0          ;# um, registers this close to an added cell count as its neighbours
