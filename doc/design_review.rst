@@ -118,7 +118,7 @@ Second review
 Review of the release 1.1 change
 ================================
 
-The peak list of local maxima changes the peak unit and the register block of the released layout, so the plan of the change went through the same review before its RTL was written. Every finding was folded into the plan, and the specification and the interface specification give the result. The runs named in the last column are those of the release 1.1 run.
+The peak list of local maxima changes the peak unit and the register block of the released layout, so the plan of the change went through the same review before its RTL was written. Every finding was folded into the plan, and the specification and the interface specification give the result. The runs named in the last column are those of the release 1.1 run (``runs/eco_local_peaks.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -133,29 +133,29 @@ The peak list of local maxima changes the peak unit and the register block of th
      - The mode bit was planned on the correlator's gated clock. The gate is shut while idle and during capture, so a write at idle was lost, and a copy taken at the first gated edge, about 2,950 cycles into a 4,096-sample sequence, took a write made during capture into the running sequence.
      - serious
      - PEAK_MODE and its copy taken at START are in the register block on the ungated ``core_clk``. Only the peak pipeline flops run on the gated branch.
-     - ECO_RUN_MODE
+     - ``registers``, PEAK_MODE written in every phase of a sequence reads back at once and applies from the next START, and ``short``, PEAK_MODE cleared during a pass leaves that pass's rule
    * - E2
      - New flops hung on existing leaf buffers. Twenty SDFHx1 clock pins add about 14 fF and delay a leaf by about 10 ps at FF, which took the released hold margin into the peak unit below zero on a path that the ECO would not repair.
      - serious
      - The new flops get leaf buffers of their own at the level of the existing leaves, placed after the new cells. Every endpoint is timed again, and any endpoint whose clock moved may get hold repair, counted in the ECO's goals.
-     - ECO_RUN_CLOCK
+     - The ECO's sign-off slack at FF in both modes and ``make eco-checks`` (clock targets) on the ECO layout (``runs/eco_local_peaks.rst``)
    * - E3
      - A valid bit in PEAK_LAG[31] changed a 1.0 read (0x00000105 became 0x80000105), and clearing only the valid bits at the start of the pass left old lags in entries 1 to 3 after a one-entry local list.
      - medium
      - The valid bits and the sampled mode go into the new read-only PEAK_STATUS, and PEAK_LAG and PEAK_MAG keep their fields. The pass clears the entries with their valid bits, and an invalid entry reads 0.
-     - ECO_RUN_CLEAR
+     - Every run (PEAK_STATUS and the list against the model after each sequence, 1.0 reads with LOCAL = 0), and ``short``, a four-entry list followed by a one-entry local list whose entries 1 to 3 read 0
    * - E4
      - The plateau rule M[k] > M[k − 1] and M[k] ≥ M[k + 1] listed lag 10 of 3, 8, 8, 9, 2, a flat step on a rising slope, so one reflection took two entries. A flat start followed by a rise listed lag 0.
      - medium
      - A maximum is a run of equal values with lower neighbours on both sides, listed at its lowest lag. The pass keeps a rising flag and the first lag of the current run.
-     - ECO_RUN_RULE
+     - ``short``, the step 3, 8, 8, 9, 2, a plateau with a flat step on its falling side, and a flat start with flat steps on a rising profile
    * - E5
      - The mode was planned in CTRL beside LINK_EN. Link software that rewrites CTRL whole after a link drop cleared it, and no register showed which rule had made the list, so four adjacent lags could be taken for four reflections.
      - medium
      - The mode has its own sequence register, PEAK_MODE, and PEAK_STATUS shows the value sampled at the last START.
-     - ECO_RUN_MODE
+     - ``registers``, whole CTRL writes leave PEAK_MODE alone, and PEAK_STATUS.LOCAL after every sequence
    * - E6
      - The core chains hold 806 and 804 flops and are handed off with plain outputs. An odd number of added flops inverts a chain's ``scan_out``.
      - low
      - Each chain gains an even number of flops, so every ``scan_out`` keeps the polarity of the integration notes' chain table.
-     - ECO_RUN_SCAN
+     - The scan shift simulation of the ECO layout (``make eco-checks``), with 2, 24 and 94 flops added to chains 2, 3 and 4

@@ -611,6 +611,8 @@ Verification
 
 The testbench drives the four lanes, SYSREF and the AHB bus and checks every port against the reference model. Every beat with ``dpd_valid`` high is compared bit for bit, the latency of every release is measured from its SYSREF edge, and the results of every sequence are read back and compared. Sign-off runs the twelve runs below in Verilator, and the four-state and random-start simulations run the bench in the simulator.
 
+The release 1.1 bench is part of the ECO patch. The sign-off command takes at most twelve runs, so the cases of the local peak list went into the existing runs, marked 1.1 in the table. After every checked sequence the bench compares PEAK_STATUS and all four entries with the model, which gives VALID = 1111 and LOCAL = 0 for every 1.0 sequence, and it expects ID 0x524C4D02.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -622,13 +624,13 @@ The testbench drives the four lanes, SYSREF and the AHB bus and checks every por
    * - ``latency`` (2 seeds)
      - 50 randomized resets with skews of 0 to 4 words and random clock phases, each with the same output time of word 300
    * - ``resets`` (2 seeds)
-     - Each reset alone and all together at their minimum lengths from a random start state, the core reset and ``hresetn`` in each cycle of a bridge transfer, and the first access after each reset
+     - Each reset alone and all together at their minimum lengths from a random start state, the core reset and ``hresetn`` in each cycle of a bridge transfer, and the first access after each reset. 1.1: PEAK_MODE set before a core reset reads 0 after it and is kept over ``hresetn``
    * - ``link_errors`` (2 seeds)
      - Lock losses, underflow, overflow, stopped clocks, drops in capture and correlation, the lane-side overflow threshold, a moved multiblock boundary and the capture words left by an abort
    * - ``short``
-     - Multi-snapshot sequences, the rounding and saturation cases and equal peak magnitudes
+     - Multi-snapshot sequences, the rounding and saturation cases and equal peak magnitudes. 1.1: two local sequences after a four-entry list. A non-decreasing profile (N = 512) with a flat start and flat steps must give lag 511 alone with VALID = 0001 and entries 1 to 3 at 0, with CTRL written whole during correlation and window reads after the pass. A profile (N = 256) with the step 3, 8, 8, 9, 2 at lags 9 to 13, a plateau at lags 61 to 63 with a flat step on its falling side and a maximum at lag 0 equal to the plateau must give lags 12, 0 and 61 with one entry free, with PEAK_MODE cleared during the pass. A core reset at the end clears PEAK_MODE, PEAK_STATUS and the list
    * - ``registers`` (2 seeds)
-     - Fields, ERROR cases, accesses in every phase of a sequence, SYSREF in a countdown and the write-one-to-clear races
+     - Fields, ERROR cases, accesses in every phase of a sequence, SYSREF in a countdown and the write-one-to-clear races. 1.1: PEAK_MODE reads back its one bit, PEAK_STATUS ignores writes, whole CTRL writes and writes to other offsets leave PEAK_MODE alone, and PEAK_MODE written in each phase of a LOCAL = 0 sequence reads back at once while the sequence keeps the 1.0 list and PEAK_STATUS.LOCAL = 0 until the next START
    * - ``reset_sweep`` (2 seeds)
      - Each reset at every step of a pointer transfer and of the buffer reset handshake, below
 
@@ -670,3 +672,8 @@ The mutant check of the signed-off run (commit b2fd05c) left six survivors. Two 
      - No test. The reader compares Gray pointers modulo 16, so after the reset it discards the entries it sees as full or untagged and falls in step with the writer within 16 reads. A lane needs at least 96 words after its reset to relock, and after a core reset a release needs a LINK_EN write and RBD cycles, by which time the writer has passed the stale entries
 
 The last three rows mean that the read pointer's wait for the lane side's request, and the ``withdrawn`` flag, guard cases that the rules of the interface specification exclude.
+
+The sign-off command's draw on the release 1.1 sources (the same draw, since it comes from each expression's text) caught 29 of 30 and 17 of 20 control mutants, and its survivors were the four above. Two more draws (``--seed 2`` and ``--seed 3``) put mutants into the new logic, and every one of them there was caught (the last-lag flag, the maximum term, the lag-0 test, the candidate's valid flag and its reset value, the candidate lag, the reset value of PEAK_STATUS.LOCAL and the PEAK_MODE register) but one:
+
+* ``valid_raw`` stuck at 1 (seed 2, number 27) survives. It matters only between passes, when the correlator gate opens for accumulator window reads and the raw magnitude stage takes the magnitude of lag 4a + 3 of the word read. After a local pass, a window read of a lag whose magnitude is below the last run's, or one above it followed by one below, would enter a wrong candidate into the list. The ``short`` run reads the window after its non-decreasing pass and did not show it, so the bench has no case that reaches it. We list it as an open weakness of the bench.
+* Survivors of these extra draws in 1.0 logic are not followed up here.
