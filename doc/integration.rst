@@ -2,15 +2,39 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. Release 1.0 is the layout of commit 4a4ec42, which gave SIGNOFF PASS in both modes and passed the release bar (``runs/release_1_0.rst``). Every figure below comes from that run unless another source is named. Its layout equals that of the earlier signed-off runs of commits b2fd05c and 034f0d9.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.1, the layout of commit RELEASE_COMMIT, whose run is recorded in ``runs/eco_local_peaks.rst``. It was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure below comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
 
-Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification").
+Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification"), and the method of the ECO is in its section "Release 1.1 on the released layout".
+
+
+Release 1.1 against release 1.0
+===============================
+
+Firmware sees the peak list of local maxima, which adds two registers and steps the ID value. Both new offsets were unmapped in 1.0 and read 0 there.
+
+======  ===========  ====================  ===========================================================
+Offset  Register     Release 1.0           Release 1.1
+======  ===========  ====================  ===========================================================
+0x000   ID           0x524C4D01            0x524C4D02
+0x02C   PEAK_MODE    unmapped, reads 0     RW, reset 0. [0] LOCAL, sampled when START is accepted
+0x04C   PEAK_STATUS  unmapped, reads 0     RO. [3:0] VALID per entry, [4] LOCAL of the last START
+======  ===========  ====================  ===========================================================
+
+With LOCAL = 1 only a local maximum of the lag magnitude may enter the list. That is a run of one or more lags of equal magnitude whose neighbours on both sides are lower, and it is listed once at its lowest lag. The list can then hold fewer than four entries, and the peak pass takes two more core cycles. With PEAK_MODE.LOCAL = 0, its reset value, every register that 1.0 defines reads as in 1.0 apart from ID, and the pass takes as long as in 1.0. The rule and its edge cases are in the interface specification, section "Correlation result".
+
+Nothing changed at the block's edge. The ports, pins, pin order, outline, supply straps and layers are those of 1.0, so the top can take the new netlist, SPEF, GDS, timing views and constraints into its own floorplan as it stands. The frozen check of the ECO's sign-off held the ports, pins, pin order and outline to the 1.0 layout and found no change. The abstract of 1.1 is the same file as that of 1.0, with the same sha256 in both manifests. Inside the block, 980 cells were added and 524 removed, and no 1.0 cell was moved or resized.
+
+The repository's sources are still those of release 1.0, and the change is kept as a patch that make applies to a copy. The two releases are built side by side:
+
+- ``make views`` writes release 1.0 into ``build/views`` from the 1.0 layout that make rebuilds. Its sign-off configuration is ``signoff/shanxi_rlm.toml``.
+- ``make eco-views`` builds the ECO layout on the 1.0 database and writes release 1.1 into ``build/eco/views``. Its sign-off configuration is ``signoff/shanxi_rlm_eco.toml``.
+- ``make signoff`` does both, and runs the sign-off and the project checks on each layout. The checks of 1.1 leave their results in ``build/eco/checks``.
 
 
 Outline and layers
 ==================
 
-The die is 267.84 × 134.46 µm and the core 265.68 × 132.30 µm, with 1.08 µm between them on every side. The outline is fixed in the flow settings, so a later netlist changes the utilization inside it and never the edge.
+The die is 267.84 × 134.46 µm and the core 265.68 × 132.30 µm, with 1.08 µm between them on every side. The outline is fixed in the flow settings, so a later netlist changes the utilization inside it and never the edge. The utilization is 56.3% in 1.1 (56.1% in 1.0).
 
 Signals use M1 to M7. M8 and M9 carry the block's own grid, and the M9 straps are its supply pins. The abstract blocks every layer from M1 to M9 over the whole die and leaves only the pin shapes open, so the top routes nothing over the block.
 
@@ -18,7 +42,7 @@ Signals use M1 to M7. M8 and M9 carry the block's own grid, and the M9 straps ar
 Signal pins
 ===========
 
-Every signal pin is a shape of 0.084 × 0.024 µm on M4 (west and east) or 0.024 × 0.084 µm on M5 (north and south), flush with the die edge. The table was measured from the final DEF with ``scripts/pin_groups.py``. A range is along the edge from the die origin, y on the west and east edges and x on the north and south edges, and gives the pin centres.
+Every signal pin is a shape of 0.084 × 0.024 µm on M4 (west and east) or 0.024 × 0.084 µm on M5 (north and south), flush with the die edge. The table was measured from the final DEF with ``scripts/pin_groups.py``, which gives the same output on the DEFs of 1.0 and 1.1. A range is along the edge from the die origin, y on the west and east edges and x on the north and south edges, and gives the pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +145,13 @@ Clock          SS (ps)             FF (ps)
 ``lane_clk1``  106.6 to 118.5      61.2 to 67.6
 ``lane_clk2``  116.2 to 128.8      67.9 to 75.7
 ``lane_clk3``  120.1 to 134.9      70.8 to 80.8
-``core_clk``   218.7 to 277.2      118.1 to 151.4
+``core_clk``   217.6 to 277.6      118.2 to 151.4
 ``hclk``       68.9 to 74.9        40.2 to 44.5
 =============  ==================  ==================
 
-The range of ``core_clk`` is wide because the tree clocks the memories about 50 ps ahead of the flops behind them. The clock check of the same layout, which adds the ``BUFx4_ASAP7_75t_R`` driver at the pin and the derates, read a latest arrival of 308.8 ps for ``core_clk`` at SS and 163.5 ps at FF over its flops and memory clock pins, within the 350 ps target, with a spread of 51.4 ps at SS.
+Only ``core_clk`` moved against release 1.0, where it read 218.7 to 277.2 ps at SS and 118.1 to 151.4 ps at FF. It now also clocks the 120 new flops, which hang on leaf buffers of their own. The other clocks read the same in both releases to 0.1 ps.
+
+The range of ``core_clk`` is wide because the tree clocks the memories about 50 ps ahead of the flops behind them. The clock check of the same layout, which adds the ``BUFx4_ASAP7_75t_R`` driver at the pin and the derates, read a latest arrival of 308.8 ps for ``core_clk`` at SS and 163.5 ps at FF over its 5,782 flops and memory clock pins, within the 350 ps target, with a spread of 51.3 ps at SS. The latest arrivals are those of 1.0, and the spread was 51.4 ps there.
 
 
 Port budgets
@@ -137,11 +163,13 @@ The block was closed against these budgets. Each counts from the clock's arrival
 Ports                                    Clock           Budget            Reference arrival, SS / FF (ps)
 =======================================  ==============  ================  =====================================
 ``lane_dataN``                           ``lane_clkN``   input 1,100 ps    122.0 to 151.7 / 65.7 to 81.4
-``sysref``                               ``core_clk``    input 425 ps      251.6 / 135.2
-``dpd_*``                                ``core_clk``    output 375 ps     251.6 / 135.2
+``sysref``                               ``core_clk``    input 425 ps      252.2 / 135.6
+``dpd_*``                                ``core_clk``    output 375 ps     252.2 / 135.6
 AHB inputs                               ``hclk``        input 1,250 ps    80.2 / 43.2
 AHB outputs and ``irq``                  ``hclk``        output 1,250 ps   80.2 / 43.2
 =======================================  ==============  ================  =====================================
+
+The reference arrivals of ``core_clk`` were 251.6 / 135.2 ps in 1.0, and the others are unchanged. The hand-off constraints of 1.1 name other reference registers for ``core_clk`` and ``lane_clk2`` than those of 1.0, so the constraints of each release go with its own netlist.
 
 Every minimum budget is 0. The reset inputs, and in the functional mode the scan ports, are bounded instead: the path between the pin and the register behind or in front of it may take at most 850 ps, which sign-off checks inside the block. The top should treat the resets as asynchronous, as the block does, and bound only its own wiring to them.
 
@@ -155,7 +183,7 @@ The Liberty views model the functional mode, with ``test_mode`` and ``scan_en`` 
 
 The views time a port against the clock at the block's clock pin, with the insertion delay inside. The reset and scan inputs appear as setup checks against the clocks and the scan outputs as clock-to-output arcs. These arcs do not carry the 850 ps bound above and are not the block's constraint on those ports.
 
-The views do not model shift mode. The top times shift flat, with the block's netlist and SPEF read under its own instance and the block's shift constraints for the block's part. The closest margin there is the removal check of ``core_rst_n`` at its reset synchronizer in shift mode at FF, 3.3 ps on the router's extraction and 3.7 ps at sign-off, so the top must not bring ``core_rst_n`` to the block earlier than its shift budget allows. The scan inputs have 13.2 ps of hold at FF.
+The views do not model shift mode. The top times shift flat, with the block's netlist and SPEF read under its own instance and the block's shift constraints for the block's part. The closest margin there is the removal check of ``core_rst_n`` at its reset synchronizer in shift mode at FF, 2.5 ps on the router's extraction and 2.7 ps at sign-off (3.3 and 3.7 ps in 1.0), so the top must not bring ``core_rst_n`` to the block earlier than its shift budget allows. The scan inputs have 12.3 ps of hold at FF on the sign-off's extraction (13.2 ps in 1.0).
 
 
 Resets
@@ -175,20 +203,24 @@ What each output shows in the clock edges around an assertion at any phase is in
 Power and supply drop
 =====================
 
-The workload run of the testbench gave 114.5 mW at SS in the release run, of which the memories take 97.7 mW. The memories come with typical views only, so this figure is an estimate.
+The workload run of the testbench gave 114.7 mW at SS (114.5 mW in 1.0), of which the memories take 97.7 mW as before. The memories come with typical views only, so this figure is an estimate.
 
-Sign-off fed the block at its M9 pins and took every memory as active (4 mW for each capture memory and 2 mW for each regfile). The static drop was 2.56% on VSS (16.2 mV) and 1.90% on VDD against the 3% limit per rail. The drop of the chip's grid to the M9 pins adds to these. If 3% is the limit from the bumps to the cells, the top has 0.44% (2.8 mV) left on VSS and 1.10% (6.9 mV) on VDD at the block's pins. These figures rest on the memories' typical views and are estimates.
+Sign-off fed the block at its M9 pins and took every memory as active (4 mW for each capture memory and 2 mW for each regfile). The static drop was 2.56% on VSS (16.2 mV) and 1.90% on VDD (12.0 mV) against the 3% limit per rail, the same as in 1.0. The drop of the chip's grid to the M9 pins adds to these. If 3% is the limit from the bumps to the cells, the top has 0.44% (2.7 mV) left on VSS and 1.10% (6.9 mV) on VDD at the block's pins. These figures rest on the memories' typical views and are estimates.
 
 
 Scan
 ====
 
-Every flop is a scan flop, and the chains never mix clock domains, so no chain has a lockup latch. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths come from the chain list of the release layout.
+Every flop is a scan flop, and the chains never mix clock domains, so no chain has a lockup latch. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths come from the chain list of the 1.1 layout.
 
 =========  ===============  ================  =========  ==========
 Chains     Domain           Flops per chain   Output     Flops
 =========  ===============  ================  =========  ==========
-0 to 6     ``core_clk``     806, chain 6 804  plain      5,640
+0, 1, 5    ``core_clk``     806               plain      2,418
+2          ``core_clk``     808               plain      808
+3          ``core_clk``     830               plain      830
+4          ``core_clk``     900               plain      900
+6          ``core_clk``     804               plain      804
 7          ``hclk``         122               plain      122
 8, 9       ``lane_clk0``    449               inverted   898
 10, 11     ``lane_clk1``    449               inverted   898
@@ -196,13 +228,13 @@ Chains     Domain           Flops per chain   Output     Flops
 14, 15     ``lane_clk3``    449               inverted   898
 =========  ===============  ================  =========  ==========
 
-To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and drives one test clock of up to 100 MHz on all six clock pins. ``test_mode`` is static, and with it at 1 the reset synchronizers pass the raw reset inputs. The scan flops have only an inverting output, so a chain of odd length gives its pattern inverted at ``scan_out``. The scan shift simulation (``make check-scan-shift``) shifted a pattern through every chain of the layout with the expected polarity. Capture with ``scan_en`` at 0 is not a timed mode of the block, and no test patterns were generated.
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and drives one test clock of up to 100 MHz on all six clock pins. ``test_mode`` is static, and with it at 1 the reset synchronizers pass the raw reset inputs. The scan flops have only an inverting output, so a chain of odd length gives its pattern inverted at ``scan_out``. The 120 new flops of 1.1 joined the nearest core chains, 2 on chain 2, 24 on chain 3 and 94 on chain 4, which had 806 flops each in 1.0. Each chain took an even number, so every output keeps its 1.0 polarity, and the other chains are unchanged. The scan shift simulation (``make check-scan-shift``) shifted a pattern through every chain of the 1.1 layout with the expected polarity. Capture with ``scan_en`` at 0 is not a timed mode of the block, and no test patterns were generated.
 
 
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/views/`` from the database, DEF and SPEF that the sign-off reads, and ``make signoff`` runs it. The views are built files and are not committed. A file ``MANIFEST`` beside them lists the sha256 of each view, the commit they were written from (marked ``-dirty`` when the working tree had changes), and the sha256 of the final DEF, GDS and database.
+``make eco-views`` writes every view of release 1.1 into ``build/eco/views/`` from the database, DEF and SPEF that the ECO's sign-off reads, and ``make views`` writes those of 1.0 into ``build/views/`` in the same way. ``make signoff`` runs both. The views are built files and are not committed. A file ``MANIFEST`` beside them lists the sha256 of each view, the commit they were written from (marked ``-dirty`` when the working tree had changes), and the path and sha256 of the final DEF, GDS and database, so it tells which layout the views came from.
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +255,22 @@ Hand-off views
    * - ``shanxi_rlm_func.sdc``, ``shanxi_rlm_shift.sdc``
      - Standalone constraints of each mode, with the budgets' reference registers written by name and the comments of the block's constraints
 
-``make check-views`` reads the views back in fresh sessions and compares them with the final layout, and ``make signoff`` runs it among the project checks. In the release run it passed:
+``make check-views`` reads the views back in fresh sessions and compares them with the final layout, and ``make signoff`` runs it among the project checks of each release. On the views of 1.1 it passed:
 
 - The abstract has the size of the die, and its 532 signal pins and two supply pins have the DEF's layers, edges and shapes.
-- Each timing view in a wrapper, under the budgets above, gave every port group's worst setup and hold slack within 3.4 ps of the extracted layout at SS and FF. The layout side is read without clock reconvergence pessimism removal, because a budget's reference register shares the block's clock root with the port registers and the top's registers do not. The bounded reset and scan groups are listed as allowances, for the reason given above.
+- The GDS has the abstract's outline of 267.840 × 134.460 µm. Its 534 pins, named by their labels, have exactly the abstract's shapes (403 on M4, 129 on M5 and 25 on M9), and no label lies off a pin shape.
+- Each timing view in a wrapper, under the budgets above, gave every port group's worst setup and hold slack within 3.4 ps of the extracted layout at SS and FF and within 2.7 ps at TT, against a limit of 5 ps. The layout side is read without clock reconvergence pessimism removal, because a budget's reference register shares the block's clock root with the port registers and the top's registers do not. The bounded reset and scan groups are listed as allowances, for the reason given above.
 - The hand-off constraints, read on the hand-off netlist and SPEF, left no unconstrained endpoint, unclocked register, missing clock or loop, and gave the same worst setup at SS and hold at FF for every clock of both modes as the block's own constraints on the layout.
 
-``make check-views-bad`` runs the same check on a damaged copy of the views, with a pin moved in the abstract, a hold arc lengthened in the SS and FF views and a budget left out of the functional constraints, and passes only when each of them is reported.
+``make check-views-bad`` runs the same check on a damaged copy of the views, with a pin moved in the abstract, a hold arc lengthened in the SS, TT and FF views and a budget left out of the functional constraints. A second damaged copy of the GDS has a wider outline, a pin moved along its edge, a pin drawn on the wrong layer, a renamed and a missing pin label and a stray label. The target passes only when each of these faults is reported.
 
 
 Estimates and gaps
 ==================
 
 - Every path through a memory, the power and the supply drop rest on the memories' typical-only views.
-- The TT timing view was written but not compared with the layout. The hand-off constraints take their reference registers at SS and FF, so budgets read at TT are off the mean arrival by a few ps.
+- The hand-off constraints take their reference registers at SS and FF, so budgets read at TT are off the mean arrival by a few ps.
 - The timing views' clock-to-output arcs were scaled by the derates after writing, because the router's model writer leaves them nominal. The scaling holds because every output starts at a register.
-- The abstract was compared with the DEF only, not with the GDS, and it carries no antenna figures.
+- The comparison of the abstract with the GDS covers the outline and the pins, not the rest of the GDS. The abstract carries no antenna figures.
+- The comparisons at TT and against the GDS are newer than the release 1.0 run, whose record does not include them.
 - Shift mode, the reset bounds and capture under scan are outside the timing views.
