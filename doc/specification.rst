@@ -675,5 +675,5 @@ The last three rows mean that the read pointer's wait for the lane side's reques
 
 The sign-off command's draw on the release 1.1 sources (the same draw, since it comes from each expression's text) caught 29 of 30 and 17 of 20 control mutants, and its survivors were the four above. Two more draws (``--seed 2`` and ``--seed 3``) put mutants into the new logic, and every one of them there was caught (the last-lag flag, the maximum term, the lag-0 test, the candidate's valid flag and its reset value, the candidate lag, the reset value of PEAK_STATUS.LOCAL and the PEAK_MODE register) but one:
 
-* ``valid_raw`` stuck at 1 (seed 2, number 27) survives. It matters only between passes, when the correlator gate opens for accumulator window reads and the raw magnitude stage takes the magnitude of lag 4a + 3 of the word read. After a local pass, a window read of a lag whose magnitude is below the last run's, or one above it followed by one below, would enter a wrong candidate into the list. The ``short`` run reads the window after its non-decreasing pass and did not show it, so the bench has no case that reaches it. We list it as an open weakness of the bench.
+* ``valid_raw`` stuck at 1 (seed 2, number 27) survives, and no input can show it. Between passes the lag counter has wrapped from 511 to 0, so the raw stage always holds lag 0, and the run judge takes every value there as the start of a new run and never as a maximum. The next pass starts its first run at lag 0 afresh. In the first cycles of a pass the raw stage still holds lag 0 as well. We read accumulator windows after local passes, both below and above the last run's magnitude, and in a simulation with this mutant the list and PEAK_STATUS stayed the same as without it.
 * Survivors of these extra draws in 1.0 logic are not followed up here.
