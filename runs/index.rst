@@ -78,3 +78,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,613
+   * - ``eco_local_peaks`` (release 1.1)
+     - 97bdffc
+     - ECO on release 1.0, sign-off, SIGNOFF PASS on both configurations
+     - +58.7
+     - 0
+     - +2.7 (FF, shift removal)
+     - 0
+     - 0
+     - 6,686

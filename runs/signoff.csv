@@ -14,3 +14,18 @@ shanxi_rlm,setup_slack_ns,0.085689
 shanxi_rlm,synth_cells,38638
 shanxi_rlm,timed_endpoints,40565
 shanxi_rlm,wire_length_um,366536
+shanxi_rlm_eco,bench_release_latency_cycles,4
+shanxi_rlm_eco,bench_snapshot_cycles,527789
+shanxi_rlm_eco,cell_area_um2,6686.33
+shanxi_rlm_eco,core_area_um2,35149.5
+shanxi_rlm_eco,die_area_um2,36013.8
+shanxi_rlm_eco,excepted_endpoints,6910
+shanxi_rlm_eco,exceptions,22
+shanxi_rlm_eco,hold_slack_ns,0.002742
+shanxi_rlm_eco,max_delays_ns,0.85
+shanxi_rlm_eco,period_ns,0.941
+shanxi_rlm_eco,power_mw,114.7
+shanxi_rlm_eco,setup_slack_ns,0.05868
+shanxi_rlm_eco,synth_cells,39672
+shanxi_rlm_eco,timed_endpoints,41045
+shanxi_rlm_eco,wire_length_um,371012
