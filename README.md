@@ -1,36 +1,40 @@
 # Shanxi-RLM
 
-Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. It takes forward and reverse coupler samples from four JESD204C lanes, releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, captures up to 4,096 samples per stream into eight SRAMs, and correlates reverse against forward samples over 512 lags with 48-bit accumulators in six register files. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite. The block is one flat level, `shanxi_rlm`, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
+Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. It takes forward and reverse coupler samples from four JESD204C lanes, releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, captures up to 4,096 samples per stream into eight SRAMs, and correlates reverse against forward samples over 512 lags with 48-bit accumulators in six register files. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite, either the four largest lag magnitudes or, since release 1.1, the four largest local maxima. The block is one flat level, `shanxi_rlm`, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed layout](runs/route.png)
+![Routed layout with the cells of the 1.1 ECO in red](runs/eco_local_peaks.png)
 
-The block is **signed off and released as 1.0**: one clean `make signoff` of commit 4a4ec42 gave SIGNOFF PASS in both modes, the release bar of the sign-off command passed on the same build, and every project check passed on the same layout (`runs/release_1_0.rst`). The hand-off views come from that run. Figures through the memories rest on their typical-only timing and power views and are estimates.
+The current release is **1.1, signed off at commit 97bdffc**. It was made as a functional ECO on the released 1.0 layout. One clean `make signoff` of that commit rebuilt release 1.0 and gave SIGNOFF PASS for it, built the ECO on the 1.0 database and gave SIGNOFF PASS for it with its own configuration (frozen table and goals included), and every project check passed on both layouts. The release bar passed on the ECO configuration (`runs/eco_local_peaks.rst`). The 1.1 hand-off views come from that run. Figures through the memories rest on their typical-only timing and power views and are estimates.
+
+Firmware sees two new registers, PEAK_MODE (0x02C) and PEAK_STATUS (0x04C), and the ID 0x524C4D02. With PEAK_MODE.LOCAL = 1 only local maxima of the lag magnitude enter the peak list. With LOCAL = 0, its reset value, every register that 1.0 defines reads as in 1.0 apart from ID (`doc/interface.rst`). Ports, pins, outline and abstract are unchanged.
 
 ## Targets and results
 
-All figures are from the release 1.0 run of commit 4a4ec42 (`runs/release_1_0.rst`): the sign-off's report for the first rows, the project's checks on the same layout for the rest.
+All figures are from the release 1.1 run of commit 97bdffc (`runs/eco_local_peaks.rst`): the ECO sign-off's report for the first rows, the project's checks on the ECO layout for the rest. Where release 1.0 (commit 4a4ec42, `runs/release_1_0.rst`) differs, its figure follows in parentheses.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | setup +85.7 ps (estimate through the memories) | sign-off slack |
-| hold at SS and FF, both modes | 0 ps, 10 ps uncertainty | +3.9 ps func FF, +6.9 ps shift FF; removal +3.7 ps shift FF | sign-off slack |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 941 ps | setup +58.7 ps in the peak unit (1.0: +85.7 ps) | sign-off slack |
+| hold at SS and FF, both modes | 0 ps, 10 ps uncertainty | +3.9 ps func FF, +4.4 ps shift FF (1.0: +6.9); removal +2.7 ps shift FF (1.0: +3.7) | sign-off slack |
 | lane and fabric clocks | 2,712 ps, 2,500 ps | met in the same 48 slack items | sign-off slack |
 | insertion delay per clock (SS) | 350 ps | core 309, lanes 135 to 168, hclk 88 ps | `make check-clock-targets` |
-| skew per domain (SS / FF) | 80 ps | core 51.4 / 28.2, lanes 6.7 / 6.1 at most, hclk 2.2 / 2.5 ps | `make check-clock-targets` |
-| core_clk port registers from their mean (SS / FF) | 30 ps | 6.9 / 6.3 ps | `make check-clock-targets` |
-| Gray buses: spread across bits (SS) | 200 ps | 53 to 94 ps, no buffers | `make check-gray-buses` |
+| skew per domain (SS / FF) | 80 ps | core 51.3 / 28.1 (1.0: 51.4 / 28.2), lanes 6.7 / 6.1 at most, hclk 2.2 / 2.5 ps | `make check-clock-targets` |
+| core_clk port registers from their mean (SS / FF) | 30 ps | 7.6 / 6.6 ps (1.0: 6.9 / 6.3) | `make check-clock-targets` |
+| Gray buses: spread across bits (SS) | 200 ps | 53 to 94 ps, no buffers, within 0.1 ps of 1.0 | `make check-gray-buses` |
 | Gray buses: delay with insertion (SS) | 850 ps | 283 to 428 ps | `make check-gray-buses` |
-| SLVT share | 25% | 0% (77.3% RVT, 22.7% LVT) | `make check-vt-share` |
+| SLVT share | 25% | 0% (77.8% RVT, 22.2% LVT) | `make check-vt-share` |
 | static IR drop at SS, memories all active | 3% per rail | VSS 2.56%, VDD 1.90% (estimate) | sign-off ir |
 | release latency, 50 randomized resets | 5 cycles, identical | 4 cycles every time | bench `latency` |
 | one 4,096-sample snapshot | 530,000 cycles | 527,789 cycles | bench `workload` |
 | outline | die at most 36,014 µm² (locked goal) | 267.84 x 134.46 µm = 36,014 µm², fixed in the flow settings | sign-off goals |
-| utilization | 54% at the start | 54.0% at the floorplan, 56.1% routed | floorplan stage, sign-off placement |
-| size | about 48,000 instances | 38,620 cells after synthesis, 44,365 placed with taps | sign-off size, placement |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30 and 17 of 20 | sign-off |
+| utilization | 54% at the start | 54.0% at the 1.0 floorplan, 56.3% routed (1.0: 56.1%) | floorplan stage, sign-off placement |
+| size | about 48,000 instances | 39,672 cells after synthesis of the patched RTL (1.0: 38,638), 44,821 placed with taps (1.0: 44,365) | sign-off size, placement |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% of 813 lines and 337 branches, 29 of 30 and 17 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 DRC, 0 router violations, LVS 7 of 7 | sign-off |
-| power on the workload (SS) | none | 114.5 mW, 97.7 mW of it in the memories (estimate) | sign-off power |
-| hand-off views against the layout | 5 ps a port group | within 3.4 ps at SS and FF, hand-off constraints equal to the block's | `make check-views` |
+| power on the workload (SS) | none | 114.7 mW (1.0: 114.5), 97.7 mW of it in the memories (estimate) | sign-off power |
+| hand-off views against the layout | 5 ps a port group | within 3.4 ps at SS and FF and 2.7 ps at TT, abstract equal to the DEF and the GDS, hand-off constraints equal to the block's | `make check-views` |
+| ECO size against 1.0 | goals of the ECO configuration | 980 cells added (at most 1,040), 524 removed (1,040), none moved or resized, 2,245 nets rerouted (2,600) | sign-off goals and frozen |
+| ports, pins, pin order, outline, 1.0 placement and clock tree | unchanged but for the listed cells | unchanged | sign-off frozen |
 
 The size check of the locked limits plans 96,000 cells, twice the requirements' figure of about 48,000 instances, and allows 1.5 times that. The netlist is well within both. Nothing fails under that figure, so it is not a pending item.
 
@@ -40,26 +44,32 @@ Closed:
 
 - Specification, interface, integration notes and design review in `doc/`, with every case of both reviews (`doc/design_review.rst`).
 - RTL of every unit at full size with `LAG_LANES` = 4 (`runs/first_synthesis.rst`), frozen at commit 1c15bbc. An RTL change from now on needs a reason from a report, a review or a failing test, recorded in `runs/`.
-- The testbench (twelve runs, among them a reset sweep over every step of the buffer reset handshake and assertions mid-stream at random phases), the reference model, coverage and mutants.
+- The testbench (twelve runs, among them the 1.1 local-maxima cases in `short`, `registers` and `resets`, a reset sweep over every step of the buffer reset handshake and assertions mid-stream at random phases), the reference model, coverage and mutants.
 - The outline, fixed at the frozen netlist's 54% start (`runs/fixed_outline.rst`).
 - Scan (16 chains, per domain), planned clock trees with memory branches, routing, ECO, fill and GDS.
 - The hand-off views from the signed-off run (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode, and a manifest of their checksums with the commit and the layout they come from), read back against the layout by `make check-views`.
-- Whole sign-off and release bar in both modes, and the project's checks: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`).
+- Release 1.1 as a functional ECO on the 1.0 database (`eco/`, `flow/eco_local_peaks_*`): the patch of RTL, model and testbench, synthesis of the patched copy with the 1.0 script, the changed cones copied in with 1.0 logic reused where proved equal, new cells placed among the locked 1.0 cells, new flops in the core chains (an even number each) on leaf buffers of their own, incremental routing and repair, fill, GDS, the equivalence proof of the routed netlist against the patched RTL, and the 1.1 views (`make eco-views`). Its sign-off configuration `signoff/shanxi_rlm_eco.toml` has the same locked limits, a frozen table generated from the removed cells (`make eco-frozen`) and goals on the change's size (`doc/specification.rst`, release 1.1).
+- Whole sign-off of both configurations in both modes, the release bar of each release, and the project's checks on both layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`).
 
 Open and known weaknesses:
 
 - The memories have typical-only views, so their timing, power and IR figures are estimates.
-- Four mutants survive, and no input that the interface allows can show them (`doc/specification.rst`, verification): the bridge's withdrawn flag (only an `hresetn` shorter than its minimum or a stopped core clock reaches it), and three faults in the buffer reset handshake's wait for the lane side, whose pointer the lane side reads only for its overflow status while the link is up.
+- Four mutants survive in the draw of both configurations, and no input that the interface allows can show them (`doc/specification.rst`, verification): the bridge's withdrawn flag (only an `hresetn` shorter than its minimum or a stopped core clock reaches it), and three faults in the buffer reset handshake's wait for the lane side, whose pointer the lane side reads only for its overflow status while the link is up.
 - The tag-mismatch drop cause can't be raised alone from the pins. It guards against an upset inside the block, and no run sets it.
 - The lane-side overflow status is a diagnostic. The testbench sets it by core clock stops of 5 to 7 words, and a core clock stop of over about 16 words can go unseen by the core side (`doc/specification.rst`).
 - The asynchronous assertion of the core and lane resets into registers with synchronous resets is listed in the crossing configuration on its written reason, which the sign-off command does not verify. The outputs around an assertion and the rules for the top are in `doc/interface.rst`, and the testbench holds the outputs to them.
 - The two shift-mode false paths inside the test clock are proved by structure (`make check-shift-false-paths`): each of the 392 D pins they name belongs to a scan flop whose Liberty function is the scan mux and whose scan enable comes from `scan_en` through buffers only, held at 1 in shift. The proof takes the cells' Liberty functions as given, and the chains themselves rest on the scan shift simulation.
 - With a sustained frequency offset between the lane and core clocks the buffers' margin runs out and the link drops and releases again (`doc/specification.rst`, read pacer).
-- The general `core_clk` tree met the 30 ps port-register target (6.9 ps), so the port registers have no branch of their own.
+- The general `core_clk` tree met the 30 ps port-register target (7.6 ps in 1.1), so the port registers have no branch of their own.
+- The new leaf buffers of the 1.1 ECO load the parent nets of existing leaves, so 2,403 pin and corner arrivals of unchanged flops moved by more than 0.5 ps, by 4.81 ps at most, where the plan kept them in place. Hold repair was allowed on those endpoints and hold stays positive. The shift-mode removal margin of `core_rst_n` fell from +3.7 to +2.7 ps (taken to be such a move, not traced). The new leaves give the worst clock slew at TT, 50.9 ps against 31.0 ps in 1.0 and the 60 ps limit.
+- The 1.1 insert path in the peak unit lost about 100 ps of setup to the ECO's placement of its copied cones (+58.2 ps, the block's worst).
+- The sign-off's frozen check counts 2,245 nets rerouted, the ECO's own change list 1,721, and the difference was not traced.
+- The bench's twelve runs took 41.8 s of simulation under the 1.1 sign-off's parallel load, above the 40 s in the design file, and about 30 s alone. The command passed them.
+- An extra mutant draw on the 1.1 sources (`--seed 2`) left `valid_raw` stuck at 1 alive. It cannot be shown from the pins, for the reason in `doc/specification.rst` (verification).
 - The flow's own timing sessions take each port budget's reference register before parasitics are read, 3.6 to 4.0 ps from the one that the sign-off and the hand-off constraints take. The router's two-corner session also read shift hold on scan inputs about 14 ps lower than the sign-off, so the ECO pads those inputs to 20 ps (cause inferred, not traced).
-- The timing views' clock-to-output arcs are scaled by the derates after writing, because the router's model writer leaves them nominal, and the top must give the block's cell no derate of its own. The TT view and the abstract against the GDS are not compared.
+- The timing views' clock-to-output arcs are scaled by the derates after writing, because the router's model writer leaves them nominal, and the top must give the block's cell no derate of its own. The views check compares the TT view and the abstract against the GDS since 1.1, and the GDS comparison covers the outline and the pins only.
 - The random-start check's damaged case fails from the all-ones start only.
-- DRC ran on 76 of the die's 378 windows, as the command does at this size, and 333 of 30,253 compare points of the RTL comparison rest on random cycles.
+- DRC ran on 76 of the die's 378 windows on each layout, as the command does at this size, and we did not map the windows onto the ECO's region. Of the RTL comparison's compare points, 333 of 30,253 (1.0) and 781 of 30,613 (1.1) rest on random cycles.
 
 ## Building and testing
 
@@ -67,9 +77,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. A dry run of `.ci/run` from a clean clone of commit 1719018 with an empty HOME took 6.1 minutes on this machine, with the mutant runs on twelve jobs, and ended with 5 passed, 0 failed (commit e59d54a: 7.2 minutes, the same result).
+It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0, the same checks of release 1.1 on the patched copy of the sources (`make ci-eco-signoff`), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. A dry run of `.ci/run` from a clean clone of commit e88d762 with an empty HOME took 14.7 minutes on this machine, with the mutant runs on twelve jobs, and ended with 6 passed, 0 failed (commit e59d54a, before the 1.1 source checks joined: 7.2 minutes, 5 passed).
 
-`make signoff` rebuilds the block from synthesis to GDS (clock trees, routing, ECO, fill, GDS merge), writes the hand-off views under `build/views/`, runs the whole sign-off with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm.toml --release` on the same build. `build/` may be a link to a cache folder.
+`make signoff` rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). It then builds release 1.1 on that layout (`make eco-layout`: patched sources in `build/eco/src`, synthesis, the ECO stages and GDS in `build/eco/flow`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the whole sign-off of `signoff/shanxi_rlm_eco.toml` with `--record`, and runs every project check on the ECO layout (`make eco-checks`). `make eco-paths` and `make eco-picture` give the run record's paths through the change and its picture. `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm_eco.toml --release` for 1.1 (and `signoff/shanxi_rlm.toml` for 1.0) on the same build. `build/` may be a link to a cache folder.
+
+Release 1.0 is still built from the repository as it stands: its sources are the committed ones, and `make views` gives the 1.0 views in `build/views/`.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. Synthesis, placement and routing, simulation and equivalence run on the tools named in [tools/README.rst](tools/README.rst), with their versions and the step each one runs. Pictures, the GDS merge and the checks inside the sign-off command use OpenROAD, KLayout, Yosys and Verilator as installed.
 
@@ -82,9 +94,10 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface |
-| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock trees, routing, ECO, finish, views |
+| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock trees, routing, timing ECO, finish, views, and the stages of the 1.1 ECO (`eco_local_peaks_*`) |
 | `scripts/` | the project's own checks of targets that the sign-off command does not measure |
-| `signoff/` | sign-off configuration and the locked limits; open items would stand in `signoff/pending`, and none is open |
+| `eco/` | release 1.1: the patch of RTL, model and testbench, and the make rules of the ECO |
+| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO (with its generated frozen table) and the locked limits; open items would stand in `signoff/pending`, and none is open |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, records, layout picture, recorded figures (`signoff.csv`) and worst-path tables |
 | `tests/cases/` | inputs the project writes for its own checks, among them the damaged cases that each check must fail on |
