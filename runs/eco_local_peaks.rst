@@ -22,7 +22,7 @@ On each layout the Gray-bus, clock-target, Vt-share, scan-shift, shift false-pat
     PASS scan shift: 16 chains shift their pattern with the expected polarity
     PASS views: abstract equals the DEF and the GDS, timing views within 5.0 ps of the layout at SS, FF and TT, hand-off constraints complete and equal
 
-The equivalence proof of the routed ECO netlist against the patched RTL (``make eco-equivalence``) ended with exit 0. The release bar on the ECO configuration took 26 minutes and ended::
+The equivalence proof of the routed ECO netlist against the patched RTL (``make eco-equivalence``) ended with exit 0. ``make checks-bad`` on the same build, after the release bar, ran every check on its damaged case (on the 1.0 layout), and each of the nine failed as it must with every planted fault reported, the views case with both its damaged views and its damaged GDS. The release bar on the ECO configuration took 26 minutes and ended::
 
     PASS  slack        48 of 48 items passed, 180 s
     PASS  frozen       7 of 7 items passed, 191 s
@@ -148,4 +148,3 @@ Not checked
 - DRC ran on the command's sample of windows, as in 1.0.
 - The rtl comparison left 781 of 30,613 compare points on random cycles.
 - The bench's 12 runs took 41.8 s of simulation under the sign-off's parallel load, against about 30 s alone and the 40 s that the design file states. The command passed them.
-- ``make checks-bad`` was not run on this build. The damaged cases are about the check scripts, which the ECO layout does not change.
