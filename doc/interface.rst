@@ -6,6 +6,8 @@ Shanxi-RLM interface
 
 This is the interface of release 1.1. It differs from release 1.0 only in the peak list: the registers PEAK_MODE and PEAK_STATUS, the rule for local maxima and the ID value. With PEAK_MODE.LOCAL = 0 every register that release 1.0 defines reads exactly as in 1.0, and firmware tells the two releases apart by ID.
 
+The 1.1 function comes in two grades of ``core_clk``, 1.0625 GHz (941 ps) and 1.25 GHz (800 ps), with the same pins in the same order. The 1.25 GHz grade reads an ID value of its own, firmware sets RBD by the rule of the grade that the ID shows, and the reads of the DPD stream are further apart. Every other register and port behaves as in 1.1, and figures counted in core cycles are the same at both grades.
+
 
 Ports
 =====
@@ -69,7 +71,7 @@ All ports are scalars or packed vectors with exactly these names. Inputs are dri
      - in
      - 1
      -
-     - 1,062.5 MHz (941 ps), at the middle of the edge
+     - 1,062.5 MHz (941 ps), or 1,250 MHz (800 ps) in the 1.25 GHz grade, at the middle of the edge
    * - North
      - ``core_rst_n``
      - in
@@ -165,7 +167,14 @@ SYSREF and release
 * If every lane is in block and multiblock lock and holds a multiblock's first block at R, the link comes up. LINK_UP is raised in IRQ_STATUS and set in STATUS.
 * Otherwise RELEASE_FAIL is raised, and the next rising edge of ``sysref`` starts a new countdown.
 
-Firmware chooses RBD from the link delay by the rule in the specification, section "Choosing RBD".
+RBD counts core cycles, so its value depends on the grade. Firmware reads ID and chooses RBD from the link delay D, in picoseconds, by the rule of that grade. The rules are derived in the specification, section "Choosing RBD", and a value from the other grade's rule can fall outside the release window.
+
+==============  ===========  ==============  ===============================
+ID              ID[7:4]      ``core_clk``    RBD
+==============  ===========  ==============  ===============================
+0x524C4D02      0            941.18 ps       floor(D / 941.18 ps) + 18
+0x524C4D12      1            800 ps          floor(D / 800 ps) + 21
+==============  ===========  ==============  ===============================
 
 
 DPD stream
@@ -178,7 +187,16 @@ Every word read from the lanes leaves as two beats on consecutive core edges, ea
 * Sample j (0 to 3) of a beat is at bits [32j + 31 : 32j] as {Q[15:0], I[15:0]}.
 * ``dpd_mb_start`` is high with beat 0 of the first word of every multiblock, which is every 32nd word.
 
-Word n after release is read at edge S\ :sub:`n` = R + ceil(53,125 n / 18,432). Its beat 0 is in the output register from edge S\ :sub:`n` + 3 and its beat 1 from S\ :sub:`n` + 4. So the first ``dpd_mb_start`` after a release comes at edge E0 + RBD + 4, and every later word keeps its fixed place after every reset and for every skew and phase within the limits. Reads are 2 or 3 edges apart, so a beat pair follows the previous one with no gap or one idle cycle. ``dpd_data`` carries no meaning while ``dpd_valid`` is 0.
+Word n after release is read at edge S\ :sub:`n` = R + ceil(C n / W), with W and C from the table below. Its beat 0 is in the output register from edge S\ :sub:`n` + 3 and its beat 1 from S\ :sub:`n` + 4. So the first ``dpd_mb_start`` after a release comes at edge E0 + RBD + 4, and every later word keeps its fixed place after every reset and for every skew and phase within the limits. ``dpd_data`` carries no meaning while ``dpd_valid`` is 0.
+
+===========  =========  =========  ==================  ==============================
+Grade        W          C          Reads apart         Idle cycles between beat pairs
+===========  =========  =========  ==================  ==============================
+1.0625 GHz   18,432     53,125     2 or 3 core edges   0 or 1
+1.25 GHz     4,608      15,625     3 or 4 core edges   1 or 2
+===========  =========  =========  ==================  ==============================
+
+At both grades the beats of a word are on consecutive edges and only ``dpd_valid`` tells a beat from an idle cycle.
 
 When the link drops, no beat follows the word whose read found the fault. Beats of words read before it are still delivered. ``dpd_valid`` stays low until the next release.
 
@@ -202,7 +220,7 @@ Access right after another (bridge returning to idle)        up to 3 more
 Access with the wrong size or alignment                      0 (then ERROR)
 ===========================================================  ===============
 
-No access takes more than 15 wait states. Firmware must not depend on an exact count.
+No access takes more than 15 wait states. At 1.25 GHz the core part of an access is shorter, so an access can take fewer wait states than the table gives, never more. Firmware must not depend on an exact count.
 
 ERROR responses
 ---------------
@@ -247,8 +265,8 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
    * - 0x000
      - ID
      - RO
-     - 0x524C4D02
-     - [31:0] block identifier. Release 1.0 reads 0x524C4D01
+     - 0x524C4D02, 0x524C4D12 at 1.25 GHz
+     - [31:8] 0x524C4D, [7:4] grade (0 for 1.0625 GHz, 1 for 1.25 GHz), [3:0] function revision (2 for the 1.1 function). Release 1.0 reads 0x524C4D01
    * - 0x004
      - CTRL
      - RW
@@ -506,16 +524,37 @@ Rules for the top level
 
 The block behaves as above only if the top keeps these rules.
 
-* Each reset pin stays low for at least its minimum length, which is a whole number of cycles of its own clock. The table gives the same length in the other clocks, which run the reset's handshakes. The derivation is in the specification, section "Minimum lengths".
+* Each reset pin stays low for at least its minimum length, which is a whole number of cycles of its own clock. The table gives the same length in the other clocks, which run the reset's handshakes, and gives both grades' figures where they differ. The derivation is in the specification, section "Minimum lengths".
 * All six clocks run at their stated periods for the whole of every assertion. A clock that stops leaves the buffer handshake, the bridge or the interrupt crossing unfinished.
 * ``hresetn`` rises just after an ``hclk`` edge, within its input delay, because the address-phase register takes it as a synchronous reset. ``core_rst_n`` and ``lane_rst_nN`` may rise at any time.
 * ``test_mode`` stays 0 in functional use, because while it is 1 each reset bypasses its synchronizer.
 * The DPD block takes ``dpd_mb_start`` only together with ``dpd_valid``, and takes a word whose beat 1 does not follow as the end of the stream.
 
-===============  ========  ==============  ===============  ===========
-Reset            Minimum   ``core_clk``    ``lane_clkN``    ``hclk``
-===============  ========  ==============  ===============  ===========
-``lane_rst_nN``  86.8 ns   92.2            32               34.7
-``core_rst_n``   90.3 ns   96              33.3             36.1
-``hresetn``      80 ns     85.0            29.5             32
-===============  ========  ==============  ===============  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Reset
+     - Minimum
+     - ``core_clk`` at 941 ps
+     - ``core_clk`` at 800 ps
+     - ``lane_clkN``
+     - ``hclk``
+   * - ``lane_rst_nN``
+     - 86.8 ns
+     - 92.2
+     - 108.5
+     - 32
+     - 34.7
+   * - ``core_rst_n``
+     - 90.3 ns at 941 ps, 76.8 ns at 800 ps
+     - 96
+     - 96
+     - 33.3 at 941 ps, 28.3 at 800 ps
+     - 36.1 at 941 ps, 30.7 at 800 ps
+   * - ``hresetn``
+     - 80 ns
+     - 85.0
+     - 100
+     - 29.5
+     - 32

@@ -4,7 +4,9 @@ Shanxi-RLM specification
 
 Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. Four JESD204C lanes bring forward and reverse coupler samples from the PHY. The block releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, and it measures the line by correlating reverse against forward samples over 512 lags. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite and fits return loss and fault distance from them.
 
-The block is hardened as one flat level, ``shanxi_rlm``, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V and 100 C. At about 48,000 instances one level lays out quickly and signs off within the machine's memory, so a partition would add abstracts and shared budgets for no gain.
+The block is hardened as one flat level, ``shanxi_rlm``, in ASAP7 at SS, 0.63 V and 100 C. At about 48,000 instances one level lays out quickly and signs off within the machine's memory, so a partition would add abstracts and shared budgets for no gain.
+
+The block comes in two grades of ``core_clk``, with the same lane and fabric clocks. The 1.0625 GHz grade (941 ps) is the released layout of release 1.1. The 1.25 GHz grade (800 ps) is a new layout of the 1.1 function for the same slot, and both grades will ship together as release 1.2. Figures that differ between the grades are given for each where they are derived, and section `The 1.25 GHz grade`_ describes how the faster grade is built.
 
 What is seen at the ports and registers is given in the interface specification (document "Shanxi-RLM interface"). This document gives the structure, the derivations behind the main sizes and margins, the clocking and the floorplan.
 
@@ -55,7 +57,7 @@ Samples enter at the west edge, cross the die as a stream and leave at the east 
      -
      - ``rlm_sync``, ``rlm_reset_sync``, ``rlm_clock_gate``, ``rlm_sram_capture``, ``rlm_sram_acc``, ``rlm_round_sat``
 
-Each lane carries 64 payload bits per lane clock, so the four lanes bring 256 bits, which are four complex samples of each stream. Lanes 0 and 1 carry forward samples and lanes 2 and 3 reverse samples. The stream carries them as two beats in consecutive core cycles. Beat 0 holds the four forward samples and beat 1 the four reverse samples of the same sample times, so one beat is also one capture-memory word. At 737.28 M beats/s on a 1,062.5 MHz clock the valid duty is 69.4%.
+Each lane carries 64 payload bits per lane clock, so the four lanes bring 256 bits, which are four complex samples of each stream. Lanes 0 and 1 carry forward samples and lanes 2 and 3 reverse samples. The stream carries them as two beats in consecutive core cycles. Beat 0 holds the four forward samples and beat 1 the four reverse samples of the same sample times, so one beat is also one capture-memory word. At 737.28 M beats/s the valid duty is 69.4% on a 1,062.5 MHz clock and 59.0% on a 1,250 MHz clock.
 
 
 Lane receiver
@@ -99,9 +101,9 @@ The release works after every reset only if R always falls after the latest lane
    * - Term
      - Value
    * - Word period T\ :sub:`w`
-     - 2,712.7 ps (2.882 core cycles)
+     - 2,712.7 ps (2.882 core cycles at 1.0625 GHz, 3.391 at 1.25 GHz)
    * - Core period T\ :sub:`c`
-     - 941.2 ps
+     - 941.2 ps at 1.0625 GHz, 800 ps at 1.25 GHz
    * - Arrival spread of the tagged block at the pins, lane skew and clock phases included (σ)
      - 4 words, 10,851 ps
    * - Spread of the Gray bus delay d over the four lanes and the corners (Δd)
@@ -117,32 +119,52 @@ Here d is the time from a lane clock edge at its pin to the arrival of the Gray 
 
 Let t\ :sub:`0` be the earliest write of the tagged block into any buffer, with d at its smallest. The latest lane writes by t\ :sub:`0` + σ, and its word is held at most Δd + T\ :sub:`c` + 3 T\ :sub:`c` later, so
 
-  R ≥ t\ :sub:`0` + σ + Δd + 4 T\ :sub:`c` = t\ :sub:`0` + 15,015 ps.
+  R ≥ t\ :sub:`0` + σ + Δd + 4 T\ :sub:`c`,
 
-Word n of the multiblock is read at S\ :sub:`n` = R + ceil(53,125 n / 18,432) core edges, which is never more than one core cycle after R + n T\ :sub:`w`. The core-side full flag of the earliest lane is seen no earlier than t\ :sub:`0` + (n + 7) T\ :sub:`w` + 3 T\ :sub:`c`, and every strobe must come at least one edge before that, so
+which is t\ :sub:`0` + 15,015 ps at 1.0625 GHz and t\ :sub:`0` + 14,451 ps at 1.25 GHz.
 
-  R ≤ t\ :sub:`0` + 7 T\ :sub:`w` + T\ :sub:`c` = t\ :sub:`0` + 19,930 ps.
+Word n of the multiblock is read at S\ :sub:`n` = R + ceil(C n / W) core edges, where the pacer reads W words in C core cycles (section `Read pacer`_). W / C is the ratio of the two clocks, so S\ :sub:`n` is never more than one core cycle after R + n T\ :sub:`w`. The core-side full flag of the earliest lane is seen no earlier than t\ :sub:`0` + (n + 7) T\ :sub:`w` + 3 T\ :sub:`c`, and every strobe must come at least one edge before that, so
 
-The same bound covers the give-up before release, which is one edge later. The window is 3 T\ :sub:`w` − 3 T\ :sub:`c` − Δd.
+  R ≤ t\ :sub:`0` + 7 T\ :sub:`w` + T\ :sub:`c`,
 
-===========================  =============  ==============
-Δd                           Core cycles    Words
-===========================  =============  ==============
-0 ps                         5.65           1.96
-400 ps (budget)              5.22           1.81
-850 ps (Gray delay limit)    4.74           1.65
-===========================  =============  ==============
+which is t\ :sub:`0` + 19,930 ps at 1.0625 GHz and t\ :sub:`0` + 19,789 ps at 1.25 GHz. The same bound covers the give-up before release, which is one edge later. The window is 3 T\ :sub:`w` − 3 T\ :sub:`c` − Δd.
 
-With the 400 ps budget the window is 4,914 ps, which is 1.81 words or 5.22 core cycles, so at least five consecutive RBD values work. The eighth entry is what sets the upper bound, and the requirements fix the buffer at eight entries.
+===========================  ==========================  ==========================
+Δd                           Window at 1.0625 GHz        Window at 1.25 GHz
+===========================  ==========================  ==========================
+0 ps                         5.65 cycles (1.96 words)    7.17 cycles (2.12 words)
+400 ps (budget)              5.22 cycles (1.81 words)    6.67 cycles (1.97 words)
+850 ps (Gray delay limit)    4.74 cycles (1.65 words)    6.11 cycles (1.80 words)
+===========================  ==========================  ==========================
+
+With the 400 ps budget the window is 4,914 ps at 1.0625 GHz, so at least five consecutive RBD values work, and 5,338 ps at 1.25 GHz, where at least six work. The faster clock widens the window because its three core cycles of delay are shorter. The eighth entry is what sets the upper bound, and the requirements fix the buffer at eight entries.
 
 Choosing RBD
 ------------
 
-The link delay D is the time from E0 to t\ :sub:`0`. It is fixed for a board, because the transmitter aligns its multiblocks to SYSREF, and the testbench takes it from its lane model plus the receiver's fixed pipeline. Since R = E0 + (1 + RBD) T\ :sub:`c`, the window above becomes
+The link delay D is the time from E0 to t\ :sub:`0`. It is fixed for a board, because the transmitter aligns its multiblocks to SYSREF, and the testbench takes it from its lane model plus the receiver's fixed pipeline. Since R = E0 + (1 + RBD) T\ :sub:`c`, the window above becomes a range of RBD, and we choose RBD near its middle. RBD counts core cycles, so each grade has a rule of its own, and firmware picks the rule by the ID register (interface specification, section "SYSREF and release").
 
-  D / T\ :sub:`c` + 14.95 ≤ RBD ≤ D / T\ :sub:`c` + 20.18.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
 
-We choose RBD = floor(D / T\ :sub:`c`) + 18. That leaves at least 2.05 core cycles (1,929 ps) before the lower bound and 2.18 core cycles (2,052 ps) before the upper bound. RBD has 10 bits, so D may be up to about 1,000 core cycles.
+   * - Figure
+     - 1.0625 GHz
+     - 1.25 GHz
+   * - Window
+     - D / T\ :sub:`c` + 14.95 ≤ RBD ≤ D / T\ :sub:`c` + 20.18
+     - D / T\ :sub:`c` + 17.06 ≤ RBD ≤ D / T\ :sub:`c` + 23.74
+   * - Rule
+     - RBD = floor(D / T\ :sub:`c`) + 18
+     - RBD = floor(D / T\ :sub:`c`) + 21
+   * - Least margin to the lower bound
+     - 2.05 core cycles (1,926 ps)
+     - 2.94 core cycles (2,349 ps)
+   * - Least margin to the upper bound
+     - 2.18 core cycles (2,048 ps)
+     - 2.74 core cycles (2,189 ps)
+
+A rule used at the wrong grade can miss the window. With D = 8,000 ps the 1.0625 GHz rule gives 26, below the 1.25 GHz window of 27.06 to 33.74, and the 1.25 GHz rule gives 31, above the 1.0625 GHz window of 23.45 to 28.68. RBD has 10 bits, so D may be up to about 1,000 core cycles at either grade.
 
 
 Stream and latency
@@ -158,18 +180,29 @@ Event                                                  Core edge
 =====================================================  ======================
 SYSREF first seen in its port register                 E0
 Release, word 0 read                                   R = E0 + 1 + RBD
-Word n read                                            S\ :sub:`n` = R + ceil(53,125 n / 18,432)
+Word n read                                            S\ :sub:`n` = R + ceil(C n / W)
 Beat 0 of word n in the mid-die register (tap)         S\ :sub:`n` + 1
 Beat 0 of word n in the output register                S\ :sub:`n` + 3
 Beat 1 of word n in the output register                S\ :sub:`n` + 4
 =====================================================  ======================
 
-Beat 0 arrives 3 edges and beat 1 4 edges after its read, one under the limit of 5. Nothing in this path depends on lane skew or clock phase.
+Beat 0 arrives 3 edges and beat 1 4 edges after its read, one under the limit of 5. That is 2.82 ns and 3.76 ns at 1.0625 GHz, and 2.4 ns and 3.2 ns at 1.25 GHz. Nothing in this path depends on lane skew or clock phase, so the latency is the same after every reset.
 
 Read pacer
 ----------
 
-After release, reads happen only on the strobes of a rational pacer. Its accumulator starts at 0 at R and adds 18,432 on every later edge. When it reaches 53,125 or more it subtracts 53,125 and that edge is a strobe. This places word n at S\ :sub:`n` as above, which averages 368.64 MHz on 1,062.5 MHz. Strobes are 2 or 3 edges apart (2,171 and 16,261 of each in 18,432 words), so beat pairs follow each other with 0 or 1 idle cycle between them.
+After release, reads happen only on the strobes of a rational pacer. Its accumulator starts at 0 at R and adds the step W on every later edge. When it reaches the modulus C or more it subtracts C and that edge is a strobe. This places word n at S\ :sub:`n` as above, which averages 368.64 MHz. W / C is the lane word rate over the core clock in lowest terms.
+
+======================================  ===============================  ===============================
+Pacer                                   1.0625 GHz                       1.25 GHz
+======================================  ===============================  ===============================
+Step W, modulus C                       18,432, 53,125                   4,608, 15,625
+Strobes apart                           2 or 3 edges                     3 or 4 edges
+Strobes of each spacing per W words     2,171 and 16,261                 2,807 and 1,801
+Idle cycles between beat pairs          0 or 1                           1 or 2
+======================================  ===============================  ===============================
+
+``dpd_valid`` marks every beat in both grades, so the wider gaps of the 1.25 GHz grade need nothing new from the DPD block.
 
 Because S\ :sub:`n` depends on R and n alone, and R is a fixed number of edges after SYSREF, the output edge of every later word is fixed too, not only that of the first. A reader that read whenever every lane had a word would instead read each word when it became visible, and that moves with the clock phases by a cycle from one reset to the next. The window above guarantees that every lane has word n at S\ :sub:`n` and never reaches eight unread words.
 
@@ -178,18 +211,18 @@ At a strobe every lane must hold a word and the four tags must agree. An empty l
 Frequency offset
 ----------------
 
-The pacer assumes the exact ratio of 18,432 words to 53,125 core cycles, as when the lane and core clocks come from one reference. With a sustained offset δ between them the buffer phase drifts by δ words per word and uses up the margin left on one side of the window. At the chosen RBD and four words of skew that margin is at least 1,930 ps (0.71 words) on either side.
+The pacer assumes the exact ratio W / C, as when the lane and core clocks come from one reference. With a sustained offset δ between them the buffer phase drifts by δ words per word and uses up the margin left on one side of the window. At the chosen RBD and four words of skew that margin is at least 1,926 ps (0.71 words) on either side at 1.0625 GHz and 2,189 ps (0.81 words) at 1.25 GHz.
 
-=============  ===================================
-Offset         Words until the link drops
-=============  ===================================
-1 ppm          about 710,000 (1.9 ms)
-100 ppm        about 7,100 (19 µs, 220 multiblocks)
-=============  ===================================
+=============  ========================================  ========================================
+Offset         Words until the link drops, 1.0625 GHz    Words until the link drops, 1.25 GHz
+=============  ========================================  ========================================
+1 ppm          about 710,000 (1.9 ms)                    about 810,000 (2.2 ms)
+100 ppm        about 7,100 (19 µs, 220 multiblocks)      about 8,100 (22 µs, 250 multiblocks)
+=============  ========================================  ========================================
 
 With smaller skew the underflow side gains up to four words. When the margin is used up the link drops with an underflow or a core-side overflow, raises LINK_DROP, and releases again at the next SYSREF edge. The block does not correct a sustained offset, so with unlocked clocks the stream breaks every few thousand words.
 
-The same arithmetic binds the testbench. Rounding both clock periods to whole picoseconds (2,713 and 941 ps) makes an offset of about 307 ppm, which drops the link after about 2,300 words at four words of skew. The testbench must therefore schedule its clock edges so that the long-run ratio stays within 1 ppm of 18,432 to 53,125.
+The same arithmetic binds the testbench. Rounding both clock periods to whole picoseconds makes an offset of about 308 ppm at 1.0625 GHz (2,713 and 941 ps), which drops the link after about 2,300 words at four words of skew, and about 120 ppm at 1.25 GHz (2,713 and 800 ps), which drops it after about 6,700. The core period that sign-off passes to the testbench is rounded as well (0.941 ns for 941.18 ps), and a lane period set on its own would then be 187.5 ppm off the pacer. The testbench therefore derives the lane period from the core period it is given and the grade's ratio (lane period = core period × C / W), which keeps the long-run ratio exact at both grades.
 
 
 Capture
@@ -223,21 +256,22 @@ Snapshot time
 
 Each cycle does one lag group, so one snapshot of N samples takes N × 128 correlation cycles. The goal is at most 530,000 core cycles for one 4,096-sample snapshot, counted from the START write to the done interrupt at full stream rate.
 
-==========================================  ====================
-Step (N = 4,096, S = 1)                     Core cycles
-==========================================  ====================
-START write across the bridge               about 7
-Capture armed, wait for the next beat 0     2 to 5
-Capture of 1,024 words                      2,950
-Hand-over to correlation                    about 5
-Correlation, 4,096 × 128                    524,288
-Pipeline drain                              about 10
-Peak pass, one lag a cycle                  about 520 (522 with LOCAL = 1)
-Interrupt to the ``irq`` pin                about 12
-Total                                       about 527,800
-==========================================  ====================
+==========================================  ======================  ======================
+Step (N = 4,096, S = 1), core cycles        1.0625 GHz              1.25 GHz
+==========================================  ======================  ======================
+START write across the bridge               about 7                 about 8
+Capture armed, wait for the next beat 0     2 to 5                  2 to 6
+Capture of 1,024 words                      2,950                   3,470
+Hand-over to correlation                    about 5                 about 5
+Correlation, 4,096 × 128                    524,288                 524,288
+Pipeline drain                              about 10                about 10
+Peak pass, one lag a cycle                  about 520               about 520
+Interrupt to the ``irq`` pin                about 12                about 14
+Total                                       about 527,800           about 528,300
+Time                                        497 µs                  423 µs
+==========================================  ======================  ======================
 
-That leaves about 2,200 cycles (0.4%) of margin. In general a sequence takes about S × (0.72 N + 128 N + 20) + 540 cycles. LAG_LANES = 2 is legal but doubles the correlation to 1,048,576 cycles, which misses the goal, so the design value is 4. Six regfiles deliver 384 bits a cycle, which holds at most four lags of 96 bits, so only 2 and 4 keep the fourteen macros.
+Capture waits for the stream, so its share of a snapshot grows with the core clock, and the two steps that cross between ``hclk`` and ``core_clk`` take a cycle or two more. The margin is about 2,200 cycles (0.4%) at 1.0625 GHz and about 1,700 cycles (0.3%) at 1.25 GHz. The peak pass takes two cycles more with LOCAL = 1. In general a sequence takes about S × (a N + 128 N + 20) + 540 cycles, where a = C / (4 W) is the capture's cycles per sample, 0.72 at 1.0625 GHz and 0.85 at 1.25 GHz. LAG_LANES = 2 is legal but doubles the correlation to 1,048,576 cycles, which misses the goal, so the design value is 4. Six regfiles deliver 384 bits a cycle, which holds at most four lags of 96 bits, so only 2 and 4 keep the fourteen macros.
 
 Accumulator growth
 ------------------
@@ -278,7 +312,7 @@ Candidate       M and lag of the candidate, its valid flag
 Insert          Four entries, lag, M and valid
 ==============  ===============================================================
 
-The run judge compares the raw magnitude with the current run (its M, its lowest lag and a rising flag). Equal values extend the run. A higher value ends the run without a maximum and starts a rising one, and a lower value ends it as a maximum if it was rising and starts a falling one. Lag 0 always starts a rising run, and the run that holds lag 511 is judged one cycle after it, as if M[512] were lower. Both 48-bit compares read registers on both sides, like the insert compare, so the pass fits the 941 ps cycle.
+The run judge compares the raw magnitude with the current run (its M, its lowest lag and a rising flag). Equal values extend the run. A higher value ends the run without a maximum and starts a rising one, and a lower value ends it as a maximum if it was rising and starts a falling one. Lag 0 always starts a rising run, and the run that holds lag 511 is judged one cycle after it, as if M[512] were lower. Both 48-bit compares read registers on both sides, like the insert compare, so the pass fits the 941 ps cycle. At 800 ps the insert compare is among the paths of section `Timing at 800 ps`_.
 
 The candidate stage is the 1.0 magnitude register. With LOCAL = 0 it takes M[k] straight from the adder, exactly as in 1.0, and with LOCAL = 1 it takes the judged run. So the 1.0 insert logic is kept whole, which keeps the change on the released layout small. The pass clears the entries, their lags and magnitudes with their valid bits, so no entry of an earlier sequence survives into a shorter list.
 
@@ -289,8 +323,8 @@ Register choices of release 1.1
 
 * PEAK_MODE takes 0x02C, the free word after DROP_CAUSE. It is not a CTRL field, because link software writes CTRL whole to restart the link and would clear it.
 * PEAK_STATUS takes 0x04C, the free fourth word of entry 0. The valid bits do not go into PEAK_LAG, because a bit there would change a 1.0 read (0x00000105 would read 0x80000105).
-* The ID value steps from 0x524C4D01 to 0x524C4D02. The low byte counts releases of the register interface.
-* LOCAL = 1 adds two cycles to the pass, and a full sequence at N = 4,096 and S = 1 stays about 2,200 cycles inside its goal.
+* The ID value steps from 0x524C4D01 to 0x524C4D02. Bits [3:0] count revisions of the function, and bits [7:4] name the grade (section `The 1.25 GHz grade`_).
+* LOCAL = 1 adds two cycles to the pass, and a full sequence at N = 4,096 and S = 1 stays about 2,200 cycles inside its goal (about 1,700 at 1.25 GHz).
 
 
 Fixed point
@@ -341,18 +375,18 @@ A link drop while a snapshot is being captured, including the wait for its first
 Clocks
 ======
 
-================================  ===============  ========  =====================
-Clock                             Source           Period    Setup / hold margin
-================================  ===============  ========  =====================
-``lane_clk0`` to ``lane_clk3``    PHY, west edge   2,712 ps  80 / 10 ps
-``core_clk``                      PLL, north edge  941 ps    30 / 10 ps
-``hclk``                          fabric, north    2,500 ps  75 / 10 ps
-================================  ===============  ========  =====================
+================================  ===============  ============================  =====================
+Clock                             Source           Period                        Setup / hold margin
+================================  ===============  ============================  =====================
+``lane_clk0`` to ``lane_clk3``    PHY, west edge   2,712 ps                      80 / 10 ps
+``core_clk``                      PLL, north edge  941 ps, 800 ps at 1.25 GHz    30 / 10 ps
+``hclk``                          fabric, north    2,500 ps                      75 / 10 ps
+================================  ===============  ============================  =====================
 
 All six are mutually asynchronous. Setup and hold are timed at SS with 5% OCV, and hold also at FF. The typical-only SRAM views carry a 10% derate, so every slack that runs through a memory pin is an estimate. Every clock must have an insertion delay of at most 350 ps and a skew of at most 80 ps within its domain.
 
 * ``core_clk`` is one tree from the middle of the north edge. It reaches about 6,000 flops and 20 macro clock pins (8 capture memories, and ``rclk`` and ``wclk`` on each of the six regfiles).
-* The 131 port registers of ``core_clk`` (the SYSREF flop at the west edge, and the 130 DPD output registers at the east edge) must arrive within 30 ps of their mean at SS and at FF. The planned tree met this without a branch of their own (6.9 ps at SS, 6.3 ps at FF in the signed-off run), so none was built. An ordinary 80 ps tree would leave the SYSREF flop about 79 ps from the mean, over the 47 ps (5% of the period) that sign-off allows for port registers.
+* The 131 port registers of ``core_clk`` (the SYSREF flop at the west edge, and the 130 DPD output registers at the east edge) must arrive within 30 ps of their mean at SS and at FF. The planned tree met this without a branch of their own (6.9 ps at SS, 6.3 ps at FF in the signed-off run), so none was built. An ordinary 80 ps tree would leave the SYSREF flop about 79 ps from the mean, over the 47 ps (5% of the period, 40 ps at 800 ps) that sign-off allows for port registers.
 * Each lane tree is local to its lane band, and the ``hclk`` tree to the north strip.
 * The memories need 50 ps of input hold at every corner. Their clock pins hang on the register tree one level above the leaves, so they arrive one buffer delay before the registers that drive them. The remaining hold is repaired in the pin channels, with room for a few delay cells per input. This costs the write paths about 40 ps, and they have several hundred picoseconds to spare (estimate).
 
@@ -362,6 +396,24 @@ Crossings
 The crossings are the four Gray write-pointer buses (lane to core), the four Gray read-pointer buses (core to lane), buffer data read under the write pointer, lane status bits, the buffer reset requests, the bridge request and acknowledge with their held address and data, the interrupt level and the resets. Every one goes through ``rlm_sync``, two stages without reset, or is data held stable under such a synchronizer.
 
 Each of the eight Gray buses must have an arrival spread across its bits of at most 200 ps, and a delay of at most 850 ps with the source insertion included. The source registers and first stages sit together at the border of each lane band, and no hold buffer may go onto these buses.
+
+Timing at 800 ps
+----------------
+
+The 1.25 GHz grade changes only the period of ``core_clk``. The uncertainties, the 5% OCV, hold at FF, the skew and insertion limits, the Gray bus limits, the SLVT limit of 25% of instances, the port budgets in picoseconds and the shift mode at 100 MHz stay as above.
+
+Release 1.0 had a worst setup slack of +85.7 ps at SS. The shorter period takes 141 ps from every register path of ``core_clk``, so that slack would be about −55 ps, and every path with less than 141 ps at 941 ps fails.
+
+* The lag lanes' partial products and the power unit's partial sums held 1.0's ten worst paths (+85.7 to +99.2 ps).
+* The peak unit's insert compare had +160 ps in 1.0, which leaves about +19 ps, and +58.2 ps on the 1.1 layout.
+* Paths from the memories' outputs had at least +313 ps, so about +172 ps remain (estimate).
+* The SYSREF and DPD port paths and the stream were not among 1.0's ten worst at SS, which shows only that they had more than +99 ps there. They are judged at SS after placement like the rest.
+
+We close timing in this order and judge each step at placement:
+
+1. Synthesis of the 1.1 sources at 800 ps, and the flow's repair at 800 ps.
+2. SLVT cells on the setup-critical cones only. Release 1.0 used none (77.8% RVT, 22.2% LVT). Hold at FF does not move with the period, but SLVT cells on short paths would take its margin away.
+3. An RTL change only where a report shows that steps 1 and 2 cannot close a path, for example one more stage between partial product and complex sum in the lag lanes and the power unit. Accumulator word a is read again 128 cycles after its write, so a deeper pipeline needs no bypass. Such a stage is built into the 1.25 GHz grade alone, adds its depth to the pipeline drain of each snapshot, and must not change the cycle timing of any port.
 
 
 Resets
@@ -403,18 +455,18 @@ Each reset must last long enough for every handshake it starts to finish while i
      - Minimum length
    * - ``lane_rst_nN``
      - Lane reset into the core (3 T\ :sub:`c`), core request registered and sent back (T\ :sub:`c` + 3 T\ :sub:`w`), lane pointer cleared
-     - about 16 ns (6 lane cycles)
+     - 16.3 ns at 941 ps, 15.75 ns at 800 ps (6 lane cycles)
      - 32 lane cycles (86.8 ns)
    * - ``core_rst_n``
      - Core reset into the lane (3 T\ :sub:`w`), lane request registered and sent back (T\ :sub:`w` + 3 T\ :sub:`c`), core pointer cleared. Also the gate latency and two gated edges (3 cycles) and the reset flag into ``hclk`` (3 cycles)
-     - about 16 ns (17 core cycles)
-     - 96 core cycles (90.3 ns)
+     - 16.3 ns at 941 ps (17.3 core cycles), 15.75 ns at 800 ps (19.7 core cycles)
+     - 96 core cycles (90.3 ns at 941 ps, 76.8 ns at 800 ps)
    * - ``hresetn``
      - Reset synchronizer (2 cycles), request withdrawn and seen by the core, a core access in flight finished
      - about 8 ns (3 hclk cycles)
      - 32 hclk cycles (80 ns)
 
-The minimum lengths are about five times the need, and all three are near 90 ns, so one chip reset pulse of at least 90.3 ns serves every domain. The testbench applies these lengths. In the reset sweep ``hresetn`` lasts 32 to 33 ``hclk`` cycles, because it must rise just after an ``hclk`` edge.
+Both buffer chains add up to 4 T\ :sub:`w` + 4 T\ :sub:`c` + 1.7 ns, which is the buffer reset handshake. The minimum lengths are about five times the need at both grades. At 1.0625 GHz the longest minimum is the core reset's 90.3 ns. At 1.25 GHz the core reset's 96 cycles last 76.8 ns, and the longest is the lane reset's 86.8 ns, ahead of 80 ns for ``hresetn``. One chip reset pulse of at least 90.3 ns therefore serves every domain at both grades, and one of 86.8 ns is enough for the 1.25 GHz grade alone. The testbench applies these lengths. In the reset sweep ``hresetn`` lasts 32 to 33 ``hclk`` cycles, because it must rise just after an ``hclk`` edge.
 
 
 Modes, scan and clock gates
@@ -523,17 +575,31 @@ Static IR drop (mV)                 16.2 on VSS (2.56%), 12.0 on VDD (1.90%) (es
 
 The Gray bus delays include the source clock insertion. The latency run passes at RBD = 26 for every skew from 0 to 4 words, so the measured spread leaves the window of the table above intact. The outline is that of the frozen RTL (commit 1c15bbc).
 
+Layout of the 1.25 GHz grade
+----------------------------
+
+The 1.25 GHz grade goes into the slot of 1.1. It keeps the outline (core 265.68 × 132.30 µm, die 267.84 × 134.46 µm, 36,014 µm²) and every signal pin in the same order on the same edge, so the top can take either grade without changing its own floorplan. The macros and units keep the regions above unless a report of the grade asks otherwise. The frozen table of the grade's sign-off configuration starts from the final layout of the 1.1 ECO and keeps its ports, pins, pin order and outline, so the sign-off command itself shows that the grade is pin-compatible with 1.1.
+
+The clock structure is that of 1.1, balanced again for the grade's netlist. ``core_clk`` must stay within 350 ps of insertion delay and 80 ps of skew, and its port registers within 30 ps of their mean at SS and FF. The power grid may change (section `Drop at 1.25 GHz`_).
+
 
 Power grid and IR drop
 ======================
 
 M1 and M2 carry the follow-pin rails. Narrow straps on M5 (every 5.4 µm), M6 (every 5.4 µm) and M7 (every 10.8 µm) land the vias and step the current down, and straps of 1.6 µm on M8 and M9 (every 21.6 µm) carry it across the block. The M9 straps are the block's supply pins. Signals are routed on M1 to M7 only. The M5 straps run over the memories and drop vias onto their M4 supply bars.
 
-The static drop must stay within 3% of 0.63 V, which is 18.9 mV per rail at SS, with every macro taken as active.
+The static drop must stay within 3% of 0.63 V, which is 18.9 mV per rail at SS, with every macro taken as active. Power scales with the clock. The requirements give the memory figures at 1,062.5 MHz, so for the 1.25 GHz grade we count them times 1,250 / 1,062.5, rounded up.
 
-* Memories: 8 × 4 mW + 6 × 2 mW = 44 mW.
-* Standard cells: about 20 mW at SS (estimate until the workload's power run).
-* Total about 64 mW, or 102 mA per rail.
+==========================================  ====================  ====================
+Load for the drop                           1.0625 GHz            1.25 GHz
+==========================================  ====================  ====================
+Capture memory, each                        4 mW                  4.71 mW
+Regfile, each                               2 mW                  2.36 mW
+Memories, 8 capture and 6 regfiles          44 mW                 51.8 mW
+Standard cells at SS (estimate)             about 20 mW           about 23.5 mW
+Total                                       about 64 mW           about 75 mW
+Current per rail                            102 mA                120 mA
+==========================================  ====================  ====================
 
 The densest region is the correlator, at about 4 µA/µm², three times the standard-cell average. The capture row draws 3.7 µA/µm². The estimate below uses the kit's resistance per unit length (M1 70, M2 46 Ω/µm at minimum width, about 0.4 Ω per square on M5 to M9) and a line fed at both ends (i r p² / 8).
 
@@ -550,7 +616,14 @@ Upper via arrays                                    about 0.5
 Total                                               about 5
 ==================================================  ===============
 
-About 5 mV against 18.9 mV leaves most of the budget to the unknown standard-cell power and to local hot spots. Sign-off feeds the rails at the M9 pins, so the chip's own grid drop comes on top of this figure.
+About 5 mV against 18.9 mV leaves most of the budget to the unknown standard-cell power and to local hot spots. At 1.25 GHz every line grows with the current, by 17.6%, to about 6 mV in all. Sign-off feeds the rails at the M9 pins, so the chip's own grid drop comes on top of this figure.
+
+Drop at 1.25 GHz
+----------------
+
+The layouts of releases 1.0 and 1.1 have the same static drop, 2.56% on VSS and 1.90% on VDD (estimates, see `Measured figures`_). The same grid with 17.6% more current would give about 3.0% on VSS and 2.24% on VDD. The limit stays 3% per rail, but the drops of the block and of the chip's grid add. The integration notes (document "Shanxi-RLM integration notes") leave the top 0.44% on VSS above the block's 2.56%, and the top's own drop to the M9 pins also grows with the block's current.
+
+We therefore design the grid of the 1.25 GHz grade to no more than the drop of 1.1, which is 2.56% on VSS and 1.90% on VDD. The block then keeps its share, and the top checks its own share against the grade's supply current, which the integration notes give. The straps on M8 and M9, and those on M5 to M7 below them, may change for this. Signals stay on M1 to M7.
 
 
 Memories
@@ -573,7 +646,7 @@ Memories
      - Accumulators A0 to A5
      - One read and one write port, 128 words of 64 bits
 
-An accumulator word holds one lag group: lag j of group a has its real part at bits [96j + 47 : 96j] and its imaginary part at [96j + 95 : 96j + 48] of the 384-bit word, and regfile i holds bits [64i + 63 : 64i]. Both macros have only a typical Liberty view, so every memory timing figure here is an estimate. The capture memory's read clock-to-output is 218 ps typical (240 ps with the 10% derate) and its setup and hold are 50 ps, which leaves about 650 ps for the wire and logic after a read.
+An accumulator word holds one lag group: lag j of group a has its real part at bits [96j + 47 : 96j] and its imaginary part at [96j + 95 : 96j + 48] of the 384-bit word, and regfile i holds bits [64i + 63 : 64i]. Both macros have only a typical Liberty view, so every memory timing figure here is an estimate. The capture memory's read clock-to-output is 218 ps typical (240 ps with the 10% derate) and its setup and hold are 50 ps, which leaves about 650 ps for the wire and logic after a read at 941 ps and about 510 ps at 800 ps.
 
 
 Release 1.1 on the released layout
@@ -606,12 +679,48 @@ Nets rerouted         2,600        each new cell drives one net and joins about 
 The sign-off configuration ``signoff/shanxi_rlm_eco.toml`` has the same locked limits as 1.0 and a frozen table whose start is the 1.0 final layout. Ports, pins, pin order and outline must be unchanged. Placement is kept except for the removed 1.0 cells, which are listed by name, and the clock tree is kept except for the new flops and their leaf buffers. The list is generated from the ECO's removed cells (``make eco-frozen``) and committed as ``signoff/shanxi_rlm_eco_frozen.toml``.
 
 
+The 1.25 GHz grade
+==================
+
+The 1.25 GHz grade runs the function of release 1.1 with ``core_clk`` at 800 ps. The monitor serves the 16 transmit paths one after another through the observation switch, and the faster clock makes each snapshot, and so a sweep of all paths, about 15% shorter (section `Snapshot time`_). Release 1.1 stays the current release until both grades ship.
+
+Grade setting
+-------------
+
+The grade builds from the 1.1 sources, the copy that make patches for the ECO, with one setting. The package ``rlm_grade_pkg`` in that copy holds the values that differ between grades, which are the pacer's step W and modulus C (section `Read pacer`_) and the ID value. The define ``RLM_GRADE_1250`` in the grade's design file selects the values of the 1.25 GHz grade and its ID of 0x524C4D12. The release logic, the register block, the reference model and the testbench all take these values from the package. Release 1.0 builds from the unpatched sources, which do not contain the package, and without the define the package gives the 1.1 values, so the builds of releases 1.0 and 1.1 stay as they were.
+
+The low byte of the ID names the grade and the function. Bits [7:4] hold the grade (0 for 1.0625 GHz, 1 for 1.25 GHz), and bits [3:0] the revision of the function (1 for release 1.0, 2 for the 1.1 function). Firmware reads the ID to pick the RBD rule of its grade (section `Choosing RBD`_), and every other register and port behaves as in 1.1.
+
+What the clock changes
+----------------------
+
+Every figure that follows from the core period is given for both grades where it is derived:
+
+* the pacer's ratio and the spacing of reads (`Read pacer`_)
+* the release window and the RBD rule (`Release window`_, `Choosing RBD`_)
+* the latency in nanoseconds (`Per-beat latency`_), which stays 3 and 4 core edges
+* the margin against a frequency offset (`Frequency offset`_)
+* the snapshot time (`Snapshot time`_)
+* the timing of the core paths (`Timing at 800 ps`_)
+* the minimum reset lengths in nanoseconds (`Minimum lengths`_)
+* the power and the supply drop (`Power grid and IR drop`_)
+
+Nothing else in the requirements moves with the grade.
+
+Build and sign-off
+------------------
+
+The grade is synthesized and laid out in a build folder of its own, from a copy of the patched sources with the grade's design file, constraints and flow settings. Its constraints are arranged by mode like those of release 1.0. The functional mode has ``core_clk`` at 800 ps and the other clocks as before, and the shift mode is unchanged at 100 MHz. The sign-off configuration ``signoff/shanxi_rlm_g1250.toml`` (``shanxi_rlm_g1250``) includes the locked limits ``signoff/shanxi_rlm_g1250.limits.toml``, which differ from those of release 1.0 only in the core period and the memory power for the drop. Its frozen table is described in `Layout of the 1.25 GHz grade`_. The grade's sign-off builds its layout and views, runs this configuration, and runs the project's checks on the grade's layout.
+
+
 Verification
 ============
 
 The testbench drives the four lanes, SYSREF and the AHB bus and checks every port against the reference model. Every beat with ``dpd_valid`` high is compared bit for bit, the latency of every release is measured from its SYSREF edge, and the results of every sequence are read back and compared. Sign-off runs the twelve runs below in Verilator, and the four-state and random-start simulations run the bench in the simulator.
 
-The release 1.1 bench is part of the ECO patch. The sign-off command takes at most twelve runs, so the cases of the local peak list went into the existing runs, marked 1.1 in the table. After every checked sequence the bench compares PEAK_STATUS and all four entries with the model, which gives VALID = 1111 and LOCAL = 0 for every 1.0 sequence, and it expects ID 0x524C4D02.
+The release 1.1 bench is part of the ECO patch. The sign-off command takes at most twelve runs, so the cases of the local peak list went into the existing runs, marked 1.1 in the table. After every checked sequence the bench compares PEAK_STATUS and all four entries with the model, which gives VALID = 1111 and LOCAL = 0 for every 1.0 sequence, and it expects the ID of its grade.
+
+At the 1.25 GHz grade the same twelve runs are built with the grade's define and run at 800 ps. The bench takes the pacer's ratio and the ID from the grade package, and derives the lane period from the core period as section `Frequency offset`_ describes. Wherever it releases the link it sets RBD by the rule of the grade that the ID register shows. The four-state and random-start simulations take the core period and the defines from the design file of the build they simulate.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +746,7 @@ The release 1.1 bench is part of the ECO patch. The sign-off command takes at mo
 Reset sweep
 -----------
 
-Each reset is asserted at its minimum length at 18 steps of one core cycle (16.9 ns, longer than the 16 ns handshake of section "Minimum lengths"), counted from a rising edge of a lane clock, with a random fraction of a cycle added to each step. The steps cover the write pointer's two core stages, the read pointer's two lane stages and every stage of the buffer reset handshake. The run takes each lane reset at every step (72 resets), the core reset at every step with a register read in flight (18), a lane reset and the core reset apart by every step in both orders (36), and ``hresetn`` at every ``hclk`` cycle of a register write, at a random phase (18). An ``hresetn`` asserted at a random phase lasts 32 to 33 cycles, because it must rise just after an ``hclk`` edge.
+Each reset is asserted at its minimum length at steps of one core cycle, counted from a rising edge of a lane clock, with a random fraction of a cycle added to each step. The number of steps is derived from time, so that the steps span the buffer reset handshake of section `Minimum lengths`_ at the periods the bench runs with. At 941 ps that is 18 steps (16.9 ns against 16.3 ns). At 800 ps it takes at least 20 steps, because 18 steps would span only 14.4 ns of the 15.75 ns handshake. The run prints the number of steps and their span. The steps cover the write pointer's two core stages, the read pointer's two lane stages and every stage of the buffer reset handshake. The run takes each lane reset at every step, the core reset at every step with a register read in flight, a lane reset and the core reset apart by every step in both orders, and ``hresetn`` at every ``hclk`` cycle of a register write, at a random phase. At 941 ps that is 72, 18, 36 and 18 resets. An ``hresetn`` asserted at a random phase lasts 32 to 33 cycles, because it must rise just after an ``hclk`` edge.
 
 The pointers are not visible at the ports, so we check them through what a wrong pointer would cause. SYSREF is held off until every lane has relocked, and the first SYSREF edge after that must release the multiblock it marks, with beat 1 of word 0 four cycles after the release instant. The stream must then run 70 words with every beat correct. DROP_CAUSE must show exactly both lock-lost bits of the reset lane, or nothing after a core reset, IRQ_STATUS must show LINK_UP alone after the release, and the lane-side overflow bits must be 0. A read cut by the core reset must end with ERROR or with the right data, within 15 wait states.
 
