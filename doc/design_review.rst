@@ -2,7 +2,7 @@
 Shanxi-RLM design review
 =========================
 
-These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named here passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
+These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). The last two sections hold the reviews of the release 1.1 change and of the 1.25 GHz grade. Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named in the first two tables passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
 
 Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state), ``reset_sweep`` (each reset at its minimum length at every step of a clock-domain transfer, and asserted mid-stream at random phases) and ``link_errors`` (lock loss, underflow, drops during capture, a moved multiblock boundary and the lane-side overflow threshold), plus short runs for single cases.
 
@@ -159,3 +159,39 @@ The peak list of local maxima changes the peak unit and the register block of th
      - low
      - Each chain gains an even number of flops, so every ``scan_out`` keeps the polarity of the integration notes' chain table.
      - The scan shift simulation of the ECO layout (``make eco-checks``), with 2, 24 and 94 flops added to chains 2, 3 and 4
+
+
+Review of the 1.25 GHz grade
+============================
+
+The 1.25 GHz grade is a new layout of the 1.1 function with ``core_clk`` at 800 ps, so its plan went through the same review. The review found one serious and three medium faults, and each was folded into the plan. It also found that the plan had judged the SYSREF and DPD port paths by their slack at FF. The plan now judges them at SS after placement, like every other path (specification, section "Timing at 800 ps"). The runs named in the last column are those of the grade's sign-off configuration and of the project's checks on the grade's layout. The first layout pass of the grade is recorded in ``runs/grade_1250_first_pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Sign-off gives the bench a rounded core period (0.941 ns for 941.18 ps). A lane period taken from the lane clock alone is then 187.5 ppm off the pacer, so the link drops about every 3,800 words and the 183,000-word workload fails. At the grade, 2.712 ns against 0.800 ns is 248 ppm off. The four-state and random-start scripts passed a fixed 0.941 ns and no define, so on the grade's netlist the pacer would read 313 M words/s against lanes at 368.64 M, and the buffers would overflow.
+     - serious
+     - The bench derives the lane period from the core period it is given and the grade's pacer constants (lane period = core period × C / W). The four-state and random-start scripts take the period and the defines from the design file of the build they simulate.
+     - Every bench run at both grades (the workload, the latency run and every stream run without a drop), and the four-state and random-start runs on the grade's layout
+   * - G2
+     - The reset sweep stepped 18 core periods. At 800 ps that spans 14.4 ns, short of the 15.75 ns buffer reset handshake, so the last steps of the handshake were never hit and the run still passed.
+     - medium
+     - Bench counts that stand for a time are derived from time. The sweep's steps span the whole handshake at the bench's periods, which takes at least 20 steps at 800 ps.
+     - ``reset_sweep`` at both grades, which prints the number and span of the steps it covers
+   * - G3
+     - At 1.25 GHz the block draws 17.6% more current, so 1.1's grid would give about 3.0% on VSS. The top's own drop to the M9 pins grows with the same current, while the integration notes leave the top only 0.44% on VSS. A grade signed off at 2.9% would leave the cells about 3.4% below the supply.
+     - medium
+     - The limit stays 3% per rail, with the memories at 4.71 and 2.36 mW. The grade's grid is designed to no more than 1.1's drop (2.56% on VSS, 1.90% on VDD), and the integration notes give the grade's supply current so that the top can check its share.
+     - Sign-off IR drop on the grade's layout, against the 3% limit and against 1.1's drop (``runs/grade_1250_first_pass.rst``)
+   * - G4
+     - Both grades read ID 0x524C4D02, but RBD counts cycles of different length. With D = 8,000 ps the 1.0625 GHz rule gives 26, below the grade's window of 27.06 to 33.74, and a rule for 800 ps gives 31, above the 1.0625 GHz bound of 28.68. Firmware cannot tell which rule applies.
+     - medium
+     - The grade reads 0x524C4D12, set by the grade setting, and the interface keys the RBD rule to ID[7:4].
+     - ``registers`` at the grade reads the grade's ID, and ``latency`` at the grade sets RBD by the grade's rule
