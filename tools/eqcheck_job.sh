@@ -15,6 +15,7 @@ cp -r "$EQ_STAGES" "$work/in/stages"
 # copy of the netlist.
 parameters=()
 for assignment in $EQ_PARAMETERS; do parameters+=(-G "$assignment"); done
+for definition in ${EQ_DEFINES:-}; do parameters+=(-D "$definition"); done
 libs=()
 for lib in $EQ_LIBS; do libs+=(--lib "$lib"); done
 gatesyn ref --top "$EQ_TOP" "${libs[@]}" "${parameters[@]}" --remove-port scan_out \

@@ -19,6 +19,11 @@ if os.path.exists(gate_model):
 print("\n".join(files))
 PY
 
+# The bench runs at the period of the design file's first clock, as in sign-off, with the design file's defines.
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || \
+  { echo "FAIL: no clock period in $design"; exit 1; }
+defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); names = (d.get("defines") or []) + (d["bench"].get("defines") or []); print(" ".join("-D" + name for name in dict.fromkeys(names)))' "$design")
+
 # DAMAGED CASE
 # SIM_DAMAGE names a sed script whose "# file:" line gives the design file that it edits into a copy.
 if [ -n "${SIM_DAMAGE:-}" ]; then
@@ -36,9 +41,9 @@ status=0
 for start in 1 $(for seed in ${@:-1 2 3 4}; do echo "random:$seed"; done); do
   seed=${start#random:}
   log="$out/start_${start/:/_}.log"
-  timeout 900 poppy sim -f "$out/files.f" --top shanxi_rlm_tb --seed "$seed" \
+  timeout 900 poppy sim -f "$out/files.f" $defines --top shanxi_rlm_tb --seed "$seed" \
     --two-state="$start" --two-state-module shanxi_rlm \
-    +test=smoke +seed="$seed" +period_ns=0.941 > "$log" 2> "$log.err"
+    +test=smoke +seed="$seed" +period_ns="$period" > "$log" 2> "$log.err"
   code=$?
   last=$(grep -v '^ *$' "$log" | tail -n 1)
   if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then

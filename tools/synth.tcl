@@ -18,9 +18,11 @@ set_dont_use {DFFHQx4_* DFFL* DHL* DLL* SDF* *xp33_ASAP7_*}
 # SOURCES
 set parameters {}
 foreach assignment $env(SYNTH_PARAMETERS) { lappend parameters -parameter $assignment }
+set defines {}
+foreach definition $env(SYNTH_DEFINES) { lappend defines -define $definition }
 set includes {}
 foreach folder $env(SYNTH_INCLUDES) { lappend includes -include $folder }
-read_rtl -top $top {*}$includes {*}$parameters {*}$env(SYNTH_FILES)
+read_rtl -top $top {*}$includes {*}$defines {*}$parameters {*}$env(SYNTH_FILES)
 
 # REGISTERS
 # Registers keep the names and the number that the RTL gives them, so the sign-off checks that pair
@@ -29,7 +31,9 @@ set_register_policy keep
 set_keep_registers
 
 # CONSTRAINTS
-read_sdc -read_dir $env(SYNTH_SDC_DIR) $sdc_file
+set read_dirs {}
+foreach folder $env(SYNTH_SDC_DIR) { lappend read_dirs -read_dir $folder }
+read_sdc {*}$read_dirs $sdc_file
 
 # BUILD
 synthesize -stages $out_dir/stages
