@@ -11,10 +11,16 @@ FLOW_DIR := $(BUILD)/flow
 EQ_DIR := $(BUILD)/equivalence
 CLOCK_PORTS := lane_clk0 lane_clk1 lane_clk2 lane_clk3 core_clk hclk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
-SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/settings.tcl flow/setup.tcl
+# A grade other than the release one builds from its own design file, constraints, settings and defines.
+DESIGN_JSON ?= design.json
+CONSTRAINTS_DIR ?= constraints
+FLOW_SETTINGS ?= flow/settings.tcl
+SYNTH_DEFINES ?=
+FLOW_PINS_DEF ?=
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc))
+FLOW_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/setup.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow ci-eco-signoff \
 	equivalence early check-floorplan check-floorplan-bad picture clean FORCE
@@ -35,32 +41,32 @@ endef
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.md5: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LAG_LANES=$(LAG_LANES))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LAG_LANES=$(LAG_LANES)$(if $(SYNTH_DEFINES), DEFINES=$(SYNTH_DEFINES)))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.md5
 	rm -rf $(SYNTH_DIR)/stages $@
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC=$(CONSTRAINTS_DIR)/$(TOP)_func.sdc SYNTH_SDC_DIR="$(SIGNOFF_SDC_DIR) constraints" \
 	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
 
 # LAYOUT
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(TOP) FLOW_THREADS=$(PNR_THREADS) \
-	FLOW_SDC_DIR=constraints FLOW_OUT=$(FLOW_DIR)
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(TOP) FLOW_THREADS=$(PNR_THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+	FLOW_SDC_DIR=$(CONSTRAINTS_DIR) FLOW_PINS_DEF=$(FLOW_PINS_DEF) FLOW_OUT=$(FLOW_DIR)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/floorplan.md5: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_PINS_DEF))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.md5
 	$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v \
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || { tail -30 $(FLOW_DIR)/2_floorplan.log; exit 1; }
 
 $(FLOW_DIR)/global_place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_FILES) flow/global_place.tcl flow/pins.tcl flow/scan.tcl)
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_FILES) flow/global_place.tcl flow/pins.tcl flow/scan.tcl $(FLOW_PINS_DEF))
 
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.md5
 	$(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/2_floorplan.odb \
@@ -184,8 +190,9 @@ $(FLOW_DIR)/reports/final.done: $(FLOW_DIR)/final.def flow/report.tcl
 # SIGN-OFF
 # Release 1.0: the whole flow from synthesis to GDS with its views, the sign-off command, and then each of the
 # project's own checks, named by their make targets. Release 1.1: the ECO layout made on that one, its
-# equivalence proof and views, its own sign-off configuration, and the same checks on the ECO layout. Every
-# step runs even after a failure, and any failure fails the target. The worst-path report of each release reads
+# equivalence proof and views, its own sign-off configuration, and the same checks on the ECO layout. The
+# 1.25 GHz grade: its own layout of the 1.1 function, its configuration and the same checks. Every step runs
+# even after a failure, and any failure fails the target. The worst-path report of each release reads
 # the extraction of its own sign-off.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_THREADS ?= 4
@@ -202,6 +209,7 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done views
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$check $(ECO_CHECK_ARGS) WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(SIGNOFF_ECO)/parasitics || status=1; \
 	done; \
+	$(MAKE) g1250-signoff || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -222,7 +230,7 @@ equivalence: $(EQ_DIR)/passed
 $(EQ_DIR)/passed: $(FLOW_DIR)/3_1_global_place.v $(SYNTH_DIR)/$(TOP).v $(EQ_SCRIPT)
 	rm -f $@
 	EQ_DIR=$(EQ_DIR) EQ_TOP=$(TOP) EQ_NETLIST=$(FLOW_DIR)/3_1_global_place.v EQ_STAGES=$(SYNTH_DIR)/stages \
-	EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" EQ_CLOCKS="$(CLOCK_PORTS)" \
+	EQ_RTL="$(RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" EQ_DEFINES="$(SYNTH_DEFINES)" EQ_CLOCKS="$(CLOCK_PORTS)" \
 	EQ_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" $(EQ_RUN)
 	touch $@
 
@@ -262,8 +270,10 @@ ci-signoff:
 ci-eco-signoff: eco-source
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_eco
 
-ci: ci-signoff ci-eco-signoff ci-flow early check-floorplan check-floorplan-bad
+# The same source checks for the 1.25 GHz grade are in grade/g1250.mk.
+ci: ci-signoff ci-eco-signoff ci-g1250-signoff ci-flow early check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include grade/g1250.mk

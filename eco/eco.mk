@@ -6,8 +6,11 @@ ECO_SYNTH := $(ECO_DIR)/synth
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_EQ_DIR := $(ECO_DIR)/equivalence
 ECO_PATCH := eco/local_peaks.patch
+# The grade setting goes on top of the local peaks. Without a grade's define it leaves the 1.1 values in place.
+GRADE_SETTING_PATCH := grade/setting.patch
+ECO_PATCHES := $(ECO_PATCH) $(GRADE_SETTING_PATCH)
 ECO_SOURCE_DIRS := rtl model tb sim
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
 ECO_RTL_INCLUDES := $(addprefix $(ECO_SRC)/,$(RTL_INCLUDES))
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-picture eco-equivalence eco-all
@@ -18,15 +21,17 @@ eco-all: eco-gds eco-picture eco-equivalence
 eco-source: $(ECO_SRC)/design.json
 
 $(ECO_DIR)/source.md5: FORCE
-	$(call stamp,$(ECO_PATCH) design.json $(shell find $(ECO_SOURCE_DIRS) -type f | sort))
+	$(call stamp,$(ECO_PATCHES) design.json $(shell find $(ECO_SOURCE_DIRS) -type f | sort))
 
 # A hunk that needs fuzz counts as not applying, so a patch written against other sources stops here.
 $(ECO_SRC)/design.json: $(ECO_DIR)/source.md5
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_SOURCE_DIRS) design.json $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) || \
-	  { echo "eco: $(ECO_PATCH) does not apply to the sources"; rm -rf $(ECO_SRC); exit 1; }
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || \
+	    { echo "eco: $$patch does not apply to the sources"; rm -rf $(ECO_SRC); exit 1; }; \
+	done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); p = sys.argv[1] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"] or []]; \
 	  b = d["bench"]; b["files"] = [p + f for f in b["files"]]; b["inc"] = [p + f for f in b["inc"] or []]; \
@@ -46,7 +51,7 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.md5
 	rm -rf $(ECO_SYNTH)/stages $@
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(ECO_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_INCLUDES="$(ECO_RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_DEFINES= SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_SDC_DIR="$(SIGNOFF_SDC_DIR) constraints" \
 	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	$(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }
 	grep -E "$(SYNTH_SUMMARY)" $(ECO_SYNTH)/synth.log || true
@@ -158,7 +163,7 @@ eco-equivalence: $(ECO_EQ_DIR)/passed
 $(ECO_EQ_DIR)/passed: $(ECO_FLOW)/final.def $(ECO_SYNTH)/$(TOP).v $(EQ_SCRIPT)
 	rm -f $@
 	EQ_DIR=$(ECO_EQ_DIR) EQ_TOP=$(TOP) EQ_NETLIST=$(ECO_FLOW)/final.v EQ_STAGES=$(ECO_SYNTH)/stages \
-	EQ_RTL="$(ECO_RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" EQ_CLOCKS="$(CLOCK_PORTS)" \
+	EQ_RTL="$(ECO_RTL_FILES)" EQ_PARAMETERS="$(SYNTH_PARAMETERS)" EQ_DEFINES= EQ_CLOCKS="$(CLOCK_PORTS)" \
 	EQ_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" $(EQ_RUN)
 	touch $@
 

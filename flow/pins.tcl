@@ -1,3 +1,36 @@
+# PINS OF A RELEASED SLOT
+# A layout that drops into a released layout's slot takes every signal pin from that layout's DEF, with its
+# layer, shape and place, and places none of its own. The supply pins come from the grid as before.
+if {[info exists ::env(FLOW_PINS_DEF)] && $::env(FLOW_PINS_DEF) ne ""} {
+    set def_channel [open $::env(FLOW_PINS_DEF)]
+    set def_text [read $def_channel]
+    close $def_channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units] ||
+        ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def_text -> pin_text]} {
+        error "pins: no units or pins in $::env(FLOW_PINS_DEF)"
+    }
+    set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set copied 0
+    foreach {match name layer_name x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $pin_text] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: $name of $::env(FLOW_PINS_DEF) is not a port" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set layer [[$block getTech] findLayer $layer_name]
+        set bpin [odb::dbBPin_create $bterm]
+        set scale [expr {double($dbu) / $def_units}]
+        odb::dbBox_create $bpin $layer [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $bpin setPlacementStatus FIRM
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] != 1} { error "pins: [$bterm getName] has no pin in $::env(FLOW_PINS_DEF)" }
+    }
+    puts "pins: $copied signal pins taken from $::env(FLOW_PINS_DEF)"
+    return
+}
+
 # GEOMETRY
 set core [$block getCoreArea]
 set die [$block getDieArea]

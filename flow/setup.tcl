@@ -1,5 +1,6 @@
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+# Each grade has its own settings file, which starts from the release settings.
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
