@@ -5,7 +5,9 @@ set constraints_dir [file dirname $grade_dir]
 source $grade_dir/clocks_func.sdc
 
 # MODE
+# test_mode is 0 in the functional mode, so every reset comes from its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is 0 in the functional mode, so scan flops load D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS, LOADS AND DERATES
