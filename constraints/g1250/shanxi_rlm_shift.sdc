@@ -1,2 +1,3 @@
 # The shift mode runs every clock at 100 MHz, as at the 1.0625 GHz grade.
-source [file dirname [file dirname [info script]]]/shanxi_rlm_shift.sdc
+set constraints_dir [file dirname [file dirname [info script]]]
+source $constraints_dir/shanxi_rlm_shift.sdc
