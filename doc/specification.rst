@@ -81,6 +81,8 @@ The lane side keeps a sticky overflow status, counted only while the link is up.
 
 The core side cannot see an overflow that happens while core_clk is stopped. A stop longer than about 16 words less a lane's fill wraps the 4-bit core-side fill, and the link may then stay up and stream words from 16 words later. Only the lane-side overflow status shows this case. The core clock is not expected to stop while the link is up, and we list the case as a known weakness.
 
+A lane clock that stops for about a multiple of 32 words, give or take two, leaves the lane in block lock and in multiblock lock with its block count shifted, because no header is seen while the clock is stopped. The link drops on the underflow, but a release that comes before the lane has missed its second pilot pairs that lane's words with the others at a wrong block, and the stream then carries wrong data with ``dpd_valid`` high. The lane clock is not expected to stop while the link is in use, and we list the case as a known weakness. The stopped-clock case of ``link_errors`` holds a lane clock for 100 core cycles, which is about 29.5 words at 800 ps, and at that grade it failed this way with seeds 3, 4, 9, 14 and 16, which are not among the twelve runs. Seeds 1 and 2 and every seed tried at 941 ps passed.
+
 
 Release
 =======
@@ -223,6 +225,8 @@ Offset         Words until the link drops, 1.0625 GHz    Words until the link dr
 With smaller skew the underflow side gains up to four words. When the margin is used up the link drops with an underflow or a core-side overflow, raises LINK_DROP, and releases again at the next SYSREF edge. The block does not correct a sustained offset, so with unlocked clocks the stream breaks every few thousand words.
 
 The same arithmetic binds the testbench. Rounding both clock periods to whole picoseconds makes an offset of about 308 ppm at 1.0625 GHz (2,713 and 941 ps), which drops the link after about 2,300 words at four words of skew, and about 120 ppm at 1.25 GHz (2,713 and 800 ps), which drops it after about 6,700. The core period that sign-off passes to the testbench is rounded as well (0.941 ns for 941.18 ps), and a lane period set on its own would then be 187.5 ppm off the pacer. The testbench therefore derives the lane period from the core period it is given and the grade's ratio (lane period = core period × C / W), which keeps the long-run ratio exact at both grades.
+
+The testbench checks the pacer against the clocks it drives, not against the grade's constants. Every read must lag its ideal time n T\ :sub:`w` / T\ :sub:`c` by 0 to 1 core cycle, consecutive reads must be as many core edges apart as one word period holds or one more, and a line fitted to the lags over the longest stream must give the word rate within 1 ppm. The ``workload`` run compares 205,635 words in one stream at 1.0625 GHz and 177,076 at 1.25 GHz. In ``link_errors`` one lane runs 2% fast until the link drops, and the run checks that the drop comes at the first strobe of word n at which that lane has written word n + 7 more than three core cycles earlier, within one word. The margin m of that lane to the upper edge of the window over the offset δ gives the earliest word of the drop, and the drop comes one to two core cycles of drift later (at seed 1, 217 words against m / δ = 196 at 1.0625 GHz and 207 against 184 at 1.25 GHz).
 
 
 Capture
@@ -746,7 +750,7 @@ At the 1.25 GHz grade the same twelve runs are built with the grade's define and
 Reset sweep
 -----------
 
-Each reset is asserted at its minimum length at steps of one core cycle, counted from a rising edge of a lane clock, with a random fraction of a cycle added to each step. The number of steps is derived from time, so that the steps span the buffer reset handshake of section `Minimum lengths`_ at the periods the bench runs with. At 941 ps that is 18 steps (16.9 ns against 16.3 ns). At 800 ps it takes at least 20 steps, because 18 steps would span only 14.4 ns of the 15.75 ns handshake. The run prints the number of steps and their span. The steps cover the write pointer's two core stages, the read pointer's two lane stages and every stage of the buffer reset handshake. The run takes each lane reset at every step, the core reset at every step with a register read in flight, a lane reset and the core reset apart by every step in both orders, and ``hresetn`` at every ``hclk`` cycle of a register write, at a random phase. At 941 ps that is 72, 18, 36 and 18 resets. An ``hresetn`` asserted at a random phase lasts 32 to 33 cycles, because it must rise just after an ``hclk`` edge.
+Each reset is asserted at its minimum length at steps of one core cycle, counted from a rising edge of a lane clock, with a random fraction of a cycle added to each step. The number of steps is derived from time, so that the steps span the buffer reset handshake of section `Minimum lengths`_ at the periods the bench runs with. The steps reach half a core cycle past the handshake and never span less than the 16.9 ns of release 1.1. At 941 ps that is 18 steps (16.9 ns against 16.3 ns), and at 800 ps 22 steps (17.6 ns against 15.75 ns), where 18 steps would span only 14.4 ns. The run prints the number of steps and their span at the start of each part. The steps cover the write pointer's two core stages, the read pointer's two lane stages and every stage of the buffer reset handshake. The run takes each lane reset at every step, the core reset at every step with a register read in flight, a lane reset and the core reset apart by every step in both orders, and ``hresetn`` at every ``hclk`` cycle of a register write, at a random phase. That is 72, 18, 36 and 18 resets at 941 ps and 88, 22, 44 and 18 at 800 ps. An ``hresetn`` asserted at a random phase lasts 32 to 33 cycles, because it must rise just after an ``hclk`` edge.
 
 The pointers are not visible at the ports, so we check them through what a wrong pointer would cause. SYSREF is held off until every lane has relocked, and the first SYSREF edge after that must release the multiblock it marks, with beat 1 of word 0 four cycles after the release instant. The stream must then run 70 words with every beat correct. DROP_CAUSE must show exactly both lock-lost bits of the reset lane, or nothing after a core reset, IRQ_STATUS must show LINK_UP alone after the release, and the lane-side overflow bits must be 0. A read cut by the core reset must end with ERROR or with the right data, within 15 wait states.
 
