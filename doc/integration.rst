@@ -31,6 +31,18 @@ The repository's sources are still those of release 1.0, and the change is kept 
 - ``make signoff`` does both, and runs the sign-off and the project checks on each layout. The checks of 1.1 leave their results in ``build/eco/checks``.
 
 
+The 1.25 GHz grade
+==================
+
+A second grade of the 1.1 function, with ``core_clk`` at 1.25 GHz (800 ps), is in development for release 1.2 and is not released. Its first full pass is recorded in ``runs/grade_1250_first_pass.rst``, and these notes say what the top will see from it. Its views are built (``make g1250-views``, into ``build/g1250/views``) but are not for integration until the grade closes.
+
+- The ports, pins, pin order and outline are those of 1.1. The grade's sign-off holds them to the 1.1 layout with its frozen table, and the first pass found no change. The supply pins are those of 1.1 in the first pass, and a stronger grid may change them before release.
+- ``core_clk`` runs at 1,250 MHz, and the lane and fabric clocks are unchanged. The lane clocks and ``core_clk`` must still come from one reference, now in the ratio 4,608 words to 15,625 core cycles.
+- The ID reads 0x524C4D12, and firmware must choose RBD by the grade's rule, floor(D / 800 ps) + 21, which it picks by the ID (interface specification, section "SYSREF and release").
+- Reads are 3 or 4 core edges apart, so ``dpd_valid`` has one or two idle cycles between beat pairs, where 1.1 has none or one. The latency is 3 and 4 core edges as before, 2.4 and 3.2 ns.
+- The workload drew 133.6 mW at SS in the first pass against 114.7 mW in 1.1, about 212 mA from each rail at 0.63 V against 182 mA. The static drop with every memory active was 2.96% on VSS and 2.22% on VDD, above the 2.56% and 1.90% of 1.1, which would leave the top only 0.04% on VSS. The grid will be strengthened to 1.1's drop before the grade is released, so that the top keeps the budget it has for 1.1. These figures rest on the memories' typical views and are estimates.
+
+
 Outline and layers
 ==================
 

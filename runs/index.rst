@@ -87,3 +87,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,686
+   * - ``grade_1250_first_pass`` (1.25 GHz grade, 800 ps)
+     - 5d9b1e5
+     - first full pass to sign-off, SIGNOFF OPEN (two slew items)
+     - +45.5
+     - 0
+     - +3.5 (FF, shift)
+     - 0
+     - 0
+     - 6,762
