@@ -419,6 +419,8 @@ We close timing in this order and judge each step at placement:
 2. SLVT cells on the setup-critical cones only. Release 1.0 used none (77.8% RVT, 22.2% LVT). Hold at FF does not move with the period, but SLVT cells on short paths would take its margin away.
 3. An RTL change only where a report shows that steps 1 and 2 cannot close a path, for example one more stage between partial product and complex sum in the lag lanes and the power unit. Accumulator word a is read again 128 cycles after its write, so a deeper pipeline needs no bypass. Such a stage is built into the 1.25 GHz grade alone, adds its depth to the pipeline drain of each snapshot, and must not change the cycle timing of any port.
 
+The first full pass of the grade (commit 5d9b1e5, run record ``runs/grade_1250_first_pass.rst``) took step 1 alone. Synthesized for 800 ps, the worst paths came out about 100 ps shorter than the −55 ps estimate above assumed, and the sign-off read +45.5 ps of setup at SS in a lag lane, with the ten worst endpoints in the lag lanes and the power unit between +45.0 and +52.8 ps. Steps 2 and 3 are therefore not needed for setup. The misses of that pass are two SE pins over the slew limit and the supply drop above the grade's aim, and the closure plan is in the run record.
+
 
 Resets
 ======

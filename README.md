@@ -1,12 +1,32 @@
 # Shanxi-RLM
 
-Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. It takes forward and reverse coupler samples from four JESD204C lanes, releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, captures up to 4,096 samples per stream into eight SRAMs, and correlates reverse against forward samples over 512 lags with 48-bit accumulators in six register files. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite, either the four largest lag magnitudes or, since release 1.1, the four largest local maxima. The block is one flat level, `shanxi_rlm`, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
+Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. It takes forward and reverse coupler samples from four JESD204C lanes, releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, captures up to 4,096 samples per stream into eight SRAMs, and correlates reverse against forward samples over 512 lags with 48-bit accumulators in six register files. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite, either the four largest lag magnitudes or, since release 1.1, the four largest local maxima. The block is one flat level, `shanxi_rlm`, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C. A second grade of the same function at 800 ps (1.25 GHz) is in development for release 1.2.
 
 ![Routed layout with the cells of the 1.1 ECO in red](runs/eco_local_peaks.png)
 
 The current release is **1.1, signed off at commit 97bdffc**. It was made as a functional ECO on the released 1.0 layout. One clean `make signoff` of that commit rebuilt release 1.0 and gave SIGNOFF PASS for it, built the ECO on the 1.0 database and gave SIGNOFF PASS for it with its own configuration (frozen table and goals included), and every project check passed on both layouts. The release bar passed on the ECO configuration (`runs/eco_local_peaks.rst`). The 1.1 hand-off views come from that run. Figures through the memories rest on their typical-only timing and power views and are estimates.
 
 Firmware sees two new registers, PEAK_MODE (0x02C) and PEAK_STATUS (0x04C), and the ID 0x524C4D02. With PEAK_MODE.LOCAL = 1 only local maxima of the lag magnitude enter the peak list. With LOCAL = 0, its reset value, every register that 1.0 defines reads as in 1.0 apart from ID (`doc/interface.rst`). Ports, pins, outline and abstract are unchanged.
+
+## The 1.25 GHz grade
+
+The grade is a new layout of the 1.1 function with `core_clk` at 800 ps, for the same slot. It builds from the patched 1.1 sources with one grade setting (`grade/`, the define `RLM_GRADE_1250`), which sets the read pacer's ratio (4,608 to 15,625) and the ID (0x524C4D12) in the RTL, the reference model and the testbench alike. Without the define the setting gives the 1.1 values, and `make signoff` rebuilt releases 1.0 and 1.1 with their released final DEFs. The grade has its own constraints (`constraints/g1250/`), flow settings (`flow/settings_g1250.tcl`), build folder (`build/g1250/`) and sign-off configuration (`signoff/shanxi_rlm_g1250.toml`), whose frozen table holds ports, pins, pin order and outline to the 1.1 layout.
+
+The grade has reached its **first full pass, at commit 5d9b1e5** (`runs/grade_1250_first_pass.rst`). Release 1.1 stays the current release. The grade's sign-off ended **SIGNOFF OPEN** on the two slew items in `signoff/pending`, and every other check of the command passed, the frozen table included. All twelve bench runs pass at both grades.
+
+| target at 800 ps | limit | first pass | source |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 30 ps uncertainty | 800 ps | setup +45.5 ps in a lag lane | sign-off slack |
+| hold at FF, functional / shift | 0 ps | +4.8 / +3.5 ps | sign-off slack |
+| slew at SS | 320 ps | 324.1 ps at two SE pins (open, pending) | sign-off electrical |
+| core insertion and skew at SS | 350 ps, 80 ps | 319.8 ps, 65.8 ps | `make check-clock-targets` |
+| shift false paths proved by structure | every named pin | fails: inverters in the `scan_en` tree (open) | `make check-shift-false-paths` |
+| static IR drop, VSS / VDD | 3%, and the grade's own aim of 1.1's 2.56% / 1.90% | 2.96% / 2.22% (meets 3%, misses the aim) | sign-off ir |
+| SLVT share | 25% | 0% | `make check-vt-share` |
+| snapshot, release latency | 530,000 cycles, 5 cycles | 528,312 cycles, 4 cycles | bench |
+| power on the workload (SS) | none | 133.6 mW (estimate; 1.1: 114.7 mW) | sign-off power |
+
+Every other project check passed on the grade's layout. The closure plan in the run record needs no SLVT cells and no RTL stage: the `scan_en` tree is to stay buffers only, and the grid is to be strengthened to 1.1's drop.
 
 ## Targets and results
 
@@ -42,16 +62,21 @@ The size check of the locked limits plans 96,000 cells, twice the requirements' 
 
 Closed:
 
-- Specification, interface, integration notes and design review in `doc/`, with every case of both reviews (`doc/design_review.rst`).
+- Specification, interface, integration notes and design review in `doc/`, with every case of the design reviews, the 1.25 GHz grade's included (`doc/design_review.rst`).
 - RTL of every unit at full size with `LAG_LANES` = 4 (`runs/first_synthesis.rst`), frozen at commit 1c15bbc. An RTL change from now on needs a reason from a report, a review or a failing test, recorded in `runs/`.
 - The testbench (twelve runs, among them the 1.1 local-maxima cases in `short`, `registers` and `resets`, a reset sweep over every step of the buffer reset handshake and assertions mid-stream at random phases), the reference model, coverage and mutants.
 - The outline, fixed at the frozen netlist's 54% start (`runs/fixed_outline.rst`).
 - Scan (16 chains, per domain), planned clock trees with memory branches, routing, ECO, fill and GDS.
 - The hand-off views from the signed-off run (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode, and a manifest of their checksums with the commit and the layout they come from), read back against the layout by `make check-views`.
 - Release 1.1 as a functional ECO on the 1.0 database (`eco/`, `flow/eco_local_peaks_*`): the patch of RTL, model and testbench, synthesis of the patched copy with the 1.0 script, the changed cones copied in with 1.0 logic reused where proved equal, new cells placed among the locked 1.0 cells, new flops in the core chains (an even number each) on leaf buffers of their own, incremental routing and repair, fill, GDS, the equivalence proof of the routed netlist against the patched RTL, and the 1.1 views (`make eco-views`). Its sign-off configuration `signoff/shanxi_rlm_eco.toml` has the same locked limits, a frozen table generated from the removed cells (`make eco-frozen`) and goals on the change's size (`doc/specification.rst`, release 1.1).
+- The 1.25 GHz grade up to its first full pass: the grade setting as a patch on the 1.1 sources, the grade's design file, constraints, settings and sign-off configuration, the testbench at both grades (RBD by the rule that the ID names, the reset sweep and other time spans derived from the clock periods, the pacer checked against the driven clocks, the fast-lane drop checked against the lane's margin), the four-state and random-start runs at the design file's period, the specification, interface and design review of the grade, and its first pass with sign-off and every project check (`runs/grade_1250_first_pass.rst`).
 - Whole sign-off of both configurations in both modes, the release bar of each release, and the project's checks on both layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`).
 
 Open and known weaknesses:
+
+- The 1.25 GHz grade is open. Two SE pins miss the slew limit by 4.1 ps (the two rows of `signoff/pending`), and the shift false-path proof fails on that layout, both because timing repair rebuilt the `scan_en` tree with inverters. The drop meets 3% but not the grade's aim of 1.1's drop. `make signoff` therefore ends with an error from the grade's project checks while releases 1.0 and 1.1 pass. The closure plan is in the run record.
+- A lane clock that stops for about a multiple of 32 words, give or take two, keeps the lane in multiblock lock with a shifted block count, and a release before its second missed pilot streams wrong data with `dpd_valid` high (`doc/specification.rst`, elastic buffer). The testbench's stopped-clock case fails this way at 800 ps with seeds 3, 4, 9, 14 and 16, which are not among its runs.
+- The testbench measures lane skew at each block's last word, so a late lane at bit offset 0 stands a word further behind than the specification's four words of skew. The RBD sweep of the latency run then passes from RBD 25 to 28 at 941 ps and 29 to 33 at 800 ps at every seed, and the rules' 26 and 31 lie inside, with less margin below than the specification's figures.
 
 - The memories have typical-only views, so their timing, power and IR figures are estimates.
 - Four mutants survive in the draw of both configurations, and no input that the interface allows can show them (`doc/specification.rst`, verification): the bridge's withdrawn flag (only an `hresetn` shorter than its minimum or a stopped core clock reaches it), and three faults in the buffer reset handshake's wait for the lane side, whose pointer the lane side reads only for its overflow status while the link is up.
@@ -77,9 +102,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0, the same checks of release 1.1 on the patched copy of the sources (`make ci-eco-signoff`), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. A dry run of `.ci/run` from a clean clone of commit e88d762 with an empty HOME took 14.7 minutes on this machine, with the mutant runs on twelve jobs, and ended with 6 passed, 0 failed (commit e59d54a, before the 1.1 source checks joined: 7.2 minutes, 5 passed).
+It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0, the same checks of release 1.1 on the patched copy of the sources (`make ci-eco-signoff`), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. The same source checks run for the 1.25 GHz grade on its copy of the sources (`make ci-g1250-signoff`). A dry run of `.ci/run` from a clean clone of commit 0d2a71f with an empty HOME took 15.2 minutes on this machine, with the mutant runs on twelve jobs, and ended with 7 passed, 0 failed. Later commits change only the README and the specification. What CI leaves to `make signoff` is the layout from detailed placement on, the sign-off checks that need a layout, the project checks and the views, for all three configurations.
 
-`make signoff` rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). It then builds release 1.1 on that layout (`make eco-layout`: patched sources in `build/eco/src`, synthesis, the ECO stages and GDS in `build/eco/flow`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the whole sign-off of `signoff/shanxi_rlm_eco.toml` with `--record`, and runs every project check on the ECO layout (`make eco-checks`). `make eco-paths` and `make eco-picture` give the run record's paths through the change and its picture. `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm_eco.toml --release` for 1.1 (and `signoff/shanxi_rlm.toml` for 1.0) on the same build. `build/` may be a link to a cache folder.
+`make signoff` rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). It then builds release 1.1 on that layout (`make eco-layout`: patched sources in `build/eco/src`, synthesis, the ECO stages and GDS in `build/eco/flow`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the whole sign-off of `signoff/shanxi_rlm_eco.toml` with `--record`, and runs every project check on the ECO layout (`make eco-checks`). `make eco-paths` and `make eco-picture` give the run record's paths through the change and its picture. Last it builds the 1.25 GHz grade (`make g1250-signoff`: the grade's sources in `build/g1250/src`, synthesis at 800 ps and the release flow in `build/g1250`, its views, the sign-off of `signoff/shanxi_rlm_g1250.toml` with `--record` and every project check on its layout). `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm_eco.toml --release` for 1.1 (and `signoff/shanxi_rlm.toml` for 1.0) on the same build. `build/` may be a link to a cache folder.
 
 Release 1.0 is still built from the repository as it stands: its sources are the committed ones, and `make views` gives the 1.0 views in `build/views/`.
 
@@ -93,11 +118,12 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `sim/` | simulation models of the two memories and the clock gate cell |
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | self-checking top-level testbench |
-| `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface |
-| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock trees, routing, timing ECO, finish, views, and the stages of the 1.1 ECO (`eco_local_peaks_*`) |
+| `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface; the grade's in `constraints/g1250/` |
+| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock trees, routing, timing ECO, finish, views, the stages of the 1.1 ECO (`eco_local_peaks_*`) and the settings of the 1.25 GHz grade (`settings_g1250.tcl`) |
 | `scripts/` | the project's own checks of targets that the sign-off command does not measure |
 | `eco/` | release 1.1: the patch of RTL, model and testbench, and the make rules of the ECO |
-| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO (with its generated frozen table) and the locked limits; open items would stand in `signoff/pending`, and none is open |
+| `grade/` | the grade setting (a patch on the 1.1 sources), the make rules of the 1.25 GHz grade and its design-file writer |
+| `signoff/` | sign-off configurations of 1.0, of the 1.1 ECO (with its generated frozen table) and of the 1.25 GHz grade, the locked limits, and the open items in `signoff/pending` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, records, layout picture, recorded figures (`signoff.csv`) and worst-path tables |
 | `tests/cases/` | inputs the project writes for its own checks, among them the damaged cases that each check must fail on |
