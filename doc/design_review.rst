@@ -183,13 +183,13 @@ The 1.25 GHz grade is a new layout of the 1.1 function with ``core_clk`` at 800 
    * - G2
      - The reset sweep stepped 18 core periods. At 800 ps that spans 14.4 ns, short of the 15.75 ns buffer reset handshake, so the last steps of the handshake were never hit and the run still passed.
      - medium
-     - Bench counts that stand for a time are derived from time. The sweep's steps span the whole handshake at the bench's periods, which takes at least 20 steps at 800 ps.
+     - Bench counts that stand for a time are derived from time. The sweep's steps span the whole handshake at the bench's periods, which takes 22 steps (17.6 ns) at 800 ps and 18 at 941 ps.
      - ``reset_sweep`` at both grades, which prints the number and span of the steps it covers
    * - G3
      - At 1.25 GHz the block draws 17.6% more current, so 1.1's grid would give about 3.0% on VSS. The top's own drop to the M9 pins grows with the same current, while the integration notes leave the top only 0.44% on VSS. A grade signed off at 2.9% would leave the cells about 3.4% below the supply.
      - medium
      - The limit stays 3% per rail, with the memories at 4.71 and 2.36 mW. The grade's grid is designed to no more than 1.1's drop (2.56% on VSS, 1.90% on VDD), and the integration notes give the grade's supply current so that the top can check its share.
-     - Sign-off IR drop on the grade's layout, against the 3% limit and against 1.1's drop (``runs/grade_1250_first_pass.rst``)
+     - Sign-off IR drop on the grade's layout, against the 3% limit and against 1.1's drop (``runs/grade_1250_first_pass.rst``). The first pass, on 1.1's grid, read 2.96% on VSS and 2.22% on VDD, within 3% but above 1.1's drop, so the grid change is still open
    * - G4
      - Both grades read ID 0x524C4D02, but RBD counts cycles of different length. With D = 8,000 ps the 1.0625 GHz rule gives 26, below the grade's window of 27.06 to 33.74, and a rule for 800 ps gives 31, above the 1.0625 GHz bound of 28.68. Firmware cannot tell which rule applies.
      - medium
