@@ -33,6 +33,9 @@ set pin_corner_keepout 5.0
 
 # POWER
 set supply_pin_layer M9
+set grid_m8_pitch 21.6                      ;# um, horizontal M8 straps, one VDD and one VSS a pitch
+set grid_m8_offset 5.4
+set regfile_strap_pitch 2.7                 ;# um, M5 strap pairs over each regfile, down to its M4 bars
 
 # SCAN
 set scan_chain_count 16
