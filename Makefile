@@ -66,7 +66,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.md5
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || { tail -30 $(FLOW_DIR)/2_floorplan.log; exit 1; }
 
 $(FLOW_DIR)/global_place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_FILES) flow/global_place.tcl flow/pins.tcl flow/scan.tcl $(FLOW_PINS_DEF))
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FILES) $(FLOW_FILES) flow/global_place.tcl flow/enable_tree.tcl flow/pins.tcl flow/scan.tcl $(FLOW_PINS_DEF))
 
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.md5
 	$(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/2_floorplan.odb \
@@ -137,7 +137,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/route.md5
 eco: $(FLOW_DIR)/6_eco.odb
 
 $(FLOW_DIR)/eco.md5: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_2_route.odb $(TREE_FILES) flow/eco.tcl)
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb $(TREE_FILES) flow/eco.tcl flow/enable_tree.tcl)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.md5
 	$(TREE_ENV) FLOW_DB=$(FLOW_DIR)/5_2_route.odb \

@@ -45,6 +45,14 @@ if {[dict get $worst setup] < 0 || [dict get $worst hold] < $eco_hold_margin || 
     puts "eco: functional mode met, no round"
 }
 
+# SCAN ENABLE TREE
+# Where the flow built the scan_en tree, no repair may change it, so its slews on the extracted layout are
+# read here with scan_en free.
+if {$scan_enable_tree} {
+    source $flow_dir/enable_tree.tcl
+    check_enable_tree scan_en $scan_enable_slew_limit "on extracted wires"
+}
+
 # SHIFT MODE
 read_sdc -mode shift $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_shift.sdc
 set_propagated_clock [all_clocks]

@@ -35,6 +35,15 @@ puts "ports: [llength $port_buffers] port buffers"
 # The cells settle around the new chains and port buffers
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# SCAN ENABLE TREE
+# Where the settings ask for it, the scan_en tree is built here of buffers alone and kept from repair.
+if {$scan_enable_tree} {
+    source $flow_dir/enable_tree.tcl
+    build_enable_tree scan_en
+    estimate_parasitics -placement
+    check_enable_tree scan_en $scan_enable_slew_target "on placement estimates"
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

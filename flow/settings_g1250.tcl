@@ -9,8 +9,16 @@ set grid_m8_pitch 7.2                       ;# um
 set grid_m8_offset 3.6
 set regfile_strap_pitch 1.35                ;# um
 
-# ROUTING
-# The first pass at 800 ps goes on to detailed routing however far timing misses at global route, so that
-# every class of miss shows on the extracted layout.
-set route_setup_limit 1000                  ;# ps
-set route_hold_limit 1000                   ;# ps
+# SCAN ENABLE TREE
+# Both modes hold scan_en by case analysis, so the timer propagates no slew down its tree and no repair sees a
+# slow branch. The flow builds the tree itself right after the port buffer: the loads are split in halves
+# across their longer side until each group fits a buffer's fanout, one buffer goes to the middle of each
+# group, and the same is done with those buffers, level by level, until the port buffer drives few enough.
+# The tree's slews are read with scan_en free, and the tree is kept from every later repair.
+set scan_enable_tree 1
+set scan_enable_leaf_fanout 16              ;# scan flops, clock gates and other loads on a leaf buffer
+set scan_enable_branch_fanout 8             ;# buffers on a branch buffer, and on the port buffer
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_branch_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_slew_target 160             ;# ps at SS on placement estimates, half the 320 ps limit
+set scan_enable_slew_limit 320              ;# ps at SS, the specification's limit, on the extracted layout
