@@ -23,7 +23,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc))
 FLOW_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/setup.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow ci-eco-signoff \
-	equivalence early check-floorplan check-floorplan-bad picture clean FORCE
+	equivalence early check-floorplan check-floorplan-bad picture drop-estimate clean FORCE
 SHELL := /bin/bash
 
 all: place
@@ -253,6 +253,21 @@ check-floorplan-bad: $(FLOW_DIR)/3_2_detail_place.odb
 	for fault in $$(sed -n 's/^# expect: //p' tests/cases/floorplan_damage.tcl); do \
 	  grep -q "$${fault//_/ }" $(FLOW_DIR)/check_floorplan_bad.log || { echo "not reported: $$fault"; exit 1; }; \
 	done
+
+# DROP ESTIMATE
+# A design aid for the grid, not a sign-off figure: the drop of both supply nets on a routed database with the
+# instance powers of a sign-off power table, on the database's grid or, with DROP_REBUILD_GRID=1, on a grid
+# rebuilt from the settings given (FLOW_SETTINGS).
+#   make drop-estimate DROP_POWER=build/signoff/NAME/power/instances.tsv [DROP_DB=...] [DROP_REBUILD_GRID=1]
+DROP_DB ?= $(FLOW_DIR)/final.odb
+DROP_OUT ?= $(FLOW_DIR)/drop_estimate
+DROP_REBUILD_GRID ?= 0
+drop-estimate:
+	@test -f "$(DROP_POWER)" || { echo "drop-estimate: DROP_POWER must name a power table"; exit 1; }
+	@mkdir -p $(DROP_OUT)
+	$(FLOW_ENV) FLOW_DB=$(DROP_DB) DROP_POWER=$(DROP_POWER) DROP_OUT=$(DROP_OUT) DROP_REBUILD_GRID=$(DROP_REBUILD_GRID) \
+	$(PNR_RUN) flow/drop_estimate.tcl > $(DROP_OUT)/drop.log 2>&1 || { tail -20 $(DROP_OUT)/drop.log; exit 1; }
+	grep -E "^drop:|^Net |Worstcase IR drop|Percentage drop" $(DROP_OUT)/drop.log
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(VIEWS_DIR)
