@@ -257,7 +257,8 @@ check-floorplan-bad: $(FLOW_DIR)/3_2_detail_place.odb
 # DROP ESTIMATE
 # A design aid for the grid, not a sign-off figure: the drop of both supply nets on a routed database with the
 # instance powers of a sign-off power table, on the database's grid or, with DROP_REBUILD_GRID=1, on a grid
-# rebuilt from the settings given (FLOW_SETTINGS).
+# rebuilt from the settings given (FLOW_SETTINGS). DROP_MACRO_MW sets the memories' power instead, as master and
+# milliwatts, such as "fakeram_256x128 4.71 fakeregfile_128x64 2.36" for the grade's figures in the specification.
 #   make drop-estimate DROP_POWER=build/signoff/NAME/power/instances.tsv [DROP_DB=...] [DROP_REBUILD_GRID=1]
 DROP_DB ?= $(FLOW_DIR)/final.odb
 DROP_OUT ?= $(FLOW_DIR)/drop_estimate
@@ -266,6 +267,7 @@ drop-estimate:
 	@test -f "$(DROP_POWER)" || { echo "drop-estimate: DROP_POWER must name a power table"; exit 1; }
 	@mkdir -p $(DROP_OUT)
 	$(FLOW_ENV) FLOW_DB=$(DROP_DB) DROP_POWER=$(DROP_POWER) DROP_OUT=$(DROP_OUT) DROP_REBUILD_GRID=$(DROP_REBUILD_GRID) \
+	DROP_MACRO_MW="$(DROP_MACRO_MW)" \
 	$(PNR_RUN) flow/drop_estimate.tcl > $(DROP_OUT)/drop.log 2>&1 || { tail -20 $(DROP_OUT)/drop.log; exit 1; }
 	grep -E "^drop:|^Net |Worstcase IR drop|Percentage drop" $(DROP_OUT)/drop.log
 

@@ -33,15 +33,20 @@ while {[gets $in line] >= 0} {
     dict set powers [lindex $fields 0] [lindex $fields end]
 }
 close $in
+# DROP_MACRO_MW, a list of master and milliwatts, sets every instance of those masters instead, as the
+# specification counts the memories.
+set macro_mw [expr {[info exists ::env(DROP_MACRO_MW)] ? $::env(DROP_MACRO_MW) : {}}]
 set given 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_mw $master]} { dict set powers $name [expr {[dict get $macro_mw $master] * 1e-3}] }
     if {[dict exists $powers $name]} {
         set_pdnsim_inst_power -inst [$inst getName] -power [dict get $powers $name]
         incr given
     }
 }
-puts "drop: powers for $given of [llength [$block getInsts]] instances from $::env(DROP_POWER)"
+puts "drop: powers for $given of [llength [$block getInsts]] instances from $::env(DROP_POWER)[expr {[dict size $macro_mw] ? ", memories at $macro_mw mW" : ""}]"
 if {$given == 0} { error "drop: no instance power was found in $::env(DROP_POWER)" }
 
 # ANALYSIS
