@@ -10,6 +10,37 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 stitch_scan_chains $::env(FLOW_OUT)/scan_chains.txt
 source $flow_dir/pins.tcl
 
+# GRAY BUSES
+# Where the settings ask for it, the net into each Gray synchronizer's first stage, which the inverter that
+# synthesis leaves behind the pointer register drives, is kept from buffering once the chains have taken the
+# first stages' SI pins off it. Any buffer that the first placement put there is taken out first. The
+# inverter may still be resized, and the register's own output net, which also feeds its scan chain, stays
+# free for hold repair.
+if {$keep_gray_buses} {
+    set kept 0
+    set removed {}
+    foreach inst [$block getInsts] {
+        if {![string match $gray_first_stages [string map {\\ {}} [$inst getName]]]} continue
+        set driver [[[$inst findITerm D] getNet] getFirstOutput]
+        while {$driver ne "NULL"} {
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match INV* $master] || [$cell findITerm CLK] ne "NULL" || [$cell findITerm A] eq "NULL"} break
+            lappend removed [$cell getName]
+            set driver [[[$cell findITerm A] getNet] getFirstOutput]
+        }
+        incr kept
+    }
+    if {[llength $removed]} { remove_buffers [get_cells $removed] }
+    foreach inst [$block getInsts] {
+        if {[string match $gray_first_stages [string map {\\ {}} [$inst getName]]]} {
+            [[$inst findITerm D] getNet] setDoNotTouch 1
+        }
+    }
+    puts "gray buses: [llength $removed] buffers taken out, $kept first-stage nets kept from buffering"
+    if {$kept != 32} { error "gray buses: found $kept first stages, expected 32" }
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which no later repair may remove or resize. The
 # functional constraints hold test_mode and scan_en by case analysis, and buffer_ports passes over such

@@ -41,6 +41,8 @@ set regfile_strap_pitch 2.7                 ;# um, M5 strap pairs over each regf
 set scan_chain_count 16
 set scan_chain_limit 1000
 set sync_first_stage {*.stage1*}           ;# first register of every synchronizer
+set keep_gray_buses 0                       ;# 1: the nets into the Gray synchronizers' first stages are kept from buffering
+set gray_first_stages {*_gray_sync.stage1*} ;# first stages of the Gray pointer synchronizers
 
 # PLACEMENT
 set place_density 0.62

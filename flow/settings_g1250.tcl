@@ -23,8 +23,15 @@ set scan_enable_branch_buffer BUFx12f_ASAP7_75t_R
 set scan_enable_slew_target 160             ;# ps at SS on placement estimates, half the 320 ps limit
 set scan_enable_slew_limit 320              ;# ps at SS, the specification's limit, on the extracted layout
 
+# GRAY BUSES
+# No buffer may go onto a Gray bus (specification, crossings). With the grade's placement, design repair at
+# global placement put a buffer on one bit of lane 0's write pointer, so the grade keeps the nets into the
+# synchronizers' first stages from buffering before the first placement. Their drivers may still be resized.
+set keep_gray_buses 1
+
 # TIMING REPAIR
 # The grade's worst paths are the correlator's lag lanes and the power unit's partial sums, each a few tens of
 # ps over 800 ps before repair. With the release aim of 10 ps their final slack moved with the placement (+40 ps
 # in the flow's own reading of the first pass, +36 ps with the new scan_en tree), so repair aims at 25 ps.
 set setup_margin 25                         ;# ps
+
