@@ -27,6 +27,7 @@ estimate_parasitics -placement
 # Setup into the memories has several hundred ps to spare, which pays for the early edge.
 set slow_scene [lindex [sta::scenes] 0]
 set branch 0
+set memory_branches {}
 dict for {root_name pins} $memory_nets {
     set root [$block findNet $root_name]
     lassign [tree_nets $root] nets sinks
@@ -78,9 +79,11 @@ dict for {root_name pins} $memory_nets {
         }
         foreach iterm $members { $iterm connect $choice }
         set load_pins [lmap iterm $members { sta::find_pin [pin_name $iterm] }]
-        insert_buffer -buffer_cell $memory_clock_buffer -load_pins $load_pins \
+        set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $load_pins \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name memory_clock_$branch -net_name memory_clock_$branch
+            -buffer_name memory_clock_$branch -net_name memory_clock_$branch]
+        lappend memory_branches [list [get_full_name $buffer] $candidates \
+            [expr {[mean $leaf_times] - $memory_clock_lead}]]
         puts [format "tree: memory branch %d on %s for %s" $branch [$choice getName] \
             [join [lmap iterm $members { pin_name $iterm }] " "]]
         incr branch
@@ -88,6 +91,49 @@ dict for {root_name pins} $memory_nets {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# MEMORY BRANCHES AS PLACED
+# The tap is chosen by its own arrival, but the wire from the tap to a far memory buffer can make the memory
+# late, not early. Where the settings ask for rounds, each branch's arrival at its memory pins is read on the
+# placed tree, and a branch more than memory_branch_tolerance from its aim moves to the tap whose arrival
+# makes up the difference, among those within 5 ps of that the nearest in place.
+for {set round 0} {$round < $memory_branch_rounds} {incr round} {
+    set moved 0
+    foreach item $memory_branches {
+        lassign $item name candidates aim
+        set inst [$block findInst $name]
+        set input [$inst findITerm A]
+        set times {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set time [clock_arrival [sta::find_pin [pin_name $iterm]] core_clk $slow_scene]
+            if {$time ne ""} { lappend times $time }
+        }
+        set error [expr {[mean $times] - $aim}]
+        if {abs($error) <= $memory_branch_tolerance} continue
+        set tap [$input getNet]
+        set now [clock_arrival [sta::find_pin [pin_name [$tap getFirstOutput]]] core_clk $slow_scene]
+        set want [expr {$now - $error}]
+        set best_gap [tcl::mathfunc::min {*}[lmap candidate $candidates { expr {abs([lindex $candidate 1] - $want)} }]]
+        lassign [$inst getLocation] x y
+        set choice ""
+        set choice_distance 1e30
+        foreach candidate $candidates {
+            lassign $candidate net time cx cy
+            if {abs($time - $want) > $best_gap + 5} continue
+            set distance [expr {hypot($cx - $x, $cy - $y)}]
+            if {$distance < $choice_distance} { set choice $net; set choice_distance $distance }
+        }
+        if {$choice eq $tap} continue
+        $input disconnect
+        $input connect $choice
+        incr moved
+        puts [format "tree: round %d moves %s from %s to %s, %.1f ps from its aim" $round $name [$tap getName] \
+            [$choice getName] $error]
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
 
 # PORT BUDGETS
 # The port budgets count from the mean arrival of the tree, so the constraints are read again.

@@ -63,6 +63,8 @@ set memory_clock_buffer BUFx6f_ASAP7_75t_R
 set memory_buffer_delay 20                  ;# ps at SS, for choosing the tap
 set memory_clock_lead 50                    ;# ps at SS, memory clock ahead of the gate's flops
 set memory_group_reach 12.0                 ;# um, pins closer than this share a buffer
+set memory_branch_rounds 0                  ;# rounds that move a memory branch to another tap by its placed arrival
+set memory_branch_tolerance 10              ;# ps, from the branch's aim before a round moves it
 
 # TIMING REPAIR
 set setup_margin 10                         ;# ps

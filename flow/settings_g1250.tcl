@@ -35,3 +35,9 @@ set keep_gray_buses 1
 # in the flow's own reading of the first pass, +36 ps with the new scan_en tree), so repair aims at 25 ps.
 set setup_margin 25                         ;# ps
 
+# CLOCK TREES
+# The memory branches take their tap by its arrival, but the wire from the tap to a regfile in the east
+# columns made all six regfiles 45 to 50 ps later than the latest register in a trial layout, and the core
+# skew 87 ps at SS. Up to three rounds read each branch's arrival on the placed tree and move it to a tap
+# that brings it back to its aim.
+set memory_branch_rounds 3
