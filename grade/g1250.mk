@@ -15,7 +15,7 @@ G1250_VARS = BUILD=$(G1250_DIR) DESIGN_JSON=$(G1250_SRC)/design.json CONSTRAINTS
 	FLOW_SETTINGS=$(G1250_SETTINGS) SYNTH_DEFINES=$(G1250_DEFINE) FLOW_PINS_DEF=$(ECO_FLOW)/final.def
 G1250_MAKE = $(MAKE) --no-print-directory $(G1250_VARS)
 
-.PHONY: g1250-source g1250-layout g1250-views g1250-checks g1250-picture g1250-signoff ci-g1250-signoff
+.PHONY: g1250-source g1250-layout g1250-views g1250-checks g1250-checks-bad g1250-picture g1250-signoff ci-g1250-signoff
 
 # SOURCES
 g1250-source: $(G1250_SRC)/design.json
@@ -41,6 +41,10 @@ g1250-views: g1250-layout
 
 g1250-checks:
 	$(G1250_MAKE) checks
+
+# Each project check on a damaged copy of the grade's layout or views must fail.
+g1250-checks-bad:
+	$(G1250_MAKE) checks-bad
 
 g1250-picture: g1250-layout
 	$(G1250_MAKE) route-picture
