@@ -484,6 +484,8 @@ Every flop is a scan flop (full scan). There are 16 chains. Chains never mix dom
 
 In shift mode the test clock reaches both ends of every crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF. These D pins are not captured while ``scan_en`` is 1, and the shift constraints say so with commented exceptions, so no hold buffers go onto the Gray buses. A project check proves the exceptions on the layout by structure: every D pin they name belongs to a scan flop whose function is the scan mux and whose scan enable comes from ``scan_en`` through buffers only, which the shift mode holds at 1. The scan shift simulation shifts every chain through them.
 
+Both modes hold ``scan_en`` by case analysis, so the timer propagates no transition down its tree, takes each buffer's input as ideal, and no repair sees a slow branch. In the 1.25 GHz grade's first pass, timing-driven placement had built that tree with inverters, two SE pins read 324.1 ps at sign-off against the 320 ps limit while the flow read 127.5 ps there, and the structural proof above stopped at the inverters. The grade's flow therefore builds the tree itself right after the ``scan_en`` port buffer: it takes out whatever placement put below that buffer, splits the loads across the longer side of their bounding box into as few groups of at most 16 as that allows, places a buffer in the middle of each group, does the same with those buffers in groups of at most 8 until the port buffer drives 8 or fewer, and marks the tree's buffers and nets dont_touch. It reads the tree's slews with ``scan_en`` freed, against 160 ps on placement estimates and against 320 ps on the extracted layout, and stops if either is missed. In release 1.2 the tree has 674 buffers in four levels (BUFx4 leaves, BUFx12f branches), and its worst slew on the flow's extraction is 122.4 ps at SS.
+
 Two clock gates (``rlm_clock_gate``, an ASAP7 ICG cell with ``scan_en`` as test enable) save power.
 
 * The capture gate clocks the capture and power units and the capture memories. It is open during capture and correlation.
@@ -587,6 +589,14 @@ Layout of the 1.25 GHz grade
 The 1.25 GHz grade goes into the slot of 1.1. It keeps the outline (core 265.68 × 132.30 µm, die 267.84 × 134.46 µm, 36,014 µm²) and every signal pin in the same order on the same edge, so the top can take either grade without changing its own floorplan. The macros and units keep the regions above unless a report of the grade asks otherwise. The frozen table of the grade's sign-off configuration starts from the final layout of the 1.1 ECO and keeps its ports, pins, pin order and outline, so the sign-off command itself shows that the grade is pin-compatible with 1.1.
 
 The clock structure is that of 1.1, balanced again for the grade's netlist. ``core_clk`` must stay within 350 ps of insertion delay and 80 ps of skew, and its port registers within 30 ps of their mean at SS and FF. The power grid may change (section `Drop at 1.25 GHz`_).
+
+The grade's flow is the release flow with five settings of its own in ``flow/settings_g1250.tcl``. Each is off, or at the release value, in ``flow/settings.tcl``, so releases 1.0 and 1.1 rebuild with their released final DEFs. The run record ``runs/grade_1250_closure.rst`` gives the runs that chose them.
+
+* Grid: M8 straps every 7.2 µm instead of 21.6 µm, and the regfiles' own M5 strap pairs every 1.35 µm instead of 2.7 µm (section `Drop at 1.25 GHz`_). The M9 straps, which are the supply pins, are those of 1.1.
+* ``scan_en`` tree: built by the flow of buffers alone and kept from every later repair (section `Modes, scan and clock gates`_).
+* Gray buses: the net into each synchronizer's first stage is kept from buffering once the scan chains are stitched, because design repair at the grade's placement put a delay cell on one of them. The inverter that drives it may still be resized.
+* Memory branches: the tap of each memory clock branch is chosen by its arrival, as in 1.1, and then up to three rounds read the branch's arrival at its memory pins on the placed tree and move it to the tap that brings it within 10 ps of its aim. In a trial layout the wire from the chosen tap made all six regfile branches 128 to 155 ps later than their aim and the skew 87 ps; they now hang on the correlator gate's root net.
+* Timing repair aims at 25 ps of setup slack instead of 10 ps, because the grade's worst paths in the lag lanes are only a few tens of ps over 800 ps before repair and their final slack moved with the placement.
 
 
 Power grid and IR drop
