@@ -3,6 +3,10 @@
 # expect: core_clk at SS: skew
 # expect: core_clk port register
 
+# The flow of the 1.25 GHz grade marks some nets dont_touch (the scan_en tree, the nets into the Gray
+# synchronizers), and the database refuses to rewire them, so this damaged copy drops the marks first.
+foreach damage_net [$::block getNets] { $damage_net setDoNotTouch 0 }
+
 # Eight buffers in front of the clock pin of one dpd output register
 set register ""
 set net [[$block findBTerm "dpd_data\[77\]"] getNet]

@@ -3,6 +3,10 @@
 # expect: u_link.g_lane[0].u_buffer.wr_gray: delay
 # expect: u_link.g_lane[3].u_buffer.wr_gray: 1 buffer
 
+# The flow of the 1.25 GHz grade marks some nets dont_touch (the scan_en tree, the nets into the Gray
+# synchronizers), and the database refuses to rewire them, so this damaged copy drops the marks first.
+foreach damage_net [$::block getNets] { $damage_net setDoNotTouch 0 }
+
 proc gray_register {name} {
     foreach inst [$::block getInsts] {
         if {[string first $name [string map {\\ {}} [$inst getName]]] == 0} { return $inst }

@@ -2,6 +2,10 @@
 # expect: chain 9 is broken
 # expect: chain 12 comes out inverted
 
+# The flow of the 1.25 GHz grade marks some nets dont_touch (the scan_en tree, the nets into the Gray
+# synchronizers), and the database refuses to rewire them, so this damaged copy drops the marks first.
+foreach damage_net [$::block getNets] { $damage_net setDoNotTouch 0 }
+
 # The next flop of a chain, through any buffers and inverters that repair put on the scan path
 proc next_scan_flop {net} {
     set nets [list $net]

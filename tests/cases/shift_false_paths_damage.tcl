@@ -10,6 +10,10 @@
 # expect: multicycle paths in shift, which this check does not prove: 1 (-to u_irq_sync.stage2$_DFF_P_/D 2)
 # expect: false path targets that are not pins: 1 (u_bridge.u_req_sync.stage2$_DFF_P_)
 
+# The flow of the 1.25 GHz grade marks some nets dont_touch (the scan_en tree, the nets into the Gray
+# synchronizers), and the database refuses to rewire them, so this damaged copy drops the marks first.
+foreach damage_net [$::block getNets] { $damage_net setDoNotTouch 0 }
+
 proc covered_flop {name} {
     foreach inst [$::block getInsts] {
         if {[string map {\\ {}} [$inst getName]] eq $name} { return $inst }
