@@ -25,10 +25,18 @@ period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clock
 defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); names = (d.get("defines") or []) + (d["bench"].get("defines") or []); print(" ".join("-D" + name for name in dict.fromkeys(names)))' "$design")
 
 # DAMAGED CASE
-# SIM_DAMAGE names a sed script whose "# file:" line gives the design file that it edits into a copy.
+# SIM_DAMAGE names a sed script whose "# file:" line gives the design file that it edits into a copy, by its
+# path in the checkout. A design file of a patched copy (release 1.1, the 1.25 GHz grade) lists the same file
+# under the copy's folder, so exactly one listed path must end with it.
 if [ -n "${SIM_DAMAGE:-}" ]; then
-  target=$(sed -n 's/^# file: //p' "$SIM_DAMAGE")
-  grep -qx -- "$target" "$out/files.f" || { echo "FAIL: $SIM_DAMAGE names no design file"; exit 1; }
+  named=$(sed -n 's/^# file: //p' "$SIM_DAMAGE")
+  if grep -qx -- "$named" "$out/files.f"; then
+    target=$named
+  else
+    matches=$(grep -c -- "/$named\$" "$out/files.f")
+    [ "$matches" = 1 ] || { echo "FAIL: $SIM_DAMAGE names no design file"; exit 1; }
+    target=$(grep -- "/$named\$" "$out/files.f")
+  fi
   mkdir -p "$out/damaged"
   copy="$out/damaged/$(basename "$target")"
   sed -f "$SIM_DAMAGE" "$target" > "$copy" || { echo "FAIL: $SIM_DAMAGE does not apply to $target"; exit 1; }
