@@ -96,3 +96,75 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,762
+   * - ``grade_1250_closure`` trial 1: ``scan_en`` tree, groups halved
+     - uncommitted, before 7369d84
+     - flow to GDS
+     - +38.5 (flow)
+     - 0
+     - +5.2 (FF, flow)
+     - 0
+     - 0 (router)
+     - not kept
+   * - ``grade_1250_closure`` trial 2: tree in proportion
+     - 7369d84
+     - flow to GDS
+     - +36.4 (flow)
+     - 0
+     - +5.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 6,749
+   * - ``grade_1250_closure`` trial 3: setup aim 25 ps
+     - 4f462f6
+     - flow to GDS
+     - +55.1 (flow)
+     - 0
+     - +5.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 6,763
+   * - ``grade_1250_closure`` first sign-off, Gray-bus check failed
+     - 1708bfe
+     - sign-off, SIGNOFF FAIL (two pending rows with nothing under them), one project check failed
+     - +59.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 6,763
+   * - ``grade_1250_closure`` trial 4: Gray nets kept, skew 87 ps
+     - cb1ce16
+     - flow to GDS, project clock check failed
+     - +45.1 (flow)
+     - 0
+     - +5.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - not kept
+   * - ``grade_1250_closure`` trial 5: memory branch rounds
+     - 0895913
+     - flow to GDS
+     - +52.1 (flow)
+     - 0
+     - +5.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 6,741
+   * - ``grade_1250_closure`` second sign-off
+     - 0e0b14f
+     - sign-off, SIGNOFF PASS, every project check passed
+     - +57.5
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 6,741
+   * - ``release_1_2`` (1.25 GHz grade, with 1.0 and 1.1 rebuilt)
+     - 914ac54
+     - sign-off and release bar of the grade, SIGNOFF PASS on all three configurations
+     - +57.5
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 6,741

@@ -31,16 +31,16 @@ shanxi_rlm_eco,timed_endpoints,41045
 shanxi_rlm_eco,wire_length_um,371012
 shanxi_rlm_g1250,bench_release_latency_cycles,4
 shanxi_rlm_g1250,bench_snapshot_cycles,528312
-shanxi_rlm_g1250,cell_area_um2,6762.09
+shanxi_rlm_g1250,cell_area_um2,6741.37
 shanxi_rlm_g1250,core_area_um2,35149.5
 shanxi_rlm_g1250,die_area_um2,36013.8
 shanxi_rlm_g1250,excepted_endpoints,6914
 shanxi_rlm_g1250,exceptions,22
-shanxi_rlm_g1250,hold_slack_ns,0.00348
+shanxi_rlm_g1250,hold_slack_ns,0.004942
 shanxi_rlm_g1250,max_delays_ns,0.85
 shanxi_rlm_g1250,period_ns,0.8
-shanxi_rlm_g1250,power_mw,133.615
-shanxi_rlm_g1250,setup_slack_ns,0.045546
+shanxi_rlm_g1250,power_mw,133.239
+shanxi_rlm_g1250,setup_slack_ns,0.057473
 shanxi_rlm_g1250,synth_cells,40094
 shanxi_rlm_g1250,timed_endpoints,41047
-shanxi_rlm_g1250,wire_length_um,372766
+shanxi_rlm_g1250,wire_length_um,369801
