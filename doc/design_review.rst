@@ -164,7 +164,7 @@ The peak list of local maxima changes the peak unit and the register block of th
 Review of the 1.25 GHz grade
 ============================
 
-The 1.25 GHz grade is a new layout of the 1.1 function with ``core_clk`` at 800 ps, so its plan went through the same review. The review found one serious and three medium faults, and each was folded into the plan. It also found that the plan had judged the SYSREF and DPD port paths by their slack at FF. The plan now judges them at SS after placement, like every other path (specification, section "Timing at 800 ps"). The runs named in the last column are those of the grade's sign-off configuration and of the project's checks on the grade's layout. The first layout pass of the grade is recorded in ``runs/grade_1250_first_pass.rst``.
+The 1.25 GHz grade is a new layout of the 1.1 function with ``core_clk`` at 800 ps, so its plan went through the same review. The review found one serious and three medium faults, and each was folded into the plan. It also found that the plan had judged the SYSREF and DPD port paths by their slack at FF. The plan now judges them at SS after placement, like every other path (specification, section "Timing at 800 ps"). The runs named in the last column are those of the grade's sign-off configuration and of the project's checks on the grade's layout, and each passed in the release 1.2 run of commit 914ac54 (``runs/release_1_2.rst``). The first layout pass of the grade is recorded in ``runs/grade_1250_first_pass.rst`` and its closure in ``runs/grade_1250_closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ The 1.25 GHz grade is a new layout of the 1.1 function with ``core_clk`` at 800 
      - At 1.25 GHz the block draws 17.6% more current, so 1.1's grid would give about 3.0% on VSS. The top's own drop to the M9 pins grows with the same current, while the integration notes leave the top only 0.44% on VSS. A grade signed off at 2.9% would leave the cells about 3.4% below the supply.
      - medium
      - The limit stays 3% per rail, with the memories at 4.71 and 2.36 mW. The grade's grid is designed to no more than 1.1's drop (2.56% on VSS, 1.90% on VDD), and the integration notes give the grade's supply current so that the top can check its share.
-     - Sign-off IR drop on the grade's layout, against the 3% limit and against 1.1's drop (``runs/grade_1250_first_pass.rst``). The first pass, on 1.1's grid, read 2.96% on VSS and 2.22% on VDD, within 3% but above 1.1's drop, so the grid change is still open
+     - Sign-off IR drop on the grade's layout, against the 3% limit and against 1.1's drop. The first pass, on 1.1's grid, read 2.96% on VSS and 2.22% on VDD (``runs/grade_1250_first_pass.rst``). The grade's grid of release 1.2 read 1.48% on VSS and 1.15% on VDD (``runs/release_1_2.rst``), and ``make drop-estimate`` with the memories at 4.71 and 2.36 mW read 0.97% and 1.12% on the same grid (``runs/grade_1250_closure.rst``)
    * - G4
      - Both grades read ID 0x524C4D02, but RBD counts cycles of different length. With D = 8,000 ps the 1.0625 GHz rule gives 26, below the grade's window of 27.06 to 33.74, and a rule for 800 ps gives 31, above the 1.0625 GHz bound of 28.68. Firmware cannot tell which rule applies.
      - medium

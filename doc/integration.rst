@@ -2,7 +2,7 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.1, the layout of commit 97bdffc, whose run is recorded in ``runs/eco_local_peaks.rst``. It was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure below comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.2. It holds release 1.1, the layout of commit 97bdffc at 1,062.5 MHz, whose run is recorded in ``runs/eco_local_peaks.rst``, and the 1.25 GHz grade of the same function for the same slot (section `Release 1.2: the 1.25 GHz grade`_). Release 1.1 was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure outside the grade's section comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
 
 Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification"), and the method of the ECO is in its section "Release 1.1 on the released layout".
 
@@ -31,16 +31,47 @@ The repository's sources are still those of release 1.0, and the change is kept 
 - ``make signoff`` does both, and runs the sign-off and the project checks on each layout. The checks of 1.1 leave their results in ``build/eco/checks``.
 
 
-The 1.25 GHz grade
-==================
+Release 1.2: the 1.25 GHz grade
+===============================
 
-A second grade of the 1.1 function, with ``core_clk`` at 1.25 GHz (800 ps), is in development for release 1.2 and is not released. Its first full pass is recorded in ``runs/grade_1250_first_pass.rst``, and these notes say what the top will see from it. Its views are built (``make g1250-views``, into ``build/g1250/views``) but are not for integration until the grade closes.
+Release 1.2 adds a second grade of the 1.1 function, with ``core_clk`` at 1.25 GHz (800 ps), beside 1.1 at 1,062.5 MHz, which stays as released (commit 97bdffc). The grade is a layout of its own for the same slot, signed off at commit 914ac54 (``runs/release_1_2.rst``). The top takes one grade or the other, and the rest of these notes apply to both unless this section says otherwise. The grade's figures below come from that run's sign-off and project checks.
 
-- The ports, pins, pin order and outline are those of 1.1. The grade's sign-off holds them to the 1.1 layout with its frozen table, and the first pass found no change. The supply pins are those of 1.1 in the first pass, and a stronger grid may change them before release.
+- Ports, pins, pin order and outline are those of 1.1. The grade's sign-off holds them to the 1.1 layout with its frozen table, which passed. The supply pins did not move either: the M9 straps, their width, pitch and length are those of 1.1, and the grade's abstract LEF is the same file as 1.1's (sha256 ac12e94788d0… in both manifests). The grade's grid is stronger below M9, with M8 straps every 7.2 µm instead of 21.6 µm and closer M5 straps over the regfiles, which the top does not see.
 - ``core_clk`` runs at 1,250 MHz, and the lane and fabric clocks are unchanged. The lane clocks and ``core_clk`` must still come from one reference, now in the ratio 4,608 words to 15,625 core cycles.
-- The ID reads 0x524C4D12, and firmware must choose RBD by the grade's rule, floor(D / 800 ps) + 21, which it picks by the ID (interface specification, section "SYSREF and release").
+- The ID reads 0x524C4D12, and firmware must choose RBD by the grade's rule, floor(D / 800 ps) + 21, which it picks by ID[7:4] (interface specification, section "SYSREF and release"). 1.1 reads 0x524C4D02 and keeps the rule floor(D / 941 ps) + 18.
 - Reads are 3 or 4 core edges apart, so ``dpd_valid`` has one or two idle cycles between beat pairs, where 1.1 has none or one. The latency is 3 and 4 core edges as before, 2.4 and 3.2 ns.
-- The workload drew 133.6 mW at SS in the first pass against 114.7 mW in 1.1, about 212 mA from each rail at 0.63 V against 182 mA. The static drop with every memory active was 2.96% on VSS and 2.22% on VDD, above the 2.56% and 1.90% of 1.1, which would leave the top only 0.04% on VSS. The grid will be strengthened to 1.1's drop before the grade is released, so that the top keeps the budget it has for 1.1. These figures rest on the memories' typical views and are estimates.
+- The workload drew 133.2 mW at SS against 114.7 mW in 1.1, about 211 mA from each rail at 0.63 V against 182 mA. The static drop with every memory active was 1.48% on VSS and 1.15% on VDD, below 1.1's 2.56% and 1.90%, so the top keeps at least the budget that it has for 1.1 on top of the block. The top's own drop to the M9 pins grows with the grade's current. These figures rest on the memories' typical views and are estimates.
+
+Clock insertion of the grade, read from its Liberty views as for 1.1 (nominal delays at an input transition of 20 ps):
+
+=============  ==================  ==================
+Clock          SS (ps)             FF (ps)
+=============  ==================  ==================
+``lane_clk0``  109.3 to 121.6      64.1 to 71.8
+``lane_clk1``  108.3 to 120.8      63.0 to 70.2
+``lane_clk2``  116.5 to 130.2      68.8 to 77.4
+``lane_clk3``  110.3 to 122.7      63.8 to 71.2
+``core_clk``   206.9 to 272.8      117.0 to 162.8
+``hclk``       69.1 to 75.3        40.7 to 44.1
+=============  ==================  ==================
+
+The clock check of the grade's layout, with the driver at the pin and the derates, read a latest ``core_clk`` arrival of 310.0 ps at SS and 177.0 ps at FF, within the 350 ps target, and a spread of 61.4 ps at SS. The 131 port registers of ``core_clk`` lie within 9.9 ps of their mean at SS and 6.1 ps at FF (limit 30) by the project's check. The sign-off reads 24.1 ps at SS, with ``u_link.u_release.sysref_q`` the earliest, against its limit of 40 ps; the difference between the two readings was not traced, and the sign-off's port slacks include that register's own arrival. The grade's tree hangs the six regfiles' clock pins on the correlator gate's root net, where 1.1 hangs them one level above the leaves, because the wire from a deeper tap made them late in the grade's placement.
+
+The grade's port budgets in picoseconds are those of 1.1. They count from these reference registers, which the grade's hand-off constraints name:
+
+=======================================  ==============  ================  =====================================
+Ports                                    Clock           Budget            Reference arrival, SS / FF (ps)
+=======================================  ==============  ================  =====================================
+``lane_dataN``                           ``lane_clkN``   input 1,100 ps    131.1 to 144.1 / 70.3 to 78.2
+``sysref``                               ``core_clk``    input 425 ps      266.7 / 145.3
+``dpd_*``                                ``core_clk``    output 375 ps     266.7 / 145.3
+AHB inputs                               ``hclk``        input 1,250 ps    81.4 / 43.6
+AHB outputs and ``irq``                  ``hclk``        output 1,250 ps   81.4 / 43.6
+=======================================  ==============  ================  =====================================
+
+Each grade's hand-off constraints name reference registers of its own netlist: 1.1's (``build/eco/views``, from ``make eco-views``) go with 1.1's netlist, SPEF and Liberty views, and the grade's (``build/g1250/views``, from ``make g1250-views``) with the grade's. The grade's functional constraints set ``core_clk`` to 800 ps; its shift constraints are those of 1.1. Neither set may be read against the other grade's netlist, where some of the named registers do not exist and the arrivals differ.
+
+In shift mode the grade's closest margins at FF are hold 5.5 ps and removal 19.6 ps at sign-off (1.1: 4.4 and 2.7 ps).
 
 
 Outline and layers

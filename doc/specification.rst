@@ -6,7 +6,7 @@ Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital fr
 
 The block is hardened as one flat level, ``shanxi_rlm``, in ASAP7 at SS, 0.63 V and 100 C. At about 48,000 instances one level lays out quickly and signs off within the machine's memory, so a partition would add abstracts and shared budgets for no gain.
 
-The block comes in two grades of ``core_clk``, with the same lane and fabric clocks. The 1.0625 GHz grade (941 ps) is the released layout of release 1.1. The 1.25 GHz grade (800 ps) is a new layout of the 1.1 function for the same slot, and both grades will ship together as release 1.2. Figures that differ between the grades are given for each where they are derived, and section `The 1.25 GHz grade`_ describes how the faster grade is built.
+The block comes in two grades of ``core_clk``, with the same lane and fabric clocks. The 1.0625 GHz grade (941 ps) is the released layout of release 1.1. The 1.25 GHz grade (800 ps) is a new layout of the 1.1 function for the same slot, and both grades ship together as release 1.2 (commit 914ac54, run record ``runs/release_1_2.rst``). Figures that differ between the grades are given for each where they are derived, and section `The 1.25 GHz grade`_ describes how the faster grade is built.
 
 What is seen at the ports and registers is given in the interface specification (document "Shanxi-RLM interface"). This document gives the structure, the derivations behind the main sizes and margins, the clocking and the floorplan.
 
@@ -421,6 +421,8 @@ We close timing in this order and judge each step at placement:
 
 The first full pass of the grade (commit 5d9b1e5, run record ``runs/grade_1250_first_pass.rst``) took step 1 alone. Synthesized for 800 ps, the worst paths came out about 100 ps shorter than the −55 ps estimate above assumed, and the sign-off read +45.5 ps of setup at SS in a lag lane, with the ten worst endpoints in the lag lanes and the power unit between +45.0 and +52.8 ps. Steps 2 and 3 are therefore not needed for setup. The misses of that pass are two SE pins over the slew limit and the supply drop above the grade's aim, and the closure plan is in the run record.
 
+Release 1.2 (commit 914ac54, run record ``runs/release_1_2.rst``) closed the grade with step 1 alone, no SLVT cell (74.4% RVT, 25.6% LVT) and no RTL stage. Repair aims at 25 ps of setup slack in the grade (section `Layout of the 1.25 GHz grade`_), and the sign-off read +57.5 ps of setup at SS in the power unit, the lag lanes following from +59.1 ps, and hold at FF of +4.9 ps in the functional mode and +5.5 ps in shift.
+
 
 Resets
 ======
@@ -640,6 +642,13 @@ Drop at 1.25 GHz
 The layouts of releases 1.0 and 1.1 have the same static drop, 2.56% on VSS and 1.90% on VDD (estimates, see `Measured figures`_). The same grid with 17.6% more current would give about 3.0% on VSS and 2.24% on VDD. The limit stays 3% per rail, but the drops of the block and of the chip's grid add. The integration notes (document "Shanxi-RLM integration notes") leave the top 0.44% on VSS above the block's 2.56%, and the top's own drop to the M9 pins also grows with the block's current.
 
 We therefore design the grid of the 1.25 GHz grade to no more than the drop of 1.1, which is 2.56% on VSS and 1.90% on VDD. The block then keeps its share, and the top checks its own share against the grade's supply current, which the integration notes give. The straps on M8 and M9, and those on M5 to M7 below them, may change for this. Signals stay on M1 to M7.
+
+The first pass on 1.1's grid read 2.96% on VSS and 2.22% on VDD, with the peak at the regfiles in the east columns (18.7 mV at ``g_file[3]``) and the correlator's cells around them at 10 to 15 mV. The sign-off's power table gives each regfile 6.16 mW from its typical view, 2.6 times the 2.36 mW above. The grade's grid therefore changes two things below the M9 straps, which stay the supply pins of 1.1:
+
+* M8 straps every 7.2 µm instead of 21.6 µm, 1.6 µm wide. M8 carries no signal, so this costs no routing, and it shortens the M8 run from an M9 strap to the M7 straps across the whole block.
+* The regfiles' own M5 strap pairs every 1.35 µm instead of 2.7 µm, which doubles the vias onto their M4 supply bars and halves the M5 run to the next M6 strap.
+
+The drop estimate of the flow (``make drop-estimate``, a design aid, run record ``runs/grade_1250_closure.rst``) on the first pass's layout put the M8 step alone at 1.87% and 1.88%, the regfile step alone at 2.55% and 1.71%, and both at 1.33% and 1.26% on the sign-off's power table, and at 0.97% and 1.12% with the memories at 4.71 and 2.36 mW. The sign-off of release 1.2 read 1.48% on VSS (at ``g_file[3]``) and 1.15% on VDD (estimates, as the memories' power rests on their typical views).
 
 
 Memories
