@@ -1,36 +1,42 @@
 # Shanxi-RLM
 
-Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. It takes forward and reverse coupler samples from four JESD204C lanes, releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, captures up to 4,096 samples per stream into eight SRAMs, and correlates reverse against forward samples over 512 lags with 48-bit accumulators in six register files. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite, either the four largest lag magnitudes or, since release 1.1, the four largest local maxima. The block is one flat level, `shanxi_rlm`, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C. A second grade of the same function at 800 ps (1.25 GHz) is in development for release 1.2.
+Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. It takes forward and reverse coupler samples from four JESD204C lanes, releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, captures up to 4,096 samples per stream into eight SRAMs, and correlates reverse against forward samples over 512 lags with 48-bit accumulators in six register files. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite, either the four largest lag magnitudes or, since release 1.1, the four largest local maxima. The block is one flat level, `shanxi_rlm`, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, and since release 1.2 also in a grade at 800 ps (1.25 GHz) for the same slot.
 
-![Routed layout with the cells of the 1.1 ECO in red](runs/eco_local_peaks.png)
+![Routed layout of the 1.25 GHz grade](runs/release_1_2.png)
 
-The current release is **1.1, signed off at commit 97bdffc**. It was made as a functional ECO on the released 1.0 layout. One clean `make signoff` of that commit rebuilt release 1.0 and gave SIGNOFF PASS for it, built the ECO on the 1.0 database and gave SIGNOFF PASS for it with its own configuration (frozen table and goals included), and every project check passed on both layouts. The release bar passed on the ECO configuration (`runs/eco_local_peaks.rst`). The 1.1 hand-off views come from that run. Figures through the memories rest on their typical-only timing and power views and are estimates.
+The current release is **1.2, signed off at commit 914ac54** (`runs/release_1_2.rst`). It holds two grades of the 1.1 function:
 
-Firmware sees two new registers, PEAK_MODE (0x02C) and PEAK_STATUS (0x04C), and the ID 0x524C4D02. With PEAK_MODE.LOCAL = 1 only local maxima of the lag magnitude enter the peak list. With LOCAL = 0, its reset value, every register that 1.0 defines reads as in 1.0 apart from ID (`doc/interface.rst`). Ports, pins, outline and abstract are unchanged.
+- **1.1 at 1.0625 GHz**, the layout of release 1.1 (commit 97bdffc, `runs/eco_local_peaks.rst`), a functional ECO on the released 1.0 layout. Release 1.2 rebuilt it with its released final DEF (sha256 be0b5959254a…) and signed it off again.
+- **The 1.25 GHz grade**, a new layout of the same function with `core_clk` at 800 ps, pin-compatible with 1.1. It reads ID 0x524C4D12, and firmware picks its RBD rule by the ID (`doc/interface.rst`).
+
+One clean `make signoff` of commit 914ac54, from a fresh clone with an empty build folder, rebuilt release 1.0 (final DEF sha256 6b2ac8198a1a…) and 1.1 on it, built the grade, and gave SIGNOFF PASS for `shanxi_rlm`, `shanxi_rlm_eco` and `shanxi_rlm_g1250`, with every project check passing on all three layouts and `make signoff` exiting 0. The release bar then passed on the grade's configuration. The hand-off views of each grade come from that run (`doc/integration.rst`). Figures through the memories rest on their typical-only timing and power views and are estimates.
+
+Firmware of 1.1 sees two registers that 1.0 lacks, PEAK_MODE (0x02C) and PEAK_STATUS (0x04C), and the ID 0x524C4D02. With PEAK_MODE.LOCAL = 1 only local maxima of the lag magnitude enter the peak list. With LOCAL = 0, its reset value, every register that 1.0 defines reads as in 1.0 apart from ID (`doc/interface.rst`). Ports, pins, outline and abstract are those of 1.0 in both grades.
 
 ## The 1.25 GHz grade
 
-The grade is a new layout of the 1.1 function with `core_clk` at 800 ps, for the same slot. It builds from the patched 1.1 sources with one grade setting (`grade/`, the define `RLM_GRADE_1250`), which sets the read pacer's ratio (4,608 to 15,625) and the ID (0x524C4D12) in the RTL, the reference model and the testbench alike. Without the define the setting gives the 1.1 values, and `make signoff` rebuilt releases 1.0 and 1.1 with their released final DEFs. The grade has its own constraints (`constraints/g1250/`), flow settings (`flow/settings_g1250.tcl`), build folder (`build/g1250/`) and sign-off configuration (`signoff/shanxi_rlm_g1250.toml`), whose frozen table holds ports, pins, pin order and outline to the 1.1 layout.
+The grade builds from the patched 1.1 sources with one grade setting (`grade/`, the define `RLM_GRADE_1250`), which sets the read pacer's ratio (4,608 to 15,625) and the ID in the RTL, the reference model and the testbench alike. Without the define the setting gives the 1.1 values. The grade has its own constraints (`constraints/g1250/`), build folder (`build/g1250/`), sign-off configuration (`signoff/shanxi_rlm_g1250.toml`, whose frozen table holds ports, pins, pin order and outline to the 1.1 layout) and flow settings (`flow/settings_g1250.tcl`). Those settings differ from the release flow in five places, each off or at its release value for 1.0 and 1.1 (`doc/specification.rst`, layout of the 1.25 GHz grade): a stronger grid below the unchanged M9 supply pins, a `scan_en` tree of buffers that the flow builds itself and keeps from repair, Gray bus nets kept from buffering, memory clock branches moved to their tap by their placed arrival, and setup repair aimed at 25 ps.
 
-The grade has reached its **first full pass, at commit 5d9b1e5** (`runs/grade_1250_first_pass.rst`). Release 1.1 stays the current release. The grade's sign-off ended **SIGNOFF OPEN** on the two slew items in `signoff/pending`, and every other check of the command passed, the frozen table included. All twelve bench runs pass at both grades.
+Its first pass (commit 5d9b1e5, `runs/grade_1250_first_pass.rst`) ended SIGNOFF OPEN on two SE slews, with the shift false-path proof failing and the drop above its aim. The closure steps and the runs that chose them, failed ones included, are in `runs/grade_1250_closure.rst`. Figures of release 1.2 below are from the run of commit 914ac54:
 
-| target at 800 ps | limit | first pass | source |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 800 ps | setup +45.5 ps in a lag lane | sign-off slack |
-| hold at FF, functional / shift | 0 ps | +4.8 / +3.5 ps | sign-off slack |
-| slew at SS | 320 ps | 324.1 ps at two SE pins (open, pending) | sign-off electrical |
-| core insertion and skew at SS | 350 ps, 80 ps | 319.8 ps, 65.8 ps | `make check-clock-targets` |
-| shift false paths proved by structure | every named pin | fails: inverters in the `scan_en` tree (open) | `make check-shift-false-paths` |
-| static IR drop, VSS / VDD | 3%, and the grade's own aim of 1.1's 2.56% / 1.90% | 2.96% / 2.22% (meets 3%, misses the aim) | sign-off ir |
-| SLVT share | 25% | 0% | `make check-vt-share` |
-| snapshot, release latency | 530,000 cycles, 5 cycles | 528,312 cycles, 4 cycles | bench |
-| power on the workload (SS) | none | 133.6 mW (estimate; 1.1: 114.7 mW) | sign-off power |
+| target at 800 ps | limit | first pass (5d9b1e5) | release 1.2 | source |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, 30 ps uncertainty | 800 ps | setup +45.5 ps in a lag lane | +57.5 ps in the power unit (lag lanes from +59.1 ps) | sign-off slack |
+| hold at FF, functional / shift | 0 ps, 10 ps uncertainty | +4.8 / +3.5 ps | +4.9 / +5.5 ps | sign-off slack |
+| slew at SS | 320 ps | 324.1 ps at two SE pins | met | sign-off electrical |
+| core insertion and skew at SS | 350 ps, 80 ps | 319.8 ps, 65.8 ps | 310.0 ps, 61.4 ps | `make check-clock-targets` |
+| core_clk port registers from their mean (SS / FF) | 30 ps | 4.1 / 3.7 ps | 9.9 / 6.1 ps (the sign-off reads 24.1 ps at SS against its 40 ps) | `make check-clock-targets` |
+| shift false paths proved by structure | every named pin | failed: inverters in the `scan_en` tree | all 392 pins, through five buffers | `make check-shift-false-paths` |
+| Gray buses: spread, delay, buffers | 200 ps, 850 ps, none | passed | spread 68 to 92 ps, delay at most 425 ps, no buffers | `make check-gray-buses` |
+| static IR drop, VSS / VDD | 3%, and the grade's aim of 1.1's 2.56% / 1.90% | 2.96% / 2.22% | 1.48% / 1.15% (estimate) | sign-off ir |
+| SLVT share | 25% | 0% | 0% (74.4% RVT, 25.6% LVT) | `make check-vt-share` |
+| snapshot, release latency | 530,000 cycles, 5 cycles | 528,312 cycles, 4 cycles | 528,312 cycles, 4 cycles | bench |
+| cell area, utilization | none | 6,762 µm², 56.5% | 6,741 µm², 56.5% | sign-off placement |
+| power on the workload (SS) | none | 133.6 mW (estimate; 1.1: 114.7 mW) | 133.2 mW (estimate) | sign-off power |
 
-Every other project check passed on the grade's layout. The closure plan in the run record needs no SLVT cells and no RTL stage: the `scan_en` tree is to stay buffers only, and the grid is to be strengthened to 1.1's drop.
+## Targets and results at 1.0625 GHz (release 1.1)
 
-## Targets and results
-
-All figures are from the release 1.1 run of commit 97bdffc (`runs/eco_local_peaks.rst`): the ECO sign-off's report for the first rows, the project's checks on the ECO layout for the rest. Where release 1.0 (commit 4a4ec42, `runs/release_1_0.rst`) differs, its figure follows in parentheses.
+All figures are from the release 1.1 run of commit 97bdffc (`runs/eco_local_peaks.rst`): the ECO sign-off's report for the first rows, the project's checks on the ECO layout for the rest. Where release 1.0 (commit 4a4ec42, `runs/release_1_0.rst`) differs, its figure follows in parentheses. The release 1.2 run of commit 914ac54 rebuilt both layouts with their released final DEFs and passed the sign-off and every project check on each again, with the same recorded figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -69,12 +75,15 @@ Closed:
 - Scan (16 chains, per domain), planned clock trees with memory branches, routing, ECO, fill and GDS.
 - The hand-off views from the signed-off run (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode, and a manifest of their checksums with the commit and the layout they come from), read back against the layout by `make check-views`.
 - Release 1.1 as a functional ECO on the 1.0 database (`eco/`, `flow/eco_local_peaks_*`): the patch of RTL, model and testbench, synthesis of the patched copy with the 1.0 script, the changed cones copied in with 1.0 logic reused where proved equal, new cells placed among the locked 1.0 cells, new flops in the core chains (an even number each) on leaf buffers of their own, incremental routing and repair, fill, GDS, the equivalence proof of the routed netlist against the patched RTL, and the 1.1 views (`make eco-views`). Its sign-off configuration `signoff/shanxi_rlm_eco.toml` has the same locked limits, a frozen table generated from the removed cells (`make eco-frozen`) and goals on the change's size (`doc/specification.rst`, release 1.1).
-- The 1.25 GHz grade up to its first full pass: the grade setting as a patch on the 1.1 sources, the grade's design file, constraints, settings and sign-off configuration, the testbench at both grades (RBD by the rule that the ID names, the reset sweep and other time spans derived from the clock periods, the pacer checked against the driven clocks, the fast-lane drop checked against the lane's margin), the four-state and random-start runs at the design file's period, the specification, interface and design review of the grade, and its first pass with sign-off and every project check (`runs/grade_1250_first_pass.rst`).
-- Whole sign-off of both configurations in both modes, the release bar of each release, and the project's checks on both layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`).
+- The 1.25 GHz grade, released in 1.2: the grade setting as a patch on the 1.1 sources, the grade's design file, constraints, settings and sign-off configuration, the testbench at both grades (RBD by the rule that the ID names, the reset sweep and other time spans derived from the clock periods, the pacer checked against the driven clocks, the fast-lane drop checked against the lane's margin), the four-state and random-start runs at the design file's period, the specification, interface and design review of the grade, its first pass (`runs/grade_1250_first_pass.rst`), its closure (`runs/grade_1250_closure.rst`: the `scan_en` tree of buffers that the flow builds and keeps from repair, the grid below the unchanged supply pins, the Gray bus nets kept from buffering, the memory branches moved to their tap by their placed arrival, setup repair aimed at 25 ps), its release run with views (`runs/release_1_2.rst`) and `make drop-estimate`, a design aid for the grid.
+- Whole sign-off of all three configurations in both modes, the release bar of each release, and the project's checks on all three layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`), and in the release 1.2 run each failed as it must on the 1.0 layout and on the grade's layout and views (`make g1250-checks-bad`).
 
 Open and known weaknesses:
 
-- The 1.25 GHz grade is open. Two SE pins miss the slew limit by 4.1 ps (the two rows of `signoff/pending`), and the shift false-path proof fails on that layout, both because timing repair rebuilt the `scan_en` tree with inverters. The drop meets 3% but not the grade's aim of 1.1's drop. `make signoff` therefore ends with an error from the grade's project checks while releases 1.0 and 1.1 pass. The closure plan is in the run record.
+- Nothing is pending: `signoff/pending` is gone, since nothing failed under its two rows once the grade's `scan_en` tree was built of buffers.
+- Both modes hold `scan_en` by case analysis, so the flow's timer sees no slew on its tree. The grade's flow builds that tree itself and reads its slews with `scan_en` freed. Releases 1.0 and 1.1 keep the tree that placement and repair built, which sign-off passed (worst SE slew 314.7 ps in 1.1 against 320) and the structural proof accepted; the flow does not read its slews.
+- The grade's Gray bus nets and memory branches are kept by settings that are off for 1.0 and 1.1, whose layouts passed without them.
+- In the grade, the sign-off reads the `core_clk` port registers within 24.1 ps of their mean at SS (limit 40 ps), at `u_link.u_release.sysref_q`, where the project's clock check reads 9.9 ps against the specification's 30 ps; the first pass read 3.2 and 4.1 ps. The difference between the two readings was not traced.
 - A lane clock that stops for about a multiple of 32 words, give or take two, keeps the lane in multiblock lock with a shifted block count, and a release before its second missed pilot streams wrong data with `dpd_valid` high (`doc/specification.rst`, elastic buffer). The testbench's stopped-clock case fails this way at 800 ps with seeds 3, 4, 9, 14 and 16, which are not among its runs.
 - The testbench measures lane skew at each block's last word, so a late lane at bit offset 0 stands a word further behind than the specification's four words of skew. The RBD sweep of the latency run then passes from RBD 25 to 28 at 941 ps and 29 to 33 at 800 ps at every seed, and the rules' 26 and 31 lie inside, with less margin below than the specification's figures.
 
@@ -104,7 +113,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0, the same checks of release 1.1 on the patched copy of the sources (`make ci-eco-signoff`), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. The same source checks run for the 1.25 GHz grade on its copy of the sources (`make ci-g1250-signoff`). A dry run of `.ci/run` from a clean clone of commit 0d2a71f with an empty HOME took 15.2 minutes on this machine, with the mutant runs on twelve jobs, and ended with 7 passed, 0 failed. Later commits change only the README and the specification. What CI leaves to `make signoff` is the layout from detailed placement on, the sign-off checks that need a layout, the project checks and the views, for all three configurations.
 
-`make signoff` rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). It then builds release 1.1 on that layout (`make eco-layout`: patched sources in `build/eco/src`, synthesis, the ECO stages and GDS in `build/eco/flow`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the whole sign-off of `signoff/shanxi_rlm_eco.toml` with `--record`, and runs every project check on the ECO layout (`make eco-checks`). `make eco-paths` and `make eco-picture` give the run record's paths through the change and its picture. Last it builds the 1.25 GHz grade (`make g1250-signoff`: the grade's sources in `build/g1250/src`, synthesis at 800 ps and the release flow in `build/g1250`, its views, the sign-off of `signoff/shanxi_rlm_g1250.toml` with `--record` and every project check on its layout). `make checks-bad` runs every check on its damaged case. The release bar is `signoff run signoff/shanxi_rlm_eco.toml --release` for 1.1 (and `signoff/shanxi_rlm.toml` for 1.0) on the same build. `build/` may be a link to a cache folder.
+`make signoff` rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). It then builds release 1.1 on that layout (`make eco-layout`: patched sources in `build/eco/src`, synthesis, the ECO stages and GDS in `build/eco/flow`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the whole sign-off of `signoff/shanxi_rlm_eco.toml` with `--record`, and runs every project check on the ECO layout (`make eco-checks`). `make eco-paths` and `make eco-picture` give the run record's paths through the change and its picture. Last it builds the 1.25 GHz grade (`make g1250-signoff`: the grade's sources in `build/g1250/src`, synthesis at 800 ps and the flow with the grade's settings in `build/g1250`, its views in `build/g1250/views`, the sign-off of `signoff/shanxi_rlm_g1250.toml` with `--record` and every project check on its layout). `make checks-bad` runs every check on its damaged case, and `make g1250-checks-bad` does so on the grade's layout and views. The release bar is `signoff run signoff/shanxi_rlm_g1250.toml --release` for the grade and `signoff/shanxi_rlm_eco.toml` for 1.1 (and `signoff/shanxi_rlm.toml` for 1.0) on the same build. `make drop-estimate DROP_POWER=...` estimates the drop of a routed database with a sign-off power table, as a design aid for the grid. `build/` may be a link to a cache folder.
 
 Release 1.0 is still built from the repository as it stands: its sources are the committed ones, and `make views` gives the 1.0 views in `build/views/`.
 
@@ -119,11 +128,11 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface; the grade's in `constraints/g1250/` |
-| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock trees, routing, timing ECO, finish, views, the stages of the 1.1 ECO (`eco_local_peaks_*`) and the settings of the 1.25 GHz grade (`settings_g1250.tcl`) |
+| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, the `scan_en` tree, placement, clock trees, routing, timing ECO, finish, views, the drop estimate, the stages of the 1.1 ECO (`eco_local_peaks_*`) and the settings of the 1.25 GHz grade (`settings_g1250.tcl`) |
 | `scripts/` | the project's own checks of targets that the sign-off command does not measure |
 | `eco/` | release 1.1: the patch of RTL, model and testbench, and the make rules of the ECO |
 | `grade/` | the grade setting (a patch on the 1.1 sources), the make rules of the 1.25 GHz grade and its design-file writer |
-| `signoff/` | sign-off configurations of 1.0, of the 1.1 ECO (with its generated frozen table) and of the 1.25 GHz grade, the locked limits, and the open items in `signoff/pending` |
+| `signoff/` | sign-off configurations of 1.0, of the 1.1 ECO (with its generated frozen table) and of the 1.25 GHz grade, and the locked limits; open items would stand in `signoff/pending`, which has none |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, records, layout picture, recorded figures (`signoff.csv`) and worst-path tables |
 | `tests/cases/` | inputs the project writes for its own checks, among them the damaged cases that each check must fail on |
