@@ -111,7 +111,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0, the same checks of release 1.1 on the patched copy of the sources (`make ci-eco-signoff`), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. The same source checks run for the 1.25 GHz grade on its copy of the sources (`make ci-g1250-signoff`). A dry run of `.ci/run` from a clean clone of commit 0d2a71f with an empty HOME took 15.2 minutes on this machine, with the mutant runs on twelve jobs, and ended with 7 passed, 0 failed. Later commits change only the README and the specification. What CI leaves to `make signoff` is the layout from detailed placement on, the sign-off checks that need a layout, the project checks and the views, for all three configurations.
+It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0, the same checks of release 1.1 on the patched copy of the sources (`make ci-eco-signoff`), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. The same source checks run for the 1.25 GHz grade on its copy of the sources (`make ci-g1250-signoff`). A dry run of `.ci/run` from a clean clone of commit 54c7e6e with an empty HOME took 16 minutes on this machine, with the mutant runs on twelve jobs, and ended with 7 passed, 0 failed. Later commits change only the records, the documents and the README. What CI leaves to `make signoff` is the layout from detailed placement on, the sign-off checks that need a layout, the project checks and the views, for all three configurations.
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). It then builds release 1.1 on that layout (`make eco-layout`: patched sources in `build/eco/src`, synthesis, the ECO stages and GDS in `build/eco/flow`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the whole sign-off of `signoff/shanxi_rlm_eco.toml` with `--record`, and runs every project check on the ECO layout (`make eco-checks`). `make eco-paths` and `make eco-picture` give the run record's paths through the change and its picture. Last it builds the 1.25 GHz grade (`make g1250-signoff`: the grade's sources in `build/g1250/src`, synthesis at 800 ps and the flow with the grade's settings in `build/g1250`, its views in `build/g1250/views`, the sign-off of `signoff/shanxi_rlm_g1250.toml` with `--record` and every project check on its layout). `make checks-bad` runs every check on its damaged case, and `make g1250-checks-bad` does so on the grade's layout and views. The release bar is `signoff run signoff/shanxi_rlm_g1250.toml --release` for the grade and `signoff/shanxi_rlm_eco.toml` for 1.1 (and `signoff/shanxi_rlm.toml` for 1.0) on the same build. `make drop-estimate DROP_POWER=...` estimates the drop of a routed database with a sign-off power table, as a design aid for the grid. `build/` may be a link to a cache folder.
 
