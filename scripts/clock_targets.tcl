@@ -40,8 +40,12 @@ set_propagated_clock [all_clocks]
 # SINKS
 # Register clock pins and every memory clock pin, which includes the regfiles' write clocks.
 set sinks {}
+set flops {}
 foreach pin [all_registers -clock_pins] {
-    foreach clock [get_property $pin clocks] { dict lappend sinks [get_name $clock] $pin }
+    foreach clock [get_property $pin clocks] {
+        dict lappend sinks [get_name $clock] $pin
+        if {[get_property [$pin instance] ref_name] ni $memory_masters} { dict lappend flops [get_name $clock] $pin }
+    }
 }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -97,8 +101,10 @@ foreach clock $::env(CHECK_CLOCKS) {
 
 # PORT REGISTERS
 # The register behind sysref and those in front of the dpd outputs, found through any port buffers and
-# inverters. Each must lie within 30 ps of the mean arrival of all 131, because the port budgets count from
-# that mean.
+# inverters. The port budgets count from a register at the mean arrival of every core_clk flop, so each
+# port register must lie within 30 ps of that mean. The port registers' own mean would hide a shift common
+# to all of them. Arrivals are midway between early and late, as for that register, so the derates cancel,
+# and the memories are left out of the mean.
 proc next_register {net direction} {
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set found ""
@@ -114,6 +120,10 @@ proc next_register {net direction} {
         }
     }
     return ""
+}
+
+proc middle_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
 }
 
 set port_limit 30.0
@@ -132,28 +142,27 @@ foreach bterm [$block getBTerms] {
 }
 if {[dict size $registers] != 131} { fail "found [dict size $registers] core_clk port registers, expected 131" }
 if {[dict exists $sinks core_clk] && ![on_port_net core_clk [dict get $sinks core_clk]] && [dict size $registers] > 0} {
-    set arrivals {}
-    dict for {name register} $registers {
-        dict set arrivals $name [late_arrival [get_pins "$name/CLK"]]
-    }
-    set values [dict values $arrivals]
+    set core_flops [dict get $flops core_clk]
+    set values [lmap pin $core_flops { middle_arrival $pin }]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set worst ""
     set deviation 0.0
-    dict for {name arrival} $arrivals {
-        if {abs($arrival - $mean) >= $deviation} {
-            set deviation [expr {abs($arrival - $mean)}]
-            set worst $name
+    dict for {name register} $registers {
+        set offset [expr {[middle_arrival [get_pins "$name/CLK"]] - $mean}]
+        if {abs($offset) >= abs($deviation)} {
+            set deviation $offset
+            set worst [string map {\\ {}} $name]
         }
     }
     set result ok
-    if {$deviation > $port_limit} {
-        set result [format "%.0f ps from the mean" $deviation]
-        fail "core_clk port register [string map {\\ {}} $worst] at $corner: $result"
+    if {abs($deviation) > $port_limit} {
+        set result [format "%+.1f ps from the mean" $deviation]
+        fail "core_clk port register $worst at $corner: $result"
     }
-    say [format "\n%-24s %-6s %9s %8s %13s  %s" "port registers" corner registers mean_ps deviation_ps result]
-    say [format "%-24s %-6s %9d %8.1f %13.1f  %s" core_clk $corner [dict size $registers] $mean $deviation $result]
+    say [format "\n%-10s %-6s %9s %6s %8s %13s  %-40s %s" "port regs" corner registers flops mean_ps deviation_ps worst result]
+    say [format "%-10s %-6s %9d %6d %8.1f %+13.1f  %-40s %s" core_clk $corner [dict size $registers] [llength $core_flops] \
+        $mean $deviation $worst $result]
 }
 
 finish "clock targets at $corner ($parasitics parasitics)" \
-    "insertion at most $insertion_limit ps, skew at most $skew_limit ps, port registers within $port_limit ps of their mean"
+    "insertion at most $insertion_limit ps, skew at most $skew_limit ps, port registers within $port_limit ps of the mean of all core_clk flops"
