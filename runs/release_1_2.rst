@@ -89,13 +89,17 @@ Setup and hold are the sign-off's slack items, the clock, Gray-bus and Vt figure
      - passed, no buffer
      - passed, no buffer; spread 68 to 92 ps, delay at most 418 ps
      - the nets into the first stages kept from buffering, after the grade's first sign-off found a delay cell on one
-   * - core insertion and skew at SS, port registers from their mean SS / FF (project check)
-     - 319.8 ps, 65.8 ps; 4.1 / 3.7 ps
-     - 310.0 ps, 61.4 ps; 9.9 / 6.1 ps (the sign-off reads 24.1 ps at SS, limit 40)
+   * - core insertion and skew at SS (project check)
+     - 319.8 ps, 65.8 ps
+     - 310.0 ps, 61.4 ps
      - memory branches moved to the tap that brings their placed arrival to their aim; the regfile branches hang on the correlator gate's root net
+   * - ``core_clk`` port registers from the mean of all ``core_clk`` flops, SS / FF (sign-off)
+     - 3.2 / 6.3 ps
+     - 24.1 / 18.0 ps (target 30, sign-off bar 40)
+     - none; the earliest port register stayed near 243 ps at SS while the mean of all flops rose from 246.3 to 266.5 ps
    * - worst clock slew at TT (sign-off)
      - 24.5 ps
-     - CLOCKmet; worst SE slew 122.4 ps on the flow's extraction
+     - 30.2 ps
      - none
    * - static IR drop, VSS / VDD
      - 2.96% / 2.22%
@@ -113,6 +117,48 @@ Setup and hold are the sign-off's slack items, the clock, Gray-bus and Vt figure
      - 133.6 mW
      - 133.2 mW
      - 
+
+Port registers
+--------------
+
+In this run the project's clock check read the grade's 131 ``core_clk`` port registers within 9.9 ps of their mean at SS and 6.1 ps at FF, where the sign-off read 24.1 ps at SS (``u_link.u_release.sysref_q``, at most 40)::
+
+    port_skew/func/SS/core_clk  0.024116 ns (at most 0.04), u_link.u_release.sysref_q$_DFF_P_/CLK at 0.2424, mean 0.2665; 0 of 131 port registers over
+
+Both take the same 131 registers, the SYSREF flop and the 130 DPD output registers, at SS with propagated clocks and rising edges. They differ in the mean. The sign-off measures each port register from the mean arrival of all 5,762 ``core_clk`` flops, with the memories left out, which is where the port budgets count from, and takes each arrival midway between its early and late value. The check measured from the mean of the 131 port registers alone, with late arrivals. On the grade's tree all 131 arrive early (250.4 ps on average at SS against 266.5 ps for all flops), and that common offset cancels in their own mean.
+
+We changed the check in commit c578891 to measure as the budgets count. We then ran the old and the new check on the released databases of all three layouts and on the grade's first pass, and the new check again on each layout's sign-off extraction, where it gives the sign-off's figures within 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - old check, SS / FF
+     - new check, SS / FF
+     - new check on the sign-off's extraction
+     - sign-off, SS / FF
+   * - 1.0
+     - 6.9 / 6.3 ps
+     - 4.3 / 10.0 ps
+     - 2.5 / 10.4 ps
+     - 2.5 / 10.3 ps
+   * - 1.1
+     - 7.6 / 6.6 ps
+     - 4.9 / 10.3 ps
+     - 3.2 / 10.6 ps
+     - 3.2 / 10.6 ps
+   * - grade, first pass (5d9b1e5)
+     - 4.1 / 3.7 ps
+     - 4.0 / 6.8 ps
+     - 3.2 / 6.3 ps
+     - 3.2 / 6.3 ps
+   * - grade, release 1.2
+     - 9.9 / 6.1 ps
+     - 24.8 / 18.1 ps
+     - 24.1 / 18.0 ps
+     - 24.1 / 18.0 ps
+
+On the grade's release layout the old measure read 9.8 ps on the sign-off's extraction, and 8.0 ps with arrivals midway between early and late, so the extraction and the derates account for under 2 ps and the mean for the rest. The new damaged case delays every port register by two buffers, which leaves their spread about their own mean as built. The new check fails on it on the 1.0, 1.1 and grade layouts (+55.4, +54.9 and +39.0 ps on placement estimates), where the old check read the port registers within 3.8 ps of their mean on 1.0 and 13.0 ps on the grade under the same damage.
 
 Worst paths
 -----------
@@ -151,5 +197,4 @@ What was not checked
 - The memories have typical views only, so every path through a memory, the power and the drop are estimates, at both grades.
 - DRC ran on the command's sample of windows, as for 1.0 and 1.1.
 - The drop figures of the grade's trials come from the flow's own drop analysis (``make drop-estimate``), a design aid; only the sign-off's figures are the grade's.
-- The difference between the sign-off's reading of the ``core_clk`` port registers (24.1 ps from their mean at SS) and the project's check (9.9 ps) was not traced; both are within their limits.
 - No equivalence proof of our own was run on the grade's netlists; the sign-off's equivalence and RTL checks passed.
