@@ -25,7 +25,7 @@ Its first pass (commit 5d9b1e5, `runs/grade_1250_first_pass.rst`) ended SIGNOFF 
 | hold at FF, functional / shift | 0 ps, 10 ps uncertainty | +4.8 / +3.5 ps | +4.9 / +5.5 ps | sign-off slack |
 | slew at SS | 320 ps | 324.1 ps at two SE pins | met | sign-off electrical |
 | core insertion and skew at SS | 350 ps, 80 ps | 319.8 ps, 65.8 ps | 310.0 ps, 61.4 ps | `make check-clock-targets` |
-| core_clk port registers from their mean (SS / FF) | 30 ps | 4.1 / 3.7 ps | 9.9 / 6.1 ps (the sign-off reads 24.1 ps at SS against its 40 ps) | `make check-clock-targets` |
+| core_clk port registers from the mean of all core_clk flops (SS / FF) | 30 ps | 4.0 / 6.8 ps | 24.8 / 18.1 ps (the sign-off reads 24.1 / 18.0 ps against its 40 ps) | `make check-clock-targets` at c578891 on the released layouts |
 | shift false paths proved by structure | every named pin | failed: inverters in the `scan_en` tree | all 392 pins, through five buffers | `make check-shift-false-paths` |
 | Gray buses: spread, delay, buffers | 200 ps, 850 ps, none | passed | spread 68 to 92 ps, delay at most 425 ps, no buffers | `make check-gray-buses` |
 | static IR drop, VSS / VDD | 3%, and the grade's aim of 1.1's 2.56% / 1.90% | 2.96% / 2.22% | 1.48% / 1.15% (estimate) | sign-off ir |
@@ -45,7 +45,7 @@ All figures are from the release 1.1 run of commit 97bdffc (`runs/eco_local_peak
 | lane and fabric clocks | 2,712 ps, 2,500 ps | met in the same 48 slack items | sign-off slack |
 | insertion delay per clock (SS) | 350 ps | core 309, lanes 135 to 168, hclk 88 ps | `make check-clock-targets` |
 | skew per domain (SS / FF) | 80 ps | core 51.3 / 28.1 (1.0: 51.4 / 28.2), lanes 6.7 / 6.1 at most, hclk 2.2 / 2.5 ps | `make check-clock-targets` |
-| core_clk port registers from their mean (SS / FF) | 30 ps | 7.6 / 6.6 ps (1.0: 6.9 / 6.3) | `make check-clock-targets` |
+| core_clk port registers from the mean of all core_clk flops (SS / FF) | 30 ps | 4.9 / 10.3 ps (1.0: 4.3 / 10.0) | `make check-clock-targets` at c578891 on the released layouts |
 | Gray buses: spread across bits (SS) | 200 ps | 53 to 94 ps, no buffers, within 0.1 ps of 1.0 | `make check-gray-buses` |
 | Gray buses: delay with insertion (SS) | 850 ps | 283 to 428 ps | `make check-gray-buses` |
 | SLVT share | 25% | 0% (77.8% RVT, 22.2% LVT) | `make check-vt-share` |
@@ -83,7 +83,7 @@ Open and known weaknesses:
 - Nothing is pending: `signoff/pending` is gone, since nothing failed under its two rows once the grade's `scan_en` tree was built of buffers.
 - Both modes hold `scan_en` by case analysis, so the flow's timer sees no slew on its tree. The grade's flow builds that tree itself and reads its slews with `scan_en` freed. Releases 1.0 and 1.1 keep the tree that placement and repair built, which sign-off passed (worst SE slew 314.7 ps in 1.1 against 320) and the structural proof accepted; the flow does not read its slews.
 - The grade's Gray bus nets and memory branches are kept by settings that are off for 1.0 and 1.1, whose layouts passed without them.
-- In the grade, the sign-off reads the `core_clk` port registers within 24.1 ps of their mean at SS (limit 40 ps), at `u_link.u_release.sysref_q`, where the project's clock check reads 9.9 ps against the specification's 30 ps; the first pass read 3.2 and 4.1 ps. The difference between the two readings was not traced.
+- In the grade the `core_clk` port registers lie 24.1 ps from the mean of all `core_clk` flops at SS by the sign-off (limit 40 ps), at `u_link.u_release.sysref_q`, and 24.8 ps by the project's clock check against the specification's 30 ps, which leaves the grade about 5 ps. The first pass read 3.2 and 4.0 ps. Until commit c578891 the check measured from the port registers' own mean, in which their common early arrival cancels, and read 9.9 ps (`runs/release_1_2.rst`, port registers).
 - A lane clock that stops for about a multiple of 32 words, give or take two, keeps the lane in multiblock lock with a shifted block count, and a release before its second missed pilot streams wrong data with `dpd_valid` high (`doc/specification.rst`, elastic buffer). The testbench's stopped-clock case fails this way at 800 ps with seeds 3, 4, 9, 14 and 16, which are not among its runs.
 - The testbench measures lane skew at each block's last word, so a late lane at bit offset 0 stands a word further behind than the specification's four words of skew. The RBD sweep of the latency run then passes from RBD 25 to 28 at 941 ps and 29 to 33 at 800 ps at every seed, and the rules' 26 and 31 lie inside, with less margin below than the specification's figures.
 
@@ -94,7 +94,7 @@ Open and known weaknesses:
 - The asynchronous assertion of the core and lane resets into registers with synchronous resets is listed in the crossing configuration on its written reason, which the sign-off command does not verify. The outputs around an assertion and the rules for the top are in `doc/interface.rst`, and the testbench holds the outputs to them.
 - The two shift-mode false paths inside the test clock are proved by structure (`make check-shift-false-paths`): each of the 392 D pins they name belongs to a scan flop whose Liberty function is the scan mux and whose scan enable comes from `scan_en` through buffers only, held at 1 in shift. The proof takes the cells' Liberty functions as given, and the chains themselves rest on the scan shift simulation.
 - With a sustained frequency offset between the lane and core clocks the buffers' margin runs out and the link drops and releases again (`doc/specification.rst`, read pacer).
-- The general `core_clk` tree met the 30 ps port-register target (7.6 ps in 1.1), so the port registers have no branch of their own.
+- The general `core_clk` tree met the 30 ps port-register target (4.9 ps in 1.1, 24.8 ps in the grade), so the port registers have no branch of their own.
 - The new leaf buffers of the 1.1 ECO load the parent nets of existing leaves, so 2,403 pin and corner arrivals of unchanged flops moved by more than 0.5 ps, by 4.81 ps at most, where the plan kept them in place. Hold repair was allowed on those endpoints and hold stays positive. The shift-mode removal margin of `core_rst_n` fell from +3.7 to +2.7 ps (taken to be such a move, not traced). The new leaves give the worst clock slew at TT, 50.9 ps against 31.0 ps in 1.0 and the 60 ps limit.
 - The 1.1 insert path in the peak unit lost about 100 ps of setup to the ECO's placement of its copied cones (+58.2 ps, the block's worst).
 - The sign-off's frozen check counts 2,245 nets rerouted, the ECO's own change list 1,721, and the difference was not traced.
@@ -103,7 +103,7 @@ Open and known weaknesses:
 - The flow's own timing sessions take each port budget's reference register before parasitics are read, 3.6 to 4.0 ps from the one that the sign-off and the hand-off constraints take. The router's two-corner session also read shift hold on scan inputs about 14 ps lower than the sign-off, so the ECO pads those inputs to 20 ps (cause inferred, not traced).
 - The timing views' clock-to-output arcs are scaled by the derates after writing, because the router's model writer leaves them nominal, and the top must give the block's cell no derate of its own. The views check compares the TT view and the abstract against the GDS since 1.1, and the GDS comparison covers the outline and the pins only.
 - The random-start check's damaged case fails from the all-ones start only.
-- DRC ran on 76 of the die's 378 windows on each layout, as the command does at this size, and we did not map the windows onto the ECO's region. Of the RTL comparison's compare points, 333 of 30,253 (1.0) and 781 of 30,613 (1.1) rest on random cycles.
+- DRC ran on 76 of the die's 378 windows on each layout, as the command does at this size, and we did not map the windows onto the ECO's region. Of the sign-off's RTL comparison's compare points, 333 of 30,253 (1.0), 781 of 30,613 (1.1) and 777 of 30,613 (the 1.25 GHz grade, whose netlist is its own) rest on random cycles. A `make signoff` log gives the three notes in that order, so 777 is the grade's. The 1.1 figure was 781 in each of the five sign-offs of its layout that we kept, and the project's equivalence proof of the routed 1.1 netlist leaves no point open.
 
 ## Building and testing
 
@@ -114,6 +114,8 @@ The test command, which CI runs through `.ci/run`, is
 It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0, the same checks of release 1.1 on the patched copy of the sources (`make ci-eco-signoff`), synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. The same source checks run for the 1.25 GHz grade on its copy of the sources (`make ci-g1250-signoff`). A dry run of `.ci/run` from a clean clone of commit 54c7e6e with an empty HOME took 16 minutes on this machine, with the mutant runs on twelve jobs, and ended with 7 passed, 0 failed. Later commits change only the records, the documents and the README. What CI leaves to `make signoff` is the layout from detailed placement on, the sign-off checks that need a layout, the project checks and the views, for all three configurations.
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report). It then builds release 1.1 on that layout (`make eco-layout`: patched sources in `build/eco/src`, synthesis, the ECO stages and GDS in `build/eco/flow`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the whole sign-off of `signoff/shanxi_rlm_eco.toml` with `--record`, and runs every project check on the ECO layout (`make eco-checks`). `make eco-paths` and `make eco-picture` give the run record's paths through the change and its picture. Last it builds the 1.25 GHz grade (`make g1250-signoff`: the grade's sources in `build/g1250/src`, synthesis at 800 ps and the flow with the grade's settings in `build/g1250`, its views in `build/g1250/views`, the sign-off of `signoff/shanxi_rlm_g1250.toml` with `--record` and every project check on its layout). `make checks-bad` runs every check on its damaged case, and `make g1250-checks-bad` does so on the grade's layout and views. The release bar is `signoff run signoff/shanxi_rlm_g1250.toml --release` for the grade and `signoff/shanxi_rlm_eco.toml` for 1.1 (and `signoff/shanxi_rlm.toml` for 1.0) on the same build. `make drop-estimate DROP_POWER=...` estimates the drop of a routed database with a sign-off power table, as a design aid for the grid. `build/` may be a link to a cache folder.
+
+From an empty build folder, `make signoff` took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as `make signoff SIGNOFF_THREADS=12` (commit 914ac54, `runs/release_1_2.rst`). The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included.
 
 Release 1.0 is still built from the repository as it stands: its sources are the committed ones, and `make views` gives the 1.0 views in `build/views/`.
 
