@@ -57,7 +57,7 @@ First review
    * - DR8
      - The ``core_clk`` port registers lie at both ends of the die. An 80 ps tree leaves the SYSREF flop about 79 ps from the mean, over the 47 ps that sign-off allows for port registers.
      - serious
-     - The 131 port registers get a target of 30 ps from their mean at SS and FF. The planned tree met it without a branch of their own (6.9 ps at SS, 6.3 ps at FF), so none was built.
+     - The 131 port registers get a target of 30 ps from their mean at SS and FF. The planned tree met it without a branch of their own (6.9 ps at SS and 6.3 ps at FF from the port registers' own mean in the release 1.0 run; 4.3 and 10.0 ps from the mean of all ``core_clk`` flops, which is where the port budgets count from, by the corrected clock check of commit c578891), so none was built.
      - Sign-off clock check, and the project's port-skew script
    * - DR9
      - In shift mode the test clock reaches both ends of each crossing, so synchronizer D pins get same-clock hold checks that miss by about 110 ps at FF, and hold repair would load the Gray buses.

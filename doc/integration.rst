@@ -55,7 +55,7 @@ Clock          SS (ps)             FF (ps)
 ``hclk``       69.1 to 75.3        40.7 to 44.1
 =============  ==================  ==================
 
-The clock check of the grade's layout, with the driver at the pin and the derates, read a latest ``core_clk`` arrival of 310.0 ps at SS and 177.0 ps at FF, within the 350 ps target, and a spread of 61.4 ps at SS. The 131 port registers of ``core_clk`` lie within 9.9 ps of their mean at SS and 6.1 ps at FF (limit 30) by the project's check. The sign-off reads 24.1 ps at SS, with ``u_link.u_release.sysref_q`` the earliest, against its limit of 40 ps; the difference between the two readings was not traced, and the sign-off's port slacks include that register's own arrival. The grade's tree hangs the six regfiles' clock pins on the correlator gate's root net, where 1.1 hangs them one level above the leaves, because the wire from a deeper tap made them late in the grade's placement.
+The clock check of the grade's layout, with the driver at the pin and the derates, read a latest ``core_clk`` arrival of 310.0 ps at SS and 177.0 ps at FF, within the 350 ps target, and a spread of 61.4 ps at SS. The 131 port registers of ``core_clk`` lie within 24.8 ps at SS and 18.1 ps at FF (limit 30) of the mean arrival of all ``core_clk`` flops, which is where the port budgets count from, by the project's clock check of commit c578891 on the released layout. The sign-off reads 24.1 ps at SS against its limit of 40 ps, with ``u_link.u_release.sysref_q`` the earliest, and the port slacks include that register's own arrival. The port registers arrive together about 16 ps ahead of the mean, so the top sees them early by that much. The grade's tree hangs the six regfiles' clock pins on the correlator gate's root net, where 1.1 hangs them one level above the leaves, because the wire from a deeper tap made them late in the grade's placement.
 
 The grade's port budgets in picoseconds are those of 1.1. They count from these reference registers, which the grade's hand-off constraints name:
 

@@ -166,4 +166,4 @@ The grade's second sign-off
 
 Setup at SS read +57.5 ps, hold at FF +4.9 ps in the functional mode and +5.5 ps in shift, the drop 1.48% on VSS and 1.15% on VDD, and every project check passed: the Gray buses with no buffer (spreads 68 to 92 ps), the core clock at 61.4 ps of skew and 310.0 ps of insertion at SS, the shift false-path proof on all 392 pins through five buffers, the scan shift through 16 chains, the four-state and random-start runs, the worst-path report and the views check. Beside this run, a build of releases 1.0 and 1.1 in a folder of its own with the scripts of this commit gave their released final DEFs (sha256 6b2ac8198a1a… and be0b5959254a…). The release run (``runs/release_1_2.rst``) is of commit 914ac54, which adds this record and the specification's text to 0e0b14f.
 
-One figure moved that no check failed: the sign-off reads the ``core_clk`` port registers within 24.1 ps of their mean at SS (limit 40 ps, 5% of the period), at ``u_link.u_release.sysref_q``, where the first pass read 3.2 ps; the project's clock check, with its own extraction and midway arrivals, reads 9.9 ps against the specification's 30 ps. The difference between the two readings was not traced.
+One figure moved that no check failed: the sign-off reads the ``core_clk`` port registers within 24.1 ps of their mean at SS (limit 40 ps, 5% of the period), at ``u_link.u_release.sysref_q``, where the first pass read 3.2 ps; the project's clock check, with its own extraction and late arrivals, read 9.9 ps against the specification's 30 ps, because it measured from the port registers' own mean, in which their common early arrival cancels. The check of commit c578891 measures from the mean of all ``core_clk`` flops with midway arrivals, as the port budgets count, and reads 24.8 ps (``runs/release_1_2.rst``, port registers).
