@@ -8,6 +8,8 @@ This is the interface of release 1.1. It differs from release 1.0 only in the pe
 
 The 1.1 function comes in two grades of ``core_clk``, 1.0625 GHz (941 ps) and 1.25 GHz (800 ps), with the same pins in the same order. The 1.25 GHz grade reads an ID value of its own, firmware sets RBD by the rule of the grade that the ID shows, and the reads of the DPD stream are further apart. Every other register and port behaves as in 1.1, and figures counted in core cycles are the same at both grades.
 
+Release 1.3 keeps every port and adds the handling of a lane clock that stops, at both grades. A lane whose clock stops drops a running link and shows it in DROP_CAUSE[20:17], a waiting link releases only on lanes that have not stopped since their boundary was confirmed, and the ID reads revision 3. The boundary right after a lane gains multiblock lock is not released (section "SYSREF and release").
+
 
 Ports
 =====
@@ -167,14 +169,16 @@ SYSREF and release
 * If every lane is in block and multiblock lock and holds a multiblock's first block at R, the link comes up. LINK_UP is raised in IRQ_STATUS and set in STATUS.
 * Otherwise RELEASE_FAIL is raised, and the next rising edge of ``sysref`` starts a new countdown.
 
-RBD counts core cycles, so its value depends on the grade. Firmware reads ID and chooses RBD from the link delay D, in picoseconds, by the rule of that grade. The rules are derived in the specification, section "Choosing RBD", and a value from the other grade's rule can fall outside the release window.
+Before release a lane holds only a first block that its receiver has confirmed: the pilot check at the end of the previous multiblock passed, and a pilot check has passed since the lane gained multiblock lock. The first multiblock after the lock is therefore never released, and a lane becomes ready from its second multiblock boundary after the lock. A lane whose clock has stopped gives up the block it holds, and it also gives up the first confirmed block that it writes after the stop. Its next one can be released.
 
-==============  ===========  ==============  ===============================
-ID              ID[7:4]      ``core_clk``    RBD
-==============  ===========  ==============  ===============================
-0x524C4D02      0            941.18 ps       floor(D / 941.18 ps) + 18
-0x524C4D12      1            800 ps          floor(D / 800 ps) + 21
-==============  ===========  ==============  ===============================
+RBD counts core cycles, so its value depends on the grade. Firmware reads ID and chooses RBD from the link delay D, in picoseconds, by the rule of that grade. It picks the rule by ID[7:4] and ignores ID[3:0], which counts revisions of the function. The rules are derived in the specification, section "Choosing RBD", and a value from the other grade's rule can fall outside the release window.
+
+=========  ==============  ==============================  ===============================
+ID[7:4]    ``core_clk``    ID (1.1 function, release 1.3)  RBD
+=========  ==============  ==============================  ===============================
+0          941.18 ps       0x524C4D02, 0x524C4D03          floor(D / 941.18 ps) + 18
+1          800 ps          0x524C4D12, 0x524C4D13          floor(D / 800 ps) + 21
+=========  ==============  ==============================  ===============================
 
 
 DPD stream
@@ -198,7 +202,7 @@ Grade        W          C          Reads apart         Idle cycles between beat 
 
 At both grades the beats of a word are on consecutive edges and only ``dpd_valid`` tells a beat from an idle cycle.
 
-When the link drops, no beat follows the word whose read found the fault. Beats of words read before it are still delivered. ``dpd_valid`` stays low until the next release.
+When the link drops, no beat follows the word whose read found the fault. Beats of words read before it are still delivered. A lane clock that stops drops the link without a strobe, and a word read at that same edge is still delivered whole, because every lane's word was written before the stop. ``dpd_valid`` stays low until the next release.
 
 
 AHB-Lite slave
@@ -265,8 +269,8 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
    * - 0x000
      - ID
      - RO
-     - 0x524C4D02, 0x524C4D12 at 1.25 GHz
-     - [31:8] 0x524C4D, [7:4] grade (0 for 1.0625 GHz, 1 for 1.25 GHz), [3:0] function revision (2 for the 1.1 function). Release 1.0 reads 0x524C4D01
+     - 0x524C4D03, 0x524C4D13 at 1.25 GHz
+     - [31:8] 0x524C4D, [7:4] grade (0 for 1.0625 GHz, 1 for 1.25 GHz), [3:0] function revision (3 for release 1.3). Release 1.0 reads 0x524C4D01, the 1.1 function 0x524C4D02 and 0x524C4D12
    * - 0x004
      - CTRL
      - RW
@@ -316,7 +320,7 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
      - DROP_CAUSE
      - RW1C
      - 0
-     - [3:0] underflow per lane, [7:4] core-side overflow per lane, [11:8] block lock lost per lane, [15:12] multiblock lock lost per lane, [16] tag mismatch
+     - [3:0] underflow per lane, [7:4] core-side overflow per lane, [11:8] block lock lost per lane, [15:12] multiblock lock lost per lane, [16] tag mismatch, [20:17] lane clock stopped per lane
    * - 0x02C
      - PEAK_MODE
      - RW
@@ -379,6 +383,7 @@ Field notes
 * The snapshot index counts from 0 for the first snapshot of a sequence and keeps its last value when the sequence ends.
 * LINK_STATUS shows the lane status after its synchronizers, two to three core cycles late. The lane-side overflow bit is sticky in the lane domain until that buffer's next reset. It is set when the writer's fill against its late copy of the read pointer reaches eleven, which only a real overwrite of an unread word can give, so a working link keeps it at 0. It is a diagnostic and never drops the link.
 * DROP_CAUSE records every condition found at the read that dropped the link. A buffer reset request (a lane or core reset) drops the link at once and sets both lock-lost bits of that lane.
+* A lane clock that stops while the link is up drops the link at once. The pointer of a running lane moves at least every 4 core cycles at 1.0625 GHz and 5 at 1.25 GHz, and a lane whose pointer has held one cycle longer counts as stopped. The link drops within 9 core cycles of the stopped lane's last clock edge at 1.0625 GHz and within 10 at 1.25 GHz. DROP_CAUSE then records the stopped bits and the lock-lost bits only, never an underflow, overflow or tag mismatch, so a single stopped lane N shows bit 17 + N alone. The stop is seen before that lane underflows when RBD follows the rule.
 * POWER_* hold the sums over every captured sample of the sequence, Q1.11 values, I² + Q². They are cleared at START.
 * The peak pass starts by clearing the list, so PEAK_LAG, PEAK_MAG_* and PEAK_STATUS.VALID read 0 until entries are written. The list and PEAK_STATUS are the result of the last sequence while STATUS.DONE is 1. An entry whose VALID bit is 0 reads lag 0 and magnitude 0.
 * PEAK_MODE is a sequence setting like CAPLEN and SNAPSHOTS. It is kept apart from CTRL because link software rewrites CTRL whole after a link drop. PEAK_STATUS.LOCAL tells firmware which rule made the list that it reads.
@@ -525,7 +530,7 @@ Rules for the top level
 The block behaves as above only if the top keeps these rules.
 
 * Each reset pin stays low for at least its minimum length, which is a whole number of cycles of its own clock. The table gives the same length in the other clocks, which run the reset's handshakes, and gives both grades' figures where they differ. The derivation is in the specification, section "Minimum lengths".
-* All six clocks run at their stated periods for the whole of every assertion. A clock that stops leaves the buffer handshake, the bridge or the interrupt crossing unfinished.
+* All six clocks run at their stated periods for the whole of every assertion, and each lane clock also for three of its cycles after ``core_rst_n`` rises. A clock that stops leaves the buffer handshake, the bridge or the interrupt crossing unfinished, and a lane clock that stops before the lane's first write after a buffer reset is not seen. At other times a lane clock may stop for any length (release 1.3), and the link drops or fails its release as above.
 * ``hresetn`` rises just after an ``hclk`` edge, within its input delay, because the address-phase register takes it as a synchronous reset. ``core_rst_n`` and ``lane_rst_nN`` may rise at any time.
 * ``test_mode`` stays 0 in functional use, because while it is 1 each reset bypasses its synchronizer.
 * The DPD block takes ``dpd_mb_start`` only together with ``dpd_valid``, and takes a word whose beat 1 does not follow as the end of the stream.

@@ -6,7 +6,7 @@ Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital fr
 
 The block is hardened as one flat level, ``shanxi_rlm``, in ASAP7 at SS, 0.63 V and 100 C. At about 48,000 instances one level lays out quickly and signs off within the machine's memory, so a partition would add abstracts and shared budgets for no gain.
 
-The block comes in two grades of ``core_clk``, with the same lane and fabric clocks. The 1.0625 GHz grade (941 ps) is the released layout of release 1.1. The 1.25 GHz grade (800 ps) is a new layout of the 1.1 function for the same slot, and both grades ship together as release 1.2 (commit 914ac54, run record ``runs/release_1_2.rst``). Figures that differ between the grades are given for each where they are derived, and section `The 1.25 GHz grade`_ describes how the faster grade is built.
+The block comes in two grades of ``core_clk``, with the same lane and fabric clocks. The 1.0625 GHz grade (941 ps) is the released layout of release 1.1. The 1.25 GHz grade (800 ps) is a new layout of the 1.1 function for the same slot, and both grades ship together as release 1.2 (commit 914ac54, run record ``runs/release_1_2.rst``). Figures that differ between the grades are given for each where they are derived, and section `The 1.25 GHz grade`_ describes how the faster grade is built. Release 1.3 makes the link safe against a lane clock that stops, as a functional ECO on the layouts of both grades (section `Release 1.3, a lane clock that stops`_).
 
 What is seen at the ports and registers is given in the interface specification (document "Shanxi-RLM interface"). This document gives the structure, the derivations behind the main sizes and margins, the clocking and the floorplan.
 
@@ -69,6 +69,8 @@ The descrambler is self-synchronizing (1 + x^39 + x^58) over the payload stream,
 
 While in multiblock lock every block is written into the buffer, and the first block of each multiblock carries the tag. The path from the pins to the buffer write has a fixed number of lane cycles for every *s*, counted from the lane word that holds the first bit of the block.
 
+From release 1.3 the tag marks only a confirmed boundary until the lane side sees the link up. The first block of a multiblock is confirmed when the pilot check just before it passed and at least one pilot check has passed since the lane gained multiblock lock. The boundary right after the lock is therefore never tagged before release. Once the lane side sees the link up, every first block carries the tag as before, so one missed pilot still keeps a running link up. Section `Release 1.3, a lane clock that stops`_ gives the reasons.
+
 
 Elastic buffer
 ==============
@@ -81,7 +83,7 @@ The lane side keeps a sticky overflow status, counted only while the link is up.
 
 The core side cannot see an overflow that happens while core_clk is stopped. A stop longer than about 16 words less a lane's fill wraps the 4-bit core-side fill, and the link may then stay up and stream words from 16 words later. Only the lane-side overflow status shows this case. The core clock is not expected to stop while the link is up, and we list the case as a known weakness.
 
-A lane clock that stops for about a multiple of 32 words, give or take two, leaves the lane in block lock and in multiblock lock with its block count shifted, because no header is seen while the clock is stopped. The link drops on the underflow, but a release that comes before the lane has missed its second pilot pairs that lane's words with the others at a wrong block, and the stream then carries wrong data with ``dpd_valid`` high. The lane clock is not expected to stop while the link is in use, and we list the case as a known weakness. The stopped-clock case of ``link_errors`` holds a lane clock for 100 core cycles, which is about 29.5 words at 800 ps, and at that grade it failed this way with seeds 3, 4, 9, 14 and 16, which are not among the twelve runs. Seeds 1 and 2 and every seed tried at 941 ps passed.
+Releases 1.0, 1.1 and 1.2 have a weakness with a lane clock that stops for about a multiple of 32 words, give or take two. The lane stays in block lock and in multiblock lock with its block count shifted, because no header is seen while the clock is stopped. The link drops on the underflow, but a release that comes before the lane has missed its second pilot pairs that lane's words with the others at a wrong block, and the stream then carries wrong data with ``dpd_valid`` high. Release 1.3 removes the weakness (section `Release 1.3, a lane clock that stops`_). The stopped-clock case of ``link_errors`` holds a lane clock for 100 core cycles, which is about 29.5 words at 800 ps, and at that grade it failed this way with seeds 3, 4, 9, 14 and 16, which are not among the twelve runs. Seeds 1 and 2 and every seed tried at 941 ps passed.
 
 
 Release
@@ -367,7 +369,7 @@ After release the link drops when a strobe finds any of these:
 * a core-side overflow (eight or more unread words)
 * loss of block lock or multiblock lock on any lane
 
-A buffer reset request on any lane drops the link at once, without waiting for a strobe. On a drop the stream stops, all four buffers are flushed and their readers search again, DROP_CAUSE records what was found, LINK_DROP is raised, and the next SYSREF edge releases again with the same latency. Words read before the drop are still delivered. A lane that loses lock and relocks a multiblock later can never be paired with the others, because its reader has been flushed.
+A buffer reset request on any lane drops the link at once, without waiting for a strobe, and from release 1.3 so does a lane whose clock has stopped. On a drop the stream stops, all four buffers are flushed and their readers search again, DROP_CAUSE records what was found, LINK_DROP is raised, and the next SYSREF edge releases again with the same latency. Words read before the drop are still delivered. A lane that loses lock and relocks a multiblock later can never be paired with the others, because its reader has been flushed.
 
 Words between a line error and the loss of block lock are passed on as received, because the link has no error correction.
 
@@ -714,7 +716,7 @@ Grade setting
 
 The grade builds from the 1.1 sources, the copy that make patches for the ECO, with one setting. The package ``rlm_grade_pkg`` in that copy holds the values that differ between grades, which are the pacer's step W and modulus C (section `Read pacer`_) and the ID value. The define ``RLM_GRADE_1250`` in the grade's design file selects the values of the 1.25 GHz grade and its ID of 0x524C4D12. The release logic, the register block, the reference model and the testbench all take these values from the package. Release 1.0 builds from the unpatched sources, which do not contain the package, and without the define the package gives the 1.1 values, so the builds of releases 1.0 and 1.1 stay as they were.
 
-The low byte of the ID names the grade and the function. Bits [7:4] hold the grade (0 for 1.0625 GHz, 1 for 1.25 GHz), and bits [3:0] the revision of the function (1 for release 1.0, 2 for the 1.1 function). Firmware reads the ID to pick the RBD rule of its grade (section `Choosing RBD`_), and every other register and port behaves as in 1.1.
+The low byte of the ID names the grade and the function. Bits [7:4] hold the grade (0 for 1.0625 GHz, 1 for 1.25 GHz), and bits [3:0] the revision of the function (1 for release 1.0, 2 for the 1.1 function, 3 for release 1.3). Firmware reads the ID to pick the RBD rule of its grade (section `Choosing RBD`_), and every other register and port behaves as in 1.1.
 
 What the clock changes
 ----------------------
@@ -736,6 +738,121 @@ Build and sign-off
 ------------------
 
 The grade is synthesized and laid out in a build folder of its own, from a copy of the patched sources with the grade's design file, constraints and flow settings. Its constraints are arranged by mode like those of release 1.0. The functional mode has ``core_clk`` at 800 ps and the other clocks as before, and the shift mode is unchanged at 100 MHz. The sign-off configuration ``signoff/shanxi_rlm_g1250.toml`` (``shanxi_rlm_g1250``) includes the locked limits ``signoff/shanxi_rlm_g1250.limits.toml``, which differ from those of release 1.0 only in the core period and the memory power for the drop. Its frozen table is described in `Layout of the 1.25 GHz grade`_. The grade's sign-off builds its layout and views, runs this configuration, and runs the project's checks on the grade's layout.
+
+
+Release 1.3, a lane clock that stops
+====================================
+
+A recovered lane clock stops when the PHY's CDR loses lock for a moment. A lane writes one word into its buffer per lane clock while in multiblock lock, and its block count advances with the writes, so a stop of N lane clocks leaves the count N blocks (modulo 32) behind the data. Until the pilot check has missed twice, up to 64 words later, the lane keeps multiblock lock and tags words by its shifted count. Release 1.3 makes sure that such a lane never streams a word with ``dpd_valid`` high whose four lanes come from different blocks.
+
+Requirement
+-----------
+
+For every stop of any lane clock, of one lane period or longer, starting in any state of the link (waiting, counting down, up or dropping) and at any phase, no word whose four lanes do not come from the same block of the same multiblock leaves with ``dpd_valid`` high. The link releases again at a later SYSREF edge with the latency of a reset, and DROP_CAUSE or RELEASE_FAIL shows what happened. Without a stop every port and register behaves as in release 1.1, or in the 1.25 GHz grade of release 1.2, apart from the ID, the new DROP_CAUSE bits and the first boundary after a lane gains multiblock lock (below). Latency, the release window and the RBD rules of both grades are unchanged.
+
+The change goes in as a functional ECO on the layouts of both grades, the 1.1 layout at 941 ps and the grade's layout at 800 ps, with the sign-off configurations ``shanxi_rlm_lane_stop`` and ``shanxi_rlm_g1250_lane_stop``. Files and configurations of the change are named ``lane_stop``.
+
+Mechanism
+---------
+
+Three things can go wrong after a stop. A lane whose count has shifted tags a wrong block, a lane that holds its tagged word while stopped offers a stale word at release, and the receiver pipeline holds blocks from before the stop that are written after the restart. The pipeline from the input register to the buffer write holds three blocks, and the descrambler needs two more to recover, so the fourth word written after a restart is the first one that does not follow the lane's word sequence. We handle these cases as follows.
+
+* **Confirmed tags before release.** Until the lane side sees the link up (the ``released`` synchronizer that the buffer already has), a first block is tagged only if the pilot check at count 31 just before it passed (the receiver's ``missed`` flag is clear) and a pilot check has passed since the lane gained multiblock lock. A lane with a shifted count therefore writes no tag until it has relocked. After the lane side sees the link up the tag is the plain count-0 tag, so one missed pilot keeps a running link up, as in 1.1.
+* **A stopped pointer is seen in the core.** While a lane is in multiblock lock and no buffer reset is pending, the core side compares the synchronized write pointer with its value one cycle earlier. A lane whose pointer has not moved for STALL core cycles is marked stopped (STALL = 5 at 941 ps and 6 at 800 ps, next section). The watch starts at the first move of the pointer after the lock or the buffer reset.
+* **While the link is up** a stopped lane drops the link at once, and DROP_CAUSE records the stop bits and the lock bits only, as at a buffer reset request. A read on the same edge still goes out, because the stopped lane's head was written before the stop.
+* **While the link waits** a stopped lane gives up its held word and searches again.
+* **After a stop the first tagged word is discarded.** The mark stays set until the reader loads a tagged entry while the pointer moves again. That word is loaded as untagged, so the search discards it, and only a later tagged word is held. Its pilot check was made on blocks received after the restart.
+* **The boundary after the lock is not tagged.** The lock decision is a pilot check like any other and can be made on blocks that waited in the pipeline across a stop, which the core cannot see because it does not watch a lane before its first write. A lane is therefore released from its second boundary after the lock onwards.
+
+The stop threshold is derived in the RTL from the grade's pacer constants (the word period is C / W core cycles), the lane rate and the 850 ps delay bound of the pointer bits, so the grade setting needs no new constant.
+
+Stop threshold
+--------------
+
+A write changes one bit of the Gray pointer. The bit reaches the first synchronizer stage after its delay d, and the first stage takes it 0 to 1 core cycle later, metastability included. Two consecutive moves of the synchronized pointer are therefore at most T\ :sub:`w` + s + 1 core cycles apart, where s is the difference between the delays of the two bits. A stop of one word puts them at least 2 T\ :sub:`w` − s − 1 cycles apart.
+
+====================================================  ========================  ========================
+Figure                                                1.0625 GHz                1.25 GHz
+====================================================  ========================  ========================
+Word period T\ :sub:`w`                               2.882 cycles              3.391 cycles
+Delay bound of the pointer bits (850 ps)              0.903 cycles              1.063 cycles
+Spread limit of a Gray bus (200 ps)                   0.213 cycles              0.250 cycles
+Longest gap of a running lane, s = 850 ps             4 cycles (4.79)           5 cycles (5.45)
+Stop threshold STALL (no move for)                    5 cycles                  6 cycles
+Shortest gap after a one-word stop, s = 200 ps        5 cycles (4.55)           6 cycles (5.53)
+Largest s without a false stop                        1,052 ps                  1,287 ps
+Largest s at which every one-word stop is seen        719 ps                    625 ps
+====================================================  ========================  ========================
+
+No running lane reads as stopped for any delay within the 850 ps bound. A one-word stop is seen only while the bits of a bus arrive within 719 ps of each other at 941 ps and 625 ps at 800 ps. With the 850 ps bound alone a one-word stop could read as a gap of 4 cycles at 941 ps, which a running lane also gives, so the Gray bus limit of 200 ps is what makes every stop visible. The release 1.0 layout measured 53 to 94 ps.
+
+The first write after the lock comes two lane periods after ``mb_lock`` rises, and the first write after a core reset up to three lane periods after the buffer reset ends. These gaps reach 7 and 12 core cycles at 941 ps, so the watch waits for the first move instead of timing them.
+
+Drop timing with the link up
+----------------------------
+
+Let A be the arrival of the stopped lane's last pointer move at the first stage. The first stage takes it by A + 1, it is visible one edge later, the stop mark is set GAP + 1 edges after that (GAP = STALL − 1), and the link is down one edge later.
+
+================================================================  ===================  ===================
+Event                                                             1.0625 GHz           1.25 GHz
+================================================================  ===================  ===================
+Stop mark set, at the latest                                      A + 7                A + 8
+Link down, at the latest                                          A + 8                A + 9
+Strobe of the next word, at the earliest, RBD by the rule         A + 8.93             A + 10.33
+Strobe of the fourth word after the stop, any RBD in the window    A + 15.5             A + 17.6
+================================================================  ===================  ===================
+
+The strobe of word n + 1 comes at least T\ :sub:`w` + 4 + m core cycles after A, where 4 cycles cover the first stage's phase and the three edges to the release decision, and m is the margin of RBD to the lower bound of the window (2.05 and 2.94 cycles with the rule, section `Choosing RBD`_). The drop therefore comes at least one edge before the strobe of the first word written after the restart, for every fill the lane can have, because a lane with more unread words reaches that strobe later. The stopped lane never underflows first, so DROP_CAUSE shows its stop bit. This needs T\ :sub:`w` + m > GAP, which holds for m above 1.12 cycles at 941 ps and 1.61 cycles at 800 ps. With RBD at the lower edge of the window the underflow can come first, but the link is still down well before the fourth word after the restart, which is the first wrong one.
+
+Tags around the boundary
+------------------------
+
+The pilot check of block 31 updates the ``missed`` flag one lane edge after the block enters the aligner's window, and block 0 is written into the buffer two edges after that. A stop that starts in these five or so lane periods around the boundary (about one in six phases) leaves block 0 in the pipeline, confirmed by a check made before the stop. After the restart it is written as a tagged word that is either 32k words late or one of the shifted blocks. Within multiblock lock the stop mark discards it. At the lock the same window holds the lock decision, which is why the boundary after the lock is never tagged. A stop that starts elsewhere in the multiblock leaves the next pilot check to blocks received after the restart, which fails for a shifted count, so no wrong tag is written.
+
+Registers and firmware
+----------------------
+
+* DROP_CAUSE[20:17] show a stopped lane clock, lane 0 at bit 17. At a stop drop DROP_CAUSE records these bits and the lock-lost bits, and no underflow, overflow or tag bits. DROP_CAUSE grows from 17 to 21 readable and clearable bits.
+* ID reads 0x524C4D03 at 1.0625 GHz and 0x524C4D13 at 1.25 GHz. Firmware picks the RBD rule by ID[7:4] and ignores ID[3:0], so later revisions of the function need no firmware change for the rule.
+* A lane is released only from the second multiblock boundary after it gains multiblock lock. Firmware that waits for LINK_STATUS to show every lane locked before it sets LINK_EN sees no change, because the boundary after the lock has passed by then. Firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL before the link comes up.
+
+No port changes, so the top keeps its connections and floorplan. The top must keep each lane clock running through every reset and for three lane cycles after ``core_rst_n`` rises, because the core watches a lane only from its first write after a buffer reset.
+
+A lane clock that gains edges (a glitch) is out of scope. It writes extra words, which the tag comparison catches when a tag lands off the other lanes' boundary, and the pilot check catches within two multiblocks.
+
+Size of the change
+------------------
+
+The confirmed tag is made of existing lane registers (``wr_tag``, ``missed`` and ``have_first``, which was unused during lock), so the lane domains get no new flops and keep their scan chains as they are. Every new flop is on ``core_clk``.
+
+=============================================  ====================  ==============================================
+Item                                           Flops                 Gates (estimate)
+=============================================  ====================  ==============================================
+Tag confirmation, per lane (lane clock)        0                     about 5
+Stop watch and mark, per lane (``core_clk``)   8                     about 20
+Release: drop, search and DROP_CAUSE bits      4                     about 15
+Register block: DROP_CAUSE bits and read       4                     about 20
+Total                                          40 on ``core_clk``    about 135
+=============================================  ====================  ==============================================
+
+The count of 40 new ``core_clk`` flops is even, so the ECO can add them to the seven core chains two at a time. A generic synthesis of the four changed modules gave 141 new cells at 941 ps and 113 at 800 ps, including the 40 flops. The registers whose input cones change are ``have_first`` and the eight entry tag bits in each lane domain, and on ``core_clk`` the head tag and read pointer of each buffer, ``link_up``, ``link_drop`` and DROP_CAUSE[16:0] in the release logic, and the DROP_CAUSE word of the read mux. The release decision and the strobe checks keep their cones. The bounds of the two ECO sign-off configurations are about twice the estimate.
+
+====================  ===========  ==============================================================
+Figure                Bound        Basis
+====================  ===========  ==============================================================
+Cells added           350          2 × (40 flops + 135 gates)
+Cells removed         100          about 40 gates of the changed cones are replaced
+Cells moved           0            every released cell is locked while the new cells are placed
+Cells resized         0            the same
+Nets rerouted         900          each new cell drives one net and joins about 1.5 more
+====================  ===========  ==============================================================
+
+Verification of the change
+--------------------------
+
+The testbench must stop each lane clock for 1, 2, 3, 4, 5, 8 and 16 words and for 32k + d words (k = 1 and 2, d = −3 to +3), starting in every lane period of a multiblock, while the link waits, counts down and is up, and around a lane's lock, at both grades. Every beat with ``dpd_valid`` high is checked against the model, and a stop with the link up must show exactly that lane's stop bit in DROP_CAUSE. The stopped-clock case of ``link_errors`` expects DROP_CAUSE[19] for lane 2, and the testbench picks the RBD rule by ID[7:4].
+
+We simulated the 1.3 RTL with a copy of the release 1.2 testbench that decodes the ID by ID[7:4], and with a directed run added to that copy. The directed run stops a random lane for 1 to 67 words at random phases, 63 times with the link up, 63 more times before the link comes up again and 12 times around a lane's lock, and it passed in seeds 1 to 12 at each grade. The 1.2 runs passed unchanged except the stopped-clock case, which read DROP_CAUSE 0x00080000 (lane 2 stopped) instead of the underflow, and with that expectation ``link_errors`` passed at seeds 1, 2, 3, 4, 9, 14 and 16 at 800 ps, the seeds at which 1.2 failed included. We took out in turn the confirmed tag, the discard after a stop, the untagged boundary after the lock, the stop drop and the give-up while waiting, and the directed run then streamed misaligned words with ``dpd_valid`` high in each of three seeds at each grade. These runs are not part of the project's testbench.
 
 
 Verification
