@@ -1,5 +1,5 @@
 source $flow_dir/timing.tcl
-source $flow_dir/eco_local_peaks_settings.tcl
+source $::env(ECO_SETTINGS)
 
 set eco_out $::env(FLOW_OUT)
 
@@ -25,7 +25,7 @@ proc write_names {file names} {
 
 # ECO CELLS AND NETS
 # The cells of the start database are listed when it is written. Every other cell is the ECO's, and so are
-# its nets and the 1.0 nets whose pins the edit changed.
+# its nets and the base nets whose pins the edit changed.
 proc start_cells {} {
     if {![info exists ::start_cell_set]} {
         set ::start_cell_set [dict create]
@@ -87,18 +87,35 @@ proc legalize_eco_cells {} {
 # REPAIR LIMITS
 # Repairs may change only the ECO's cells and nets and the nets named in free_nets. Clock nets stay as built.
 # Unchanged cells are locked as well, because the repairs move cells near the paths they mend. The flags that
-# the 1.0 database holds are put back afterwards.
+# the base database holds are put back afterwards, and a net that it keeps from repair, such as a branch of
+# the grade's scan_en tree, stays kept even where the ECO added a load to it.
+# No buffer may go onto a Gray bus, so the nets into the Gray synchronizers' first stages stay kept as well.
+proc gray_bus_nets {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {![string match $::gray_first_stages [string map {\\ {}} [$inst getName]]]} continue
+        set net [[$inst findITerm D] getNet]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+
 proc restrict_repairs {{free_nets {}}} {
     lock_unchanged
     set ::kept_flags {}
+    set kept_nets [dict create]
     foreach inst [$::block getInsts] {
         if {[$inst isDoNotTouch]} { lappend ::kept_flags $inst }
         $inst setDoNotTouch 1
     }
     foreach net [$::block getNets] {
-        if {[$net isDoNotTouch]} { lappend ::kept_flags $net }
+        if {[$net isDoNotTouch]} {
+            lappend ::kept_flags $net
+            dict set kept_nets $net 1
+        }
         $net setDoNotTouch 1
     }
+    foreach net [gray_bus_nets] { dict set kept_nets $net 1 }
     set cells 0
     foreach inst [eco_cells] {
         $inst setDoNotTouch 0
@@ -107,7 +124,7 @@ proc restrict_repairs {{free_nets {}}} {
     set nets 0
     set free [concat [eco_nets] [lmap name $free_nets { $::block findNet $name }]]
     foreach net [lsort -unique $free] {
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $kept_nets $net]} continue
         $net setDoNotTouch 0
         incr nets
     }
@@ -132,6 +149,31 @@ proc name_repair_cells {} {
         if {[string match ${::eco_prefix}_* [$inst getName]] || [$inst findITerm CLK] ne "NULL"} continue
         $inst rename ${::eco_prefix}_repair_[incr index]
     }
+}
+
+# REWIRING
+# The database refuses to connect to or disconnect from a net, or to rewire or remove a cell, that is kept
+# from repair. Such a flag is lifted for the one change and then set again.
+proc connect_pin {iterm net} {
+    set lifted [lmap object [list $net [$iterm getInst]] { expr {[$object isDoNotTouch] ? $object : [continue]} }]
+    foreach object $lifted { $object setDoNotTouch 0 }
+    $iterm connect $net
+    foreach object $lifted { $object setDoNotTouch 1 }
+}
+
+proc disconnect_pin {iterm} {
+    set lifted [lmap object [list [$iterm getNet] [$iterm getInst]] { expr {[$object isDoNotTouch] ? $object : [continue]} }]
+    foreach object $lifted { $object setDoNotTouch 0 }
+    $iterm disconnect
+    foreach object $lifted { $object setDoNotTouch 1 }
+}
+
+proc remove_cell {inst} {
+    set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    set lifted [lmap object [concat $nets [list $inst]] { expr {[$object isDoNotTouch] ? $object : [continue]} }]
+    foreach object $lifted { $object setDoNotTouch 0 }
+    odb::dbInst_destroy $inst
+    foreach object $lifted { if {$object ne $inst} { $object setDoNotTouch 1 } }
 }
 
 # CLOCK ARRIVALS

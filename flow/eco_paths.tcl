@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(ECO_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -20,8 +21,9 @@ read_sdc $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ECO CELLS AND NEIGHBOURS
-# The ECO's registers are the new ones and the 1.0 registers of the peak unit and the register block, whose
-# inputs it rewired. Neighbours are the other registers within this distance of an added cell.
+# The ECO's registers are the new ones and the base registers of the units that the change touches
+# (eco_scope), whose inputs it rewired. Neighbours are the other registers within this distance of an added
+# cell.
 set eco_neighbour_distance 10.0
 set added {}
 set in [open $::env(ECO_ADDED)]
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} continue
     set name [$inst getName]
-    set in_scope [expr {[dict exists $added $name] || [string match u_compute.u_peak.* $name] || [string match u_regs.* $name]}]
+    set in_scope [expr {[dict exists $added $name] || [llength [lmap unit $::eco_scope { expr {[string match $unit* $name] ? 1 : [continue]} }]]}]
     set d_pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} $name]/D"]
     if {$d_pin eq ""} continue
     if {$in_scope} {

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/eco_local_peaks_common.tcl
+source $flow_dir/eco_common.tcl
 set db [ord::get_db]
 
 # START
@@ -34,7 +34,7 @@ foreach cell $eco_cells {
     foreach {pin net_name} $pins {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} { error "eco: no net $net_name for $name/$pin" }
-        [$inst findITerm $pin] connect $net
+        connect_pin [$inst findITerm $pin] $net
         touch $net
     }
     lappend new_cells $inst
@@ -43,14 +43,14 @@ foreach entry $eco_reconnections {
     lassign $entry name pin net_name
     set iterm [[$block findInst $name] findITerm $pin]
     touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [$block findNet $net_name]
+    disconnect_pin $iterm
+    connect_pin $iterm [$block findNet $net_name]
 }
 foreach name $eco_removed {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "eco: no cell $name to remove" }
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-    odb::dbInst_destroy $inst
+    remove_cell $inst
 }
 set emptied 0
 foreach name [dict keys $touched] {
@@ -161,17 +161,25 @@ proc clock_source {inst} {
     error "eco: no clock source found for [$inst getName]"
 }
 
-# Leaf buffers of the branch whose flops match a pattern, each with its position
-proc leaf_buffers {pattern skip} {
+# The name that the netlist edit gives a flop's clock: its port, or its clock gate
+proc clock_source_name {inst} {
+    lassign [clock_source $inst] kind source
+    expr {$kind eq "port" ? $source : [$source getName]}
+}
+
+# Leaf buffers of the unchanged flops that match a pattern of eco_leaf_flops and hang below the given clock
+# source, each with its position
+proc leaf_buffers {source skip} {
     set leaves [dict create]
     foreach inst [$::block getInsts] {
-        if {![string match $pattern [$inst getName]] || [dict exists $skip $inst]} continue
+        set name [$inst getName]
+        if {[dict exists $skip $inst] || ![llength [lmap pattern $::eco_leaf_flops { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
         set driver [[$clock_pin getNet] getFirstOutput]
         if {$driver eq "NULL"} continue
         set leaf [$driver getInst]
-        if {[string match ICG* [[$leaf getMaster] getName]]} continue
+        if {[string match ICG* [[$leaf getMaster] getName]] || [clock_source_name $inst] ne $source} continue
         dict set leaves $leaf [centre $leaf]
     }
     return $leaves
@@ -196,24 +204,15 @@ foreach inst $new_flops {
     set clock_net_name [dict get $eco_flop_clocks [$inst getName]]
     dict lappend branches $clock_net_name $inst
 }
-set peak_gate [lindex [clock_source [lindex [lmap inst [$block getInsts] {
-    expr {[string match $eco_peak_flops [$inst getName]] && ![dict exists $new_set $inst] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
-}] 0]] 1]
-puts "eco: the peak flops are clocked by [$peak_gate getName]"
 
 # Each group takes the nearest existing leaf whose parent net feeds no other new leaf, and its buffer
 # starts beside that leaf, so the parent net grows by one short branch and one input.
 set leaf_index 0
 set used_parents [dict create]
 dict for {source flops} $branches {
-    if {$source eq [$peak_gate getName]} {
-        set pattern $eco_peak_flops
-    } elseif {$source eq "core_clk"} {
-        set pattern $eco_register_flops
-    } else {
-        error "eco: new flops on $source, which has no branch rule"
-    }
-    set leaves [leaf_buffers $pattern $new_set]
+    set leaves [leaf_buffers $source $new_set]
+    if {[dict size $leaves] == 0} { error "eco: new flops on $source, and no flop of eco_leaf_flops hangs below it" }
+    puts "eco: [llength $flops] new flops below $source"
     foreach group [split_group $flops $eco_leaf_size] {
         set points [lmap inst $group { centre $inst }]
         set x [mean [lmap point $points { lindex $point 0 }]]
@@ -235,7 +234,7 @@ dict for {source flops} $branches {
         set buffer [odb::dbInst_create $block [$nearest getMaster] ${eco_prefix}_clock_$leaf_index]
         set leaf_net [odb::dbNet_create $block ${eco_prefix}_clock_net_$leaf_index]
         $leaf_net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
+        connect_pin [$buffer findITerm A] $parent
         [$buffer findITerm Y] connect $leaf_net
         foreach inst $group { [$inst findITerm CLK] connect $leaf_net }
         touch $parent
@@ -251,27 +250,31 @@ global_connect
 legalize_eco_cells
 
 # SCAN
-# Each new flop takes SE from the net of the nearest 1.0 scan flop and joins the chain of the nearest 1.0
-# chain flop. A chain whose share comes out odd hands one flop to the nearest other odd chain, so every
-# chain grows by an even number and keeps its output polarity. Each share is stitched in as one run in
-# front of the chain flop nearest to it.
+# Each new flop takes SE from the net of the nearest base scan flop of its own clock domain and joins the
+# chain of that flop. A chain whose share comes out odd hands one flop to the nearest other odd chain of the
+# domain, so every chain grows by an even number and keeps its output polarity. Each share is stitched in as
+# one run in front of the chain flop nearest to it.
+proc clock_port {inst} {
+    lassign [clock_source $inst] kind source
+    expr {$kind eq "port" ? $source : [clock_port $source]}
+}
+
 set chain_of [dict create]
 set chain_points {}
 dict for {index port} $chain_ports {
-    if {$port ne "core_clk"} continue
     foreach inst [trace_chain $index] {
         dict set chain_of $inst $index
-        lappend chain_points [list $inst $index {*}[centre $inst]]
+        lappend chain_points [list $inst $index $port {*}[centre $inst]]
     }
 }
 
-proc nearest_chain_flop {inst {chain ""}} {
+proc nearest_chain_flop {inst port {chain ""}} {
     lassign [centre $inst] x y
     set best ""
     set best_distance 1e30
     foreach point $::chain_points {
-        lassign $point other index px py
-        if {$chain ne "" && $index != $chain} continue
+        lassign $point other index chain_port px py
+        if {$chain_port ne $port || ($chain ne "" && $index != $chain)} continue
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$distance < $best_distance} { set best $other; set best_distance $distance }
     }
@@ -279,26 +282,30 @@ proc nearest_chain_flop {inst {chain ""}} {
 }
 
 set shares [dict create]
+set flop_port [dict create]
 foreach inst $new_flops {
-    set nearest [lindex [nearest_chain_flop $inst] 0]
-    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+    set port [clock_port $inst]
+    dict set flop_port $inst $port
+    set nearest [lindex [nearest_chain_flop $inst $port] 0]
+    if {$nearest eq ""} { error "eco: no chain of $port for [$inst getName]" }
+    connect_pin [$inst findITerm SE] [[$nearest findITerm SE] getNet]
     touch [[$nearest findITerm SE] getNet]
     dict lappend shares [dict get $chain_of $nearest] $inst
 }
 while {1} {
     set odd [lmap index [dict keys $shares] { expr {[llength [dict get $shares $index]] % 2 ? $index : [continue]} }]
     if {[llength $odd] == 0} break
-    if {[llength $odd] == 1} { error "eco: an odd number of new flops, chain [lindex $odd 0] would change polarity" }
     set best ""
     foreach from $odd {
         foreach to $odd {
-            if {$from == $to} continue
+            if {$from == $to || [dict get $chain_ports $from] ne [dict get $chain_ports $to]} continue
             foreach inst [dict get $shares $from] {
-                set distance [lindex [nearest_chain_flop $inst $to] 1]
+                set distance [lindex [nearest_chain_flop $inst [dict get $chain_ports $to] $to] 1]
                 if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst $from $to] }
             }
         }
     }
+    if {$best eq ""} { error "eco: an odd number of new flops in the domain of chain [lindex $odd 0], which would change polarity" }
     lassign $best distance inst from to
     dict set shares $from [lsearch -all -inline -not -exact [dict get $shares $from] $inst]
     dict lappend shares $to $inst
@@ -311,7 +318,7 @@ dict for {index flops} $shares {
     set anchor ""
     set anchor_distance 1e30
     foreach point $chain_points {
-        lassign $point other chain px py
+        lassign $point other chain port px py
         if {$chain != $index} continue
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$distance < $anchor_distance} { set anchor $other; set anchor_distance $distance }
@@ -337,12 +344,12 @@ dict for {index flops} $shares {
     set anchor_si [$anchor findITerm SI]
     set previous [$anchor_si getNet]
     touch $previous
-    $anchor_si disconnect
+    disconnect_pin $anchor_si
     foreach inst $order {
-        [$inst findITerm SI] connect $previous
+        connect_pin [$inst findITerm SI] $previous
         set previous [[$inst findITerm QN] getNet]
     }
-    $anchor_si connect $previous
+    connect_pin $anchor_si $previous
     puts "eco: chain $index takes [llength $order] flops in front of [$anchor getName]"
 }
 

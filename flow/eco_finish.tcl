@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/eco_local_peaks_common.tcl
+source $flow_dir/eco_common.tcl
 
 # FILL
 filler_placement $fill_cells

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/eco_local_peaks_common.tcl
+source $flow_dir/eco_common.tcl
 
 # DETAILED ROUTE
 # Only the nets without wires are routed, and the router rips up neighbours where it must.

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/eco_local_peaks_common.tcl
+source $flow_dir/eco_common.tcl
 
 # PARASITICS
 proc extract {name} {
@@ -103,8 +103,9 @@ if {[dict get $worst setup] < 0 || [dict get $worst hold] < $eco_hold_margin || 
 }
 
 # THRESHOLD SWAPS
-# A late path may run through 1.0 logic that the repairs may not touch, such as the 1.0 adder in front of the
-# new magnitude select. Its regular-Vt cells then take their low-Vt twins, which need no new wires.
+# A late path may run through base logic that the repairs may not touch, such as the 1.0 adder in front of
+# the magnitude select of release 1.1. Its regular-Vt cells then take their low-Vt twins, which need no new
+# wires.
 if {[dict get $worst setup] < 0} {
     swap_late_path_vt
     set worst [report_worst_slack_by_scene "after threshold swaps"]
