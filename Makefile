@@ -191,9 +191,10 @@ $(FLOW_DIR)/reports/final.done: $(FLOW_DIR)/final.def flow/report.tcl
 # Release 1.0: the whole flow from synthesis to GDS with its views, the sign-off command, and then each of the
 # project's own checks, named by their make targets. Release 1.1: the ECO layout made on that one, its
 # equivalence proof and views, its own sign-off configuration, and the same checks on the ECO layout. The
-# 1.25 GHz grade: its own layout of the 1.1 function, its configuration and the same checks. Every step runs
-# even after a failure, and any failure fails the target. The worst-path report of each release reads
-# the extraction of its own sign-off.
+# 1.25 GHz grade: its own layout of the 1.1 function, its configuration and the same checks. Release 1.3: the
+# lane stop ECO on the 1.1 layout and on the grade's layout, each with its configuration and the same checks.
+# Every step runs even after a failure, and any failure fails the target. The worst-path report of each
+# release reads the extraction of its own sign-off.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?= --record -j $(SIGNOFF_THREADS)
@@ -210,6 +211,8 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done views
 	  $(MAKE) $$check $(ECO_CHECK_ARGS) WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(SIGNOFF_ECO)/parasitics || status=1; \
 	done; \
 	$(MAKE) g1250-signoff || status=1; \
+	$(MAKE) lane-stop-signoff || status=1; \
+	$(MAKE) g1250-lane-stop-signoff || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -287,10 +290,13 @@ ci-signoff:
 ci-eco-signoff: eco-source
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_eco
 
-# The same source checks for the 1.25 GHz grade are in grade/g1250.mk.
-ci: ci-signoff ci-eco-signoff ci-g1250-signoff ci-flow early check-floorplan check-floorplan-bad
+# The same source checks for the 1.25 GHz grade are in grade/g1250.mk, and those of release 1.3 in
+# eco/lane_stop.mk.
+ci: ci-signoff ci-eco-signoff ci-g1250-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff ci-flow early \
+	check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include grade/g1250.mk
+include eco/lane_stop.mk

@@ -30,12 +30,15 @@ CLOCK_TARGET_RUNS := $(addprefix check-clock-targets-,$(CHECK_CORNERS))
 
 checks: $(SIGNOFF_SCRIPTS)
 
-# ECO LAYOUT
-# The same checks on the ECO layout of release 1.1, with the patched sources and with results under the ECO's
-# build folder. make signoff runs them with the ECO sign-off's own extraction for the worst paths.
+# ECO LAYOUTS
+# The same checks on an ECO layout, with its patched sources and with results under its build folder: release
+# 1.1 by default, and the ECOs of release 1.3 by their own make calls. make signoff runs them with each ECO
+# sign-off's own extraction for the worst paths.
 ECO_DIR ?= $(BUILD)/eco
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+eco_check_args = CHECK_FLOW_DIR=$(1)/flow CHECK_VIEWS_DIR=$(1)/views CHECK_DIR=$(1)/checks SIM_DIR=$(1) \
+	DESIGN_JSON=$(1)/src/design.json
 ECO_CHECK_ARGS = CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECK_DIR=$(ECO_DIR)/checks \
 	SIM_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DIR)/src/design.json
 

@@ -1,0 +1,64 @@
+# LANE STOP ECOS
+# Release 1.3 makes one functional change, a lane clock that stops never pairing words from different blocks,
+# on two released layouts: on the 1.1 ECO layout at 1.0625 GHz, and on the 1.25 GHz grade's layout with the
+# grade's define, constraints and settings. Both take the 1.1 sources with the grade setting and then
+# eco/lane_stop.patch, and each runs the ECO rules of eco/eco.mk by a make call with its own folders and files.
+# Neither rebuilds its base layout, which release 1.1 or 1.2 made.
+LANE_STOP := $(TOP)_lane_stop
+LANE_STOP_DIR := $(BUILD)/lane_stop
+LANE_STOP_PATCHES := eco/local_peaks.patch grade/setting.patch eco/lane_stop.patch
+LANE_STOP_SETTINGS := flow/eco_lane_stop_settings.tcl
+LANE_STOP_VARS = ECO_DIR=$(LANE_STOP_DIR) ECO_BASE=eco/flow ECO_PATCHES="$(LANE_STOP_PATCHES)" \
+	ECO_SETTINGS=$(LANE_STOP_SETTINGS) ECO_CONFIG=$(LANE_STOP) ECO_TARGET=lane-stop
+LANE_STOP_MAKE = $(MAKE) --no-print-directory $(LANE_STOP_VARS)
+
+G1250_LANE_STOP := $(TOP)_g1250_lane_stop
+G1250_LANE_STOP_DIR := $(BUILD)/g1250_lane_stop
+G1250_LANE_STOP_VARS = ECO_DIR=$(G1250_LANE_STOP_DIR) ECO_BASE=g1250/flow ECO_PATCHES="$(LANE_STOP_PATCHES)" \
+	ECO_SETTINGS=$(LANE_STOP_SETTINGS) ECO_CONFIG=$(G1250_LANE_STOP) ECO_TARGET=g1250-lane-stop \
+	ECO_DEFINE=$(G1250_DEFINE) ECO_CORE_PERIOD=$(G1250_CORE_PERIOD) \
+	CONSTRAINTS_DIR=$(G1250_CONSTRAINTS) FLOW_SETTINGS=$(G1250_SETTINGS)
+G1250_LANE_STOP_MAKE = $(MAKE) --no-print-directory $(G1250_LANE_STOP_VARS)
+
+# The ECO steps of each, under the names of release 1.1's, such as lane-stop-layout for eco-layout
+LANE_STOP_STEPS := source synth layout gds equivalence views picture frozen paths checks
+
+.PHONY: $(addprefix lane-stop-,$(LANE_STOP_STEPS)) $(addprefix g1250-lane-stop-,$(LANE_STOP_STEPS)) \
+	lane-stop-signoff g1250-lane-stop-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff
+
+$(addprefix lane-stop-,$(LANE_STOP_STEPS)): lane-stop-%:
+	$(LANE_STOP_MAKE) eco-$*
+
+$(addprefix g1250-lane-stop-,$(LANE_STOP_STEPS)): g1250-lane-stop-%:
+	$(G1250_LANE_STOP_MAKE) eco-$*
+
+# SIGN-OFF
+# The layout, its equivalence proof and views, the ECO's own sign-off configuration, and every project check
+# on its layout with its own sources, with the sign-off's extraction for the worst paths. Every step runs even
+# after a failure.
+lane-stop-signoff:
+	status=0; \
+	$(LANE_STOP_MAKE) eco-layout eco-equivalence eco-views || status=1; \
+	$(SIGNOFF_TOOL) run signoff/$(LANE_STOP).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  $(LANE_STOP_MAKE) $$check $(call eco_check_args,$(LANE_STOP_DIR)) \
+	    WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(LANE_STOP)/parasitics || status=1; \
+	done; \
+	exit $$status
+
+g1250-lane-stop-signoff:
+	status=0; \
+	$(G1250_LANE_STOP_MAKE) eco-layout eco-equivalence eco-views || status=1; \
+	$(SIGNOFF_TOOL) run signoff/$(G1250_LANE_STOP).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  $(G1250_LANE_STOP_MAKE) $$check $(call eco_check_args,$(G1250_LANE_STOP_DIR)) \
+	    WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(G1250_LANE_STOP)/parasitics || status=1; \
+	done; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+ci-lane-stop-signoff: lane-stop-source
+	$(SIGNOFF_TOOL) run signoff/$(LANE_STOP).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_lane_stop
+
+ci-g1250-lane-stop-signoff: g1250-lane-stop-source
+	$(SIGNOFF_TOOL) run signoff/$(G1250_LANE_STOP).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_g1250_lane_stop
