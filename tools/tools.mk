@@ -39,8 +39,8 @@ EQ_RUN = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) $(EQ_SCRIPT)
 # Options that only the installed router takes, sourced by the stage of the same name.
 FLOW_HOOKS = tools/hooks
 FLOW_HOOK_FILES = $(wildcard $(FLOW_HOOKS)/*.tcl)
-# The ECO of release 1.1 has a hook of its own outside that folder, so the 1.0 stages keep their stamps.
-ECO_HOOK = tools/eco_local_peaks_hook.tcl
+# The ECOs have a hook of their own outside that folder, so the release stages keep their stamps.
+ECO_HOOK = tools/eco_hook.tcl
 
 # TOOLS PRESENT
 # Every command that a make target runs, checked before continuous integration starts.
