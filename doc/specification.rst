@@ -823,28 +823,31 @@ A lane clock that gains edges (a glitch) is out of scope. It writes extra words,
 Size of the change
 ------------------
 
-The confirmed tag is made of existing lane registers (``wr_tag``, ``missed`` and ``have_first``, which was unused during lock), so the lane domains get no new flops and keep their scan chains as they are. Every new flop is on ``core_clk``.
+The confirmed tag is made of existing lane registers (``wr_tag``, ``missed`` and ``have_first``, which was unused during lock), so the lane domains get no new flops and keep their scan chains as they are. DROP_CAUSE is cleared by writing ones, so bits [20:17] of the write data now reach the register block, and the AHB bridge keeps four more bits of its write data in each of its two domains. Synthesis had removed those bits while nothing read them.
 
-=============================================  ====================  ==============================================
-Item                                           Flops                 Gates (estimate)
-=============================================  ====================  ==============================================
-Tag confirmation, per lane (lane clock)        0                     about 5
-Stop watch and mark, per lane (``core_clk``)   8                     about 20
-Release: drop, search and DROP_CAUSE bits      4                     about 15
-Register block: DROP_CAUSE bits and read       4                     about 20
-Total                                          40 on ``core_clk``    about 135
-=============================================  ====================  ==============================================
+===========================================  ===================================  ==================
+Item                                         New flops                            Gates (estimate)
+===========================================  ===================================  ==================
+Tag confirmation, per lane (lane clock)      0                                    about 5
+Stop watch and mark, per lane                8 on ``core_clk``                    about 20
+Release: drop, search and DROP_CAUSE bits    4 on ``core_clk``                    about 15
+Register block: DROP_CAUSE bits and read     4 on ``core_clk``                    about 20
+Bridge: write data bits 20 to 17             4 on ``hclk``, 4 on ``core_clk``     about 8
+Total of the new logic                       44 on ``core_clk``, 4 on ``hclk``    about 145
+===========================================  ===================================  ==================
 
-The count of 40 new ``core_clk`` flops is even, so the ECO can add them to the seven core chains two at a time. A generic synthesis of the four changed modules gave 141 new cells at 941 ps and 113 at 800 ps, including the 40 flops. The registers whose input cones change are ``have_first`` and the eight entry tag bits in each lane domain, and on ``core_clk`` the head tag and read pointer of each buffer, ``link_up``, ``link_drop`` and DROP_CAUSE[16:0] in the release logic, and the DROP_CAUSE word of the read mux. The release decision and the strobe checks keep their cones. The bounds of the two ECO sign-off configurations are about twice the estimate.
+Both counts are even, so the ECO can add the new flops to the chains of their own clocks two at a time. The ECO does not edit gates inside a cone. It copies the whole input cone of each register whose function changes from the synthesis of the patched sources, and reuses a released net only where it is proved equal. One hundred registers change their function: the eight entry tag bits and ``have_first`` in each lane, the head tag, head valid, read pointer and its Gray copy of each buffer (through the search term of ``pop``), ``link_up``, ``link_drop`` and DROP_CAUSE[16:0] in the release logic, and five words of the register read mux. At two to four gates a cone that gives about 290 copied gates. The release decision and the strobe checks keep their cones.
+
+The estimate is therefore 48 flops, about 145 gates of new logic, about 290 gates of copied cones and some 20 leaf and repair buffers, or about 500 cells. A first estimate of 175 cells counted only the new logic and the 40 flops outside the bridge, and the first ECO trial on the 1.1 layout added 428 cells and removed 164, above its bounds of 350 and 100. The bounds of the two ECO sign-off configurations are about twice the estimate:
 
 ====================  ===========  ==============================================================
 Figure                Bound        Basis
 ====================  ===========  ==============================================================
-Cells added           350          2 × (40 flops + 135 gates)
-Cells removed         100          about 40 gates of the changed cones are replaced
+Cells added           1,000        2 × (48 flops + 145 + 290 gates + 20 buffers)
+Cells removed         600          the replaced cones are no larger than the copied ones (2 × 290)
 Cells moved           0            every released cell is locked while the new cells are placed
 Cells resized         0            the same
-Nets rerouted         900          each new cell drives one net and joins about 1.5 more
+Nets rerouted         2,500        each new cell drives one net and joins about 1.5 more
 ====================  ===========  ==============================================================
 
 Verification of the change
