@@ -15,6 +15,9 @@ set eco_leaf_flops {u_link.* u_regs.* u_bridge.*}
 set eco_leaf_size $clock_cluster_size
 set eco_arrival_tolerance 0.5               ;# ps, a clock arrival that moves by more counts as moved
 
+# TIMING REPAIR
+set eco_scan_hold_margin 10                 ;# ps, on the new flops' scan inputs in the shift mode
+
 # ROUTING
 set eco_antenna_rounds 3
 set eco_route_threads 4                     ;# fixed, so a detailed route repeats exactly

@@ -126,6 +126,39 @@ if {[dict get $worst hold] < $eco_hold_margin} {
     puts "eco: shift mode met, no round"
 }
 
+# SCAN INPUTS OF NEW FLOPS
+# A new flop's scan input is fed from the flop stitched in before it, often a few microns away. Where the
+# settings give eco_scan_hold_margin, each such SI pin with less hold than that in the shift mode gets one delay
+# cell in front of it, because sign-off read hold at FF there up to 2.5 ps below this session.
+if {[info exists eco_scan_hold_margin]} {
+    set scan_pins [dict create]
+    foreach inst [eco_cells] {
+        set si [$inst findITerm SI]
+        if {$si ne "NULL"} { dict set scan_pins [sta::find_pin [pin_name $si]] $inst }
+    }
+    set scan_hold_ends {}
+    foreach path [find_timing_paths -to [dict keys $scan_pins] -path_delay min -group_path_count [dict size $scan_pins] \
+        -endpoint_path_count 1] {
+        if {[sta::time_sta_ui [$path slack]] < $eco_scan_hold_margin} { lappend scan_hold_ends [$path pin] }
+    }
+    puts "eco: [llength $scan_hold_ends] of [dict size $scan_pins] new scan inputs under $eco_scan_hold_margin ps of hold"
+    if {[llength $scan_hold_ends]} {
+        eco_round {
+            set index 0
+            foreach pin $scan_hold_ends {
+                set location [[dict get $scan_pins $pin] getLocation]
+                insert_buffer -buffer_cell $hold_delay_cell -load_pins [list $pin] \
+                    -location [lmap value $location { expr {$value / double($dbu)} }] \
+                    -buffer_name ${eco_prefix}_scan_hold_$index -net_name ${eco_prefix}_scan_hold_net_$index
+                incr index
+            }
+        }
+        check_eco_antennas $eco_out/reports/eco_timing_drc.rpt
+        extract eco_3_shift
+        report_worst_slack_by_scene "after the scan input round"
+    }
+}
+
 # SAVE
 write_db $eco_out/eco_3_timing.odb
 write_def $eco_out/eco_3_timing.def
