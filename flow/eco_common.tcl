@@ -176,6 +176,20 @@ proc remove_cell {inst} {
     foreach object $lifted { if {$object ne $inst} { $object setDoNotTouch 1 } }
 }
 
+# TEST PORTS
+# test_mode and scan_en are held by case analysis in both modes, so the timer gives their cones no slew and
+# design repair sees no long wire there, which sign-off does measure. Where the settings list such ports in
+# eco_case_free_ports, design repair and its count of misses run with them free, and the constraints are read
+# again afterwards.
+proc with_free_test_ports {script} {
+    if {![info exists ::eco_case_free_ports]} { return [uplevel 1 $script] }
+    unset_case_analysis [get_ports $::eco_case_free_ports]
+    set result [uplevel 1 $script]
+    read_sdc $::env(FLOW_SDC_DIR)/$::env(FLOW_TOP)_$::flow_mode.sdc
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+    return $result
+}
+
 # CLOCK ARRIVALS
 # Arrival of every register and memory clock pin in each scene, written as pin, scene and time.
 proc write_clock_arrivals {file} {

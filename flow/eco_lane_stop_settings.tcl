@@ -17,6 +17,7 @@ set eco_arrival_tolerance 0.5               ;# ps, a clock arrival that moves by
 
 # TIMING REPAIR
 set eco_scan_hold_margin 10                 ;# ps, on the new flops' scan inputs in the shift mode
+set eco_case_free_ports {test_mode scan_en}  ;# design repair sees their slews
 
 # ROUTING
 set eco_antenna_rounds 3

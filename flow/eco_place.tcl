@@ -369,7 +369,7 @@ set hold_options {}
 run_eco_hook
 estimate_parasitics -placement
 restrict_repairs
-repair_design
+with_free_test_ports { repair_design }
 repair_timing -setup {*}$setup_options
 release_repairs
 legalize_eco_cells

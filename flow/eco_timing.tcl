@@ -88,16 +88,16 @@ puts "eco: [llength $moved] clock arrivals moved by more than $eco_arrival_toler
 
 # FUNCTIONAL MODE
 set worst [report_worst_slack_by_scene "routed"]
-if {[dict get $worst setup] < 0 || [dict get $worst hold] < $eco_hold_margin || [design_rule_misses]} {
+if {[dict get $worst setup] < 0 || [dict get $worst hold] < $eco_hold_margin || [with_free_test_ports { design_rule_misses }]} {
     eco_round {
-        repair_design
+        with_free_test_ports { repair_design }
         repair_timing -setup {*}$setup_options
         repair_timing -hold {*}$hold_options
     }
     check_eco_antennas $eco_out/reports/eco_timing_drc.rpt
     extract eco_3_func
     set worst [report_worst_slack_by_scene "after the functional round"]
-    design_rule_misses
+    with_free_test_ports { design_rule_misses }
 } else {
     puts "eco: functional mode met, no round"
 }
