@@ -292,8 +292,8 @@ ci-eco-signoff: eco-source
 
 # The same source checks for the 1.25 GHz grade are in grade/g1250.mk, and those of release 1.3 in
 # eco/lane_stop.mk.
-ci: ci-signoff ci-eco-signoff ci-g1250-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff ci-flow early \
-	check-floorplan check-floorplan-bad
+ci: ci-signoff ci-eco-signoff ci-g1250-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff lane-stop-seeds \
+	g1250-lane-stop-seeds g1250-lane-stop-seeds-bad ci-flow early check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
 include flow/views.mk

@@ -39,6 +39,7 @@ $(addprefix g1250-lane-stop-,$(LANE_STOP_STEPS)): g1250-lane-stop-%:
 lane-stop-signoff:
 	status=0; \
 	$(LANE_STOP_MAKE) eco-layout eco-equivalence eco-views || status=1; \
+	$(MAKE) lane-stop-seeds || status=1; \
 	$(SIGNOFF_TOOL) run signoff/$(LANE_STOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  $(LANE_STOP_MAKE) $$check $(call eco_check_args,$(LANE_STOP_DIR)) \
@@ -49,12 +50,36 @@ lane-stop-signoff:
 g1250-lane-stop-signoff:
 	status=0; \
 	$(G1250_LANE_STOP_MAKE) eco-layout eco-equivalence eco-views || status=1; \
+	$(MAKE) g1250-lane-stop-seeds g1250-lane-stop-seeds-bad || status=1; \
 	$(SIGNOFF_TOOL) run signoff/$(G1250_LANE_STOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  $(G1250_LANE_STOP_MAKE) $$check $(call eco_check_args,$(G1250_LANE_STOP_DIR)) \
 	    WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(G1250_LANE_STOP)/parasitics || status=1; \
 	done; \
 	exit $$status
+
+# STOPPED-CLOCK SEEDS
+# The seeds of link_errors at which the stopped-clock case of release 1.2 streamed wrong data at 800 ps, which
+# are not among the sign-off's runs. Each 1.3 copy must pass them at its own grade, and the 1.2 sources must
+# fail every one with wrong words.
+LANE_STOP_SEEDS := 3 4 9 14 16
+
+.PHONY: lane-stop-seeds g1250-lane-stop-seeds g1250-lane-stop-seeds-bad
+
+lane-stop-seeds: lane-stop-source
+	SIM_OUT=$(LANE_STOP_DIR)/sim_seeds SIM_DESIGN=$(LANE_STOP_DIR)/src/design.json \
+	  tools/sim_seeds.sh link_errors $(LANE_STOP_SEEDS)
+
+g1250-lane-stop-seeds: g1250-lane-stop-source
+	SIM_OUT=$(G1250_LANE_STOP_DIR)/sim_seeds SIM_DESIGN=$(G1250_LANE_STOP_DIR)/src/design.json \
+	  tools/sim_seeds.sh link_errors $(LANE_STOP_SEEDS)
+
+g1250-lane-stop-seeds-bad: g1250-source
+	@mkdir -p $(G1250_DIR)/sim_seeds_bad
+	! SIM_OUT=$(G1250_DIR)/sim_seeds_bad SIM_DESIGN=$(G1250_SRC)/design.json \
+	  tools/sim_seeds.sh link_errors $(LANE_STOP_SEEDS) > $(G1250_DIR)/sim_seeds_bad/result.txt
+	cat $(G1250_DIR)/sim_seeds_bad/result.txt
+	test $$(grep -c "^FAIL: link_errors seed .*, [1-9][0-9]* misses" $(G1250_DIR)/sim_seeds_bad/result.txt) -eq $(words $(LANE_STOP_SEEDS))
 
 # CONTINUOUS INTEGRATION
 ci-lane-stop-signoff: lane-stop-source

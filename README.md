@@ -74,7 +74,7 @@ Closed:
 - The outline, fixed at the frozen netlist's 54% start (`runs/fixed_outline.rst`).
 - Scan (16 chains, per domain), planned clock trees with memory branches, routing, ECO, fill and GDS.
 - The hand-off views from the signed-off run (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode, and a manifest of their checksums with the commit and the layout they come from), read back against the layout by `make check-views`.
-- Release 1.1 as a functional ECO on the 1.0 database (`eco/`, `flow/eco_local_peaks_*`): the patch of RTL, model and testbench, synthesis of the patched copy with the 1.0 script, the changed cones copied in with 1.0 logic reused where proved equal, new cells placed among the locked 1.0 cells, new flops in the core chains (an even number each) on leaf buffers of their own, incremental routing and repair, fill, GDS, the equivalence proof of the routed netlist against the patched RTL, and the 1.1 views (`make eco-views`). Its sign-off configuration `signoff/shanxi_rlm_eco.toml` has the same locked limits, a frozen table generated from the removed cells (`make eco-frozen`) and goals on the change's size (`doc/specification.rst`, release 1.1).
+- Release 1.1 as a functional ECO on the 1.0 database (`eco/`, the ECO stages `flow/eco_*` with the settings `flow/eco_local_peaks_settings.tcl`): the patch of RTL, model and testbench, synthesis of the patched copy with the 1.0 script, the changed cones copied in with 1.0 logic reused where proved equal, new cells placed among the locked 1.0 cells, new flops in the core chains (an even number each) on leaf buffers of their own, incremental routing and repair, fill, GDS, the equivalence proof of the routed netlist against the patched RTL, and the 1.1 views (`make eco-views`). Its sign-off configuration `signoff/shanxi_rlm_eco.toml` has the same locked limits, a frozen table generated from the removed cells (`make eco-frozen`) and goals on the change's size (`doc/specification.rst`, release 1.1).
 - The 1.25 GHz grade, released in 1.2: the grade setting as a patch on the 1.1 sources, the grade's design file, constraints, settings and sign-off configuration, the testbench at both grades (RBD by the rule that the ID names, the reset sweep and other time spans derived from the clock periods, the pacer checked against the driven clocks, the fast-lane drop checked against the lane's margin), the four-state and random-start runs at the design file's period, the specification, interface and design review of the grade, its first pass (`runs/grade_1250_first_pass.rst`), its closure (`runs/grade_1250_closure.rst`: the `scan_en` tree of buffers that the flow builds and keeps from repair, the grid below the unchanged supply pins, the Gray bus nets kept from buffering, the memory branches moved to their tap by their placed arrival, setup repair aimed at 25 ps), its release run with views (`runs/release_1_2.rst`) and `make drop-estimate`, a design aid for the grid.
 - Whole sign-off of all three configurations in both modes, the release bar of each release, and the project's checks on all three layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`), and in the release 1.2 run each failed as it must on the 1.0 layout and on the grade's layout and views (`make g1250-checks-bad`).
 
@@ -130,7 +130,7 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface; the grade's in `constraints/g1250/` |
-| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, the `scan_en` tree, placement, clock trees, routing, timing ECO, finish, views, the drop estimate, the stages of the 1.1 ECO (`eco_local_peaks_*`) and the settings of the 1.25 GHz grade (`settings_g1250.tcl`) |
+| `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, the `scan_en` tree, placement, clock trees, routing, timing ECO, finish, views, the drop estimate, the ECO stages (`eco_*`, with one settings file a change: `eco_local_peaks_settings.tcl`, `eco_lane_stop_settings.tcl`) and the settings of the 1.25 GHz grade (`settings_g1250.tcl`) |
 | `scripts/` | the project's own checks of targets that the sign-off command does not measure |
 | `eco/` | release 1.1: the patch of RTL, model and testbench, and the make rules of the ECO |
 | `grade/` | the grade setting (a patch on the 1.1 sources), the make rules of the 1.25 GHz grade and its design-file writer |
