@@ -855,7 +855,9 @@ Verification of the change
 
 The testbench must stop each lane clock for 1, 2, 3, 4, 5, 8 and 16 words and for 32k + d words (k = 1 and 2, d = −3 to +3), starting in every lane period of a multiblock, while the link waits, counts down and is up, and around a lane's lock, at both grades. Every beat with ``dpd_valid`` high is checked against the model, and a stop with the link up must show exactly that lane's stop bit in DROP_CAUSE. The stopped-clock case of ``link_errors`` expects DROP_CAUSE[19] for lane 2, and the testbench picks the RBD rule by ID[7:4].
 
-We simulated the 1.3 RTL with a copy of the release 1.2 testbench that decodes the ID by ID[7:4], and with a directed run added to that copy. The directed run stops a random lane for 1 to 67 words at random phases, 63 times with the link up, 63 more times before the link comes up again and 12 times around a lane's lock, and it passed in seeds 1 to 12 at each grade. The 1.2 runs passed unchanged except the stopped-clock case, which read DROP_CAUSE 0x00080000 (lane 2 stopped) instead of the underflow, and with that expectation ``link_errors`` passed at seeds 1, 2, 3, 4, 9, 14 and 16 at 800 ps, the seeds at which 1.2 failed included. We took out in turn the confirmed tag, the discard after a stop, the untagged boundary after the lock, the stop drop and the give-up while waiting, and the directed run then streamed misaligned words with ``dpd_valid`` high in each of three seeds at each grade. These runs are not part of the project's testbench.
+The testbench of release 1.3 ends each ``link_errors`` run with 320 lane clock stops, so the twelve runs of each configuration stay as in 1.1 and ``+test=lane_stops`` runs the same set alone. The stops take all 21 lengths in each of four states (waiting with SYSREF running, the link up on the earliest lane, up on the latest lane, and a lane reset's drop) and every one of the 32 phases on each lane, and the countdown takes the phases that its release instant allows. Each stop checks every beat against the model, the exact DROP_CAUSE with the link up (that lane's stop bit alone) or at a reset's drop, RELEASE_FAIL or a drop with the stop or underflow bit in the countdown, and a release at a later SYSREF edge with the latency of a reset, within 16 edges, followed for 40 words. The link came back within 13 SYSREF edges at 941 ps and 12 at 800 ps. On the 1.1 RTL the same stops streamed wrong words with ``dpd_valid`` high in 35 to 46 of each 64 stops in every state but the reset's drop, at both grades. The seeds at which the stopped-clock case of 1.2 failed (3, 4, 9, 14 and 16) are not among the sign-off's runs, so ``make lane-stop-seeds`` and ``make g1250-lane-stop-seeds`` run them on each 1.3 copy, and ``make g1250-lane-stop-seeds-bad`` requires each to fail with wrong words on the 1.2 sources.
+
+The mutant draw of both 1.3 copies leaves one survivor in the new logic besides the four below: bit 2 of a lane's stop count stuck at 1 in the stall compare, so that the stall never reads as ongoing and a tagged entry loaded while the lane is still stopped clears the stop mark. A tagged entry can wait unread during a stop only if it was written at most seven words before it, and the next tag is then at least 24 words after the restart, so its confirming pilot check, or with a shifted count the relock, lies wholly after the restart. The two cases that need the discard both start within about five words before a boundary, when no tagged entry is in the buffer, so no input within the interface shows this mutant and we add no test for it.
 
 
 Verification
