@@ -168,3 +168,39 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,741
+   * - ``lane_stop_eco`` trial 2, 1.0625 GHz: new flops' scan inputs
+     - 11a34e1
+     - ECO on 1.1 to GDS, partial sign-off, hold +2.7 ps at a new flop's scan input
+     - +58.7
+     - 0
+     - +2.7 (FF, both modes)
+     - 0
+     - 0 (router)
+     - not read
+   * - ``lane_stop_eco`` trial 2, 1.25 GHz: slew behind case analysis
+     - 11a34e1
+     - ECO on the grade to GDS, partial sign-off, electrical failed (559.6 ps slew)
+     - +57.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (router)
+     - not read
+   * - ``lane_stop_eco`` trial 4, 1.0625 GHz
+     - 7188666
+     - ECO to GDS, partial sign-off passed, every layout check passed
+     - +58.7
+     - 0
+     - +3.9 (FF, shift)
+     - 0
+     - 0 (router)
+     - not read
+   * - ``lane_stop_eco`` trial 4, 1.25 GHz
+     - 7188666
+     - ECO to GDS, partial sign-off passed, every layout check passed
+     - +57.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (router)
+     - not read
