@@ -2,7 +2,7 @@
 Shanxi-RLM design review
 =========================
 
-These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). The last two sections hold the reviews of the release 1.1 change and of the 1.25 GHz grade. Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named in the first two tables passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
+These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). The last three sections hold the reviews of the release 1.1 change, of the 1.25 GHz grade and of release 1.3. Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named in the first two tables passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
 
 Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state), ``reset_sweep`` (each reset at its minimum length at every step of a clock-domain transfer, and asserted mid-stream at random phases) and ``link_errors`` (lock loss, underflow, drops during capture, a moved multiblock boundary and the lane-side overflow threshold), plus short runs for single cases.
 
@@ -195,3 +195,69 @@ The 1.25 GHz grade is a new layout of the 1.1 function with ``core_clk`` at 800 
      - medium
      - The grade reads 0x524C4D12, set by the grade setting, and the interface keys the RBD rule to ID[7:4].
      - ``registers`` at the grade reads the grade's ID, and ``latency`` at the grade sets RBD by the grade's rule
+
+
+Review of release 1.3, a lane clock that stops
+==============================================
+
+Release 1.3 changes the link of both released layouts, so its plan went through the same review before its RTL was written. The review found two serious and two medium faults (L1 to L4), and each was folded into the plan. Working the cases through the RTL while writing it found six more (L5 to L10), and the specification and the interface specification give the result of all ten. One fix goes beyond the plan: the boundary right after a lane gains multiblock lock is never tagged before release (L5), so without a stop a release instant within one multiblock of the last lane's lock can fail where 1.1 would release. We chose it because no other mechanism of the plan's size sees a stop during the lock search, and the specification states it as a change. The runs named in the last column are those of the two 1.3 sign-off configurations and of the project's checks on their layouts, in the release 1.3 run (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Lane 1 at offset 0: the pilot check of block 31 runs at edge P+3 and its count-0 block reaches the buffer at P+5. A stop that starts after P and before P+5 (5 of 32 lane periods) still writes a tagged word after the restart, either a shifted block (33-word stop: block 1 of m+2, one word off) or block 0 of m+1 32k words late. The stop drops the link, the next SYSREF releases, and 32 words go out one or two blocks off, or word 0 carries samples 32 words old with nothing to flag it.
+     - serious
+     - After a stop the core-side reader discards the first tagged word of that lane and holds only a later one, confirmed by a pilot check made wholly after the restart.
+     - The stops that end each ``link_errors`` run at both grades, which start in each of the 32 lane periods of a multiblock on every lane while waiting and with the link up, and ``make lane-stop-seeds`` and ``make g1250-lane-stop-seeds``
+   * - L2
+     - Tagging only confirmed boundaries at all times drops the link on one missed pilot: at the next count 0 ``head_tag`` reads 1011 and DROP_CAUSE 0x10000. The 1.1 runs fail: one missing pilot on lane 2 (link must stay up), a moved boundary (must show lane 2's multiblock lock alone), two missing pilots on all lanes (``dpd_mb_start`` missing on that multiblock).
+     - serious
+     - The confirmed-tag rule applies only until the lane side sees the link up. After release the tag is the plain count-0 tag.
+     - Every 1.1 ``link_errors`` case unchanged at both grades
+   * - L3
+     - The stop watch fires by edge a+7 after the last pointer change, while the latest lane's next strobe comes no earlier than a+8.9 (a+10.3 at 800 ps). The stop therefore precedes the underflow, and the stopped-clock case, which expected DROP_CAUSE[2] for lane 2, fails at both grades. A drop on the edge after a strobe would show underflow on all four lanes.
+     - medium
+     - At a stop drop DROP_CAUSE records the stop and lock bits only, as at a buffer reset request. The stopped-clock case expects lane 2's stop bit, and the specification says the stop comes first.
+     - ``link_errors`` stopped-clock case at both grades
+   * - L4
+     - The bench picks the RBD rule by the exact ID (0x524C4D02 or 0x524C4D12). With 0x524C4D03 it logs "names no grade", uses RBD 0, below the window, and every release fails. Firmware written to the interface's table would do the same. The ID lives in the grade package that the grade setting creates.
+     - medium
+     - The interface states that firmware picks the RBD rule by ID[7:4] and ignores [3:0]. The bench decodes the same way, and the 1.3 patch sets revision 3 in the grade package after the grade setting is applied.
+     - ``registers`` reads 0x524C4D03 and 0x524C4D13, and ``latency`` at both grades takes RBD from the decoded grade
+   * - L5
+     - Lane 2 is in the second multiblock of its lock search, and its clock stops for 34 words at count 24 to 31, before the lock edge. The pilot blocks 27 to 31 wait in the receiver pipeline, so the lock decision after the restart is made on blocks from before the stop, and the lock's own count-0 block is confirmed and held with the data after it 34 words off. The core cannot see this stop, because the lane wrote nothing before it. With the plan's mechanism the release then streamed lane 2 34 words off with ``dpd_valid`` high, in every seed of a directed run at both grades.
+     - serious
+     - The boundary right after the lock is never tagged before release (``have_first`` now means that a pilot check has passed since the lock). A lane is released from its second boundary after the lock. Without a stop this is seen only by firmware that leaves LINK_EN set across a relock, as one more RELEASE_FAIL.
+     - No testbench run: the stops of ``link_errors`` do not fall inside a lane's lock search. A directed run outside the testbench stopped a lane around its lock 12 times a seed in seeds 1 to 12 at both grades and passed, and failed in every seed with this fix taken out (specification, verification of the change)
+   * - L6
+     - A watch timed from the lock or from the end of a buffer reset fires every time. The first write comes two lane periods after ``mb_lock`` rises, and ``mb_lock`` and the pointer cross on different synchronizers up to 850 ps apart, so the first move can come 7 core cycles (8 at 800 ps) after the lock is seen, and up to 12 (14) after a core reset. The lane would be marked stopped and lose its first boundary at every lock.
+     - serious
+     - The watch starts at the first move of the synchronized pointer after the lock or the buffer reset.
+     - Every bench run that releases the link at both grades (``latency``, ``resets``, ``reset_sweep``, ``workload``)
+   * - L7
+     - The review's gap figures mix two spreads. With the 850 ps delay bound taken as the spread between the bits of a pointer, a one-word stop can read as a gap of 4 core cycles at 941 ps, as a running lane does, and goes unseen.
+     - medium
+     - The threshold is derived with the 850 ps bound for a running lane and with the Gray bus spread for a stop. A one-word stop is seen while the bits of a bus arrive within 719 ps of each other at 941 ps and 625 ps at 800 ps, so the Gray bus limit of 200 ps is what makes every stop visible, and the Gray bus check runs on both 1.3 layouts.
+     - ``make check-gray-buses`` on both 1.3 layouts, and stops of one word in ``link_errors`` at both grades
+   * - L8
+     - A lane that holds its tagged word stops for one word, and the single cycle of the stall falls on the release instant. The give-up pop is off at that edge, the lanes read ready, and the link comes up on a lane whose later words are shifted.
+     - medium
+     - The drop and the give-up use the stop mark, which is set with the stall and held until the first tagged word after the restart has been discarded, not the one-cycle stall.
+     - The countdown stops of ``link_errors`` at both grades, which expect RELEASE_FAIL or a drop with the stop or underflow bit
+   * - L9
+     - The stop precedes the underflow only if T\ :sub:`w` + m > GAP, where m is the margin of RBD above the window's lower bound. With RBD at the lower edge of the window the underflow can come first and DROP_CAUSE shows the underflow.
+     - low
+     - None in the logic. The link still drops before the fourth word after the restart, the first wrong one. The specification gives the condition, and the bench sets RBD by the rule.
+     - Specification, drop timing
+   * - L10
+     - A stop inside the buffer reset handshake, before the lane's first write after ``core_rst_n`` rises, is not watched, since the watch starts at the first move. It does harm only if it also falls in the five lane periods around a boundary.
+     - low
+     - The interface requires each lane clock to run through every reset and for three lane cycles after ``core_rst_n`` rises.
+     - Interface, rules for the top. The testbench keeps the lane clocks running through every reset
