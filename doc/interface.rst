@@ -14,7 +14,7 @@ Release 1.3 keeps every port and adds the handling of a lane clock that stops, a
 Ports
 =====
 
-All ports are scalars or packed vectors with exactly these names. Inputs are driven by ``BUFx4_ASAP7_75t_R``. Outputs drive 4 fF on the west, east and south edges and 10 fF on the north edge. Delays count from the mean clock arrival at the block's port registers.
+All ports are scalars or packed vectors with exactly these names. Inputs are driven by ``BUFx4_ASAP7_75t_R``. Outputs drive 4 fF on the west, east and south edges and 10 fF on the north edge. Delays count from the mean clock arrival at the block's flops of the port's clock.
 
 .. list-table::
    :header-rows: 1

@@ -392,7 +392,7 @@ Clock                             Source           Period                       
 All six are mutually asynchronous. Setup and hold are timed at SS with 5% OCV, and hold also at FF. The typical-only SRAM views carry a 10% derate, so every slack that runs through a memory pin is an estimate. Every clock must have an insertion delay of at most 350 ps and a skew of at most 80 ps within its domain.
 
 * ``core_clk`` is one tree from the middle of the north edge. It reaches about 6,000 flops and 20 macro clock pins (8 capture memories, and ``rclk`` and ``wclk`` on each of the six regfiles).
-* The 131 port registers of ``core_clk`` (the SYSREF flop at the west edge, and the 130 DPD output registers at the east edge) must arrive within 30 ps of their mean at SS and at FF. The planned tree met this without a branch of their own (6.9 ps at SS, 6.3 ps at FF in the signed-off run), so none was built. An ordinary 80 ps tree would leave the SYSREF flop about 79 ps from the mean, over the 47 ps (5% of the period, 40 ps at 800 ps) that sign-off allows for port registers.
+* The 131 port registers of ``core_clk`` (the SYSREF flop at the west edge, and the 130 DPD output registers at the east edge) must arrive within 30 ps of the mean arrival of all ``core_clk`` flops at SS and at FF, which is where the port budgets count from. The planned tree met this without a branch of their own (4.3 ps at SS and 10.0 ps at FF on the 1.0 layout by the clock check of commit c578891, which measures from that mean; the signed-off run's check read 6.9 and 6.3 ps from the port registers' own mean), so none was built. An ordinary 80 ps tree would leave the SYSREF flop about 79 ps from the mean, over the 47 ps (5% of the period, 40 ps at 800 ps) that sign-off allows for port registers.
 * Each lane tree is local to its lane band, and the ``hclk`` tree to the north strip.
 * The memories need 50 ps of input hold at every corner. Their clock pins hang on the register tree one level above the leaves, so they arrive one buffer delay before the registers that drive them. The remaining hold is repaired in the pin channels, with room for a few delay cells per input. This costs the write paths about 40 ps, and they have several hundred picoseconds to spare (estimate).
 
@@ -592,7 +592,7 @@ Layout of the 1.25 GHz grade
 
 The 1.25 GHz grade goes into the slot of 1.1. It keeps the outline (core 265.68 × 132.30 µm, die 267.84 × 134.46 µm, 36,014 µm²) and every signal pin in the same order on the same edge, so the top can take either grade without changing its own floorplan. The macros and units keep the regions above unless a report of the grade asks otherwise. The frozen table of the grade's sign-off configuration starts from the final layout of the 1.1 ECO and keeps its ports, pins, pin order and outline, so the sign-off command itself shows that the grade is pin-compatible with 1.1.
 
-The clock structure is that of 1.1, balanced again for the grade's netlist. ``core_clk`` must stay within 350 ps of insertion delay and 80 ps of skew, and its port registers within 30 ps of their mean at SS and FF. The power grid may change (section `Drop at 1.25 GHz`_).
+The clock structure is that of 1.1, balanced again for the grade's netlist. ``core_clk`` must stay within 350 ps of insertion delay and 80 ps of skew, and its port registers within 30 ps of the mean arrival of all ``core_clk`` flops at SS and FF. The power grid may change (section `Drop at 1.25 GHz`_).
 
 The grade's flow is the release flow with five settings of its own in ``flow/settings_g1250.tcl``. Each is off, or at the release value, in ``flow/settings.tcl``, so releases 1.0 and 1.1 rebuild with their released final DEFs. The run record ``runs/grade_1250_closure.rst`` gives the runs that chose them.
 
