@@ -291,8 +291,10 @@ ci-eco-signoff: eco-source
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_eco
 
 # The same source checks for the 1.25 GHz grade are in grade/g1250.mk, and those of release 1.3 in
-# eco/lane_stop.mk.
-ci: ci-signoff ci-eco-signoff ci-g1250-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff lane-stop-seeds \
+# eco/lane_stop.mk. CI runs those of the sources that a change can reach: release 1.0, whose sources are the
+# repository's, and both 1.3 copies, which apply every patch. The 1.1 and 1.2 copies are the same sources with
+# locked patches, and make signoff runs their whole sign-off.
+ci: ci-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff lane-stop-seeds \
 	g1250-lane-stop-seeds g1250-lane-stop-seeds-bad ci-flow early check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
