@@ -97,8 +97,8 @@ reason = "buffer reset handshake: a domain's synchronized reset or buffer reset 
 [[crossing]]
 scheme = "qualified"
 from = ["u_link.g_lane[*].u_buffer.entry"]
-to = ["u_link.g_lane[*].u_buffer.head_data", "u_link.g_lane[*].u_buffer.head_tag"]
-reason = "buffer words are read only once the synchronized write pointer shows them written, and the writer does not return to an entry for eight words"
+to = ["u_link.g_lane[*].u_buffer.head_data", "u_link.g_lane[*].u_buffer.head_tag", "u_link.g_lane[*].u_buffer.stopped"]
+reason = "buffer words are read only once the synchronized write pointer shows them written, and the writer does not return to an entry for eight words; the stop mark reads the tag of the entry at the read pointer only in the cycle that loads it into the head, under the same condition"
 
 [[crossing]]
 scheme = "qualified"
