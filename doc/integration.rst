@@ -2,7 +2,7 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.2. It holds release 1.1, the layout of commit 97bdffc at 1,062.5 MHz, whose run is recorded in ``runs/eco_local_peaks.rst``, and the 1.25 GHz grade of the same function for the same slot (section `Release 1.2: the 1.25 GHz grade`_). Release 1.1 was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure outside the grade's section comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.3, which puts the handling of a stopped lane clock on both layouts of release 1.2 (section `Release 1.3: a lane clock that stops`_). Release 1.2 holds release 1.1, the layout of commit 97bdffc at 1,062.5 MHz, whose run is recorded in ``runs/eco_local_peaks.rst``, and the 1.25 GHz grade of the same function for the same slot (section `Release 1.2: the 1.25 GHz grade`_). Release 1.1 was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure outside the grade's section comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
 
 Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification"), and the method of the ECO is in its section "Release 1.1 on the released layout".
 
@@ -72,6 +72,45 @@ AHB outputs and ``irq``                  ``hclk``        output 1,250 ps   81.4 
 Each grade's hand-off constraints name reference registers of its own netlist: 1.1's (``build/eco/views``, from ``make eco-views``) go with 1.1's netlist, SPEF and Liberty views, and the grade's (``build/g1250/views``, from ``make g1250-views``) with the grade's. The grade's functional constraints set ``core_clk`` to 800 ps; its shift constraints are those of 1.1. Neither set may be read against the other grade's netlist, where some of the named registers do not exist and the arrivals differ.
 
 In shift mode the grade's closest margins at FF are hold 5.5 ps and removal 19.6 ps at sign-off (1.1: 4.4 and 2.7 ps).
+
+
+Release 1.3: a lane clock that stops
+====================================
+
+Release 1.3 puts one change on both layouts of release 1.2, as a functional ECO on each: a lane whose clock stops never makes the block stream words from different blocks with ``dpd_valid`` high. The top takes the 1.3 netlist of its grade in place of the 1.1 or 1.2 one. The figures below come from the release run of commit c24aca4 (``runs/release_1_3.rst``).
+
+- Ports, pins, pin order, outline, supply pins and layers are those of 1.1 at both grades. The frozen check of each 1.3 configuration held them to its base layout and found no change, and both abstracts are the same file as 1.1's (sha256 ac12e94788d0…). Inside the block, 429 cells were added and 164 removed at 1,062.5 MHz, 473 and 164 at 1,250 MHz, and no cell of the base layout was moved or resized.
+- DROP_CAUSE is cleared by writing ones, and its new bits [20:17] are cleared through ``hwdata[20:17]``. Those pins were unread before 1.3 and are read now, so the top must drive them like the other AHB write data bits, as AHB-Lite asks anyway.
+- Each lane clock must keep running through every reset and for three lane cycles after ``core_rst_n`` rises, because the block watches a lane for a stop only from its first write after a buffer reset.
+- Firmware must pick the RBD rule by ID[7:4] and ignore ID[3:0]. It sees DROP_CAUSE[20:17] for a stopped lane, and a lane is released only from the second multiblock boundary after it gains lock, so firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL before the link comes up (interface specification, sections "SYSREF and release" and "Registers").
+- Setup, hold, drop and power stay within 0.6 ps and 0.2 mW of the base layouts' figures. Setup at SS is +58.7 ps at 1,062.5 MHz and +57.7 ps at 1,250 MHz, and hold at FF +4.0 and +5.0 ps. The static drop is 2.56% on VSS and 1.90% on VDD at 1,062.5 MHz and 1.48% and 1.15% at 1,250 MHz, and the workload drew 114.8 and 133.4 mW at SS. The drop and power rest on the memories' typical views and are estimates.
+
+Each ID goes with one set of views, and the hand-off constraints of each set name reference registers of its own netlist:
+
+==========  ==================  ================================================================  ==============================
+ID          Grade               Views (make target)                                               Sign-off configuration
+==========  ==================  ================================================================  ==============================
+0x524C4D03  1.3 at 1,062.5 MHz  ``build/lane_stop/views`` (``make lane-stop-views``)              ``shanxi_rlm_lane_stop``
+0x524C4D13  1.3 at 1,250 MHz    ``build/g1250_lane_stop/views`` (``make g1250-lane-stop-views``)  ``shanxi_rlm_g1250_lane_stop``
+0x524C4D02  1.1 at 1,062.5 MHz  ``build/eco/views`` (``make eco-views``)                          ``shanxi_rlm_eco``
+0x524C4D12  1.2 at 1,250 MHz    ``build/g1250/views`` (``make g1250-views``)                      ``shanxi_rlm_g1250``
+0x524C4D01  1.0 at 1,062.5 MHz  ``build/views`` (``make views``)                                  ``shanxi_rlm``
+==========  ==================  ================================================================  ==============================
+
+The 1.3 constraints name other reference registers than 1.1's or 1.2's, because the registers nearest the mean arrival changed, but their arrivals lie within 0.6 ps of the base layout's. No set of constraints may be read against another set's netlist. Clock insertion of the 1.3 layouts, read from their Liberty views as for 1.2 (nominal delays at an input transition of 20 ps), is within 0.5 ps of the base layouts' for every clock but ``hclk``, whose new leaf buffer widens its range by up to 5 ps:
+
+=============  ================================  ===============================
+Clock          1.3 at 1,062.5 MHz, SS / FF (ps)  1.3 at 1,250 MHz, SS / FF (ps)
+=============  ================================  ===============================
+``lane_clk0``  111.9 to 124.4 / 65.4 to 73.4     109.3 to 121.8 / 64.2 to 71.9
+``lane_clk1``  106.6 to 118.7 / 61.2 to 67.7     108.3 to 121.0 / 63.0 to 70.2
+``lane_clk2``  116.2 to 128.8 / 67.9 to 75.7     116.7 to 130.5 / 68.9 to 77.5
+``lane_clk3``  120.3 to 135.3 / 70.9 to 81.0     110.3 to 122.7 / 63.9 to 71.2
+``core_clk``   217.3 to 277.3 / 118.1 to 151.2   206.9 to 272.9 / 117.1 to 162.8
+``hclk``       67.5 to 75.9 / 40.4 to 45.0       65.3 to 76.2 / 39.1 to 44.9
+=============  ================================  ===============================
+
+The clock check read ``core_clk``'s port registers within 3.7 ps (SS) and 10.2 ps (FF) of the mean of all ``core_clk`` flops at 1,062.5 MHz and within 21.5 and 16.5 ps at 1,250 MHz, against the 30 ps target.
 
 
 Outline and layers
