@@ -44,3 +44,33 @@ shanxi_rlm_g1250,setup_slack_ns,0.057473
 shanxi_rlm_g1250,synth_cells,40094
 shanxi_rlm_g1250,timed_endpoints,41047
 shanxi_rlm_g1250,wire_length_um,369801
+shanxi_rlm_g1250_lane_stop,bench_release_latency_cycles,4
+shanxi_rlm_g1250_lane_stop,bench_snapshot_cycles,528312
+shanxi_rlm_g1250_lane_stop,cell_area_um2,6780.43
+shanxi_rlm_g1250_lane_stop,core_area_um2,35149.5
+shanxi_rlm_g1250_lane_stop,die_area_um2,36013.8
+shanxi_rlm_g1250_lane_stop,excepted_endpoints,6950
+shanxi_rlm_g1250_lane_stop,exceptions,22
+shanxi_rlm_g1250_lane_stop,hold_slack_ns,0.005019
+shanxi_rlm_g1250_lane_stop,max_delays_ns,0.85
+shanxi_rlm_g1250_lane_stop,period_ns,0.8
+shanxi_rlm_g1250_lane_stop,power_mw,133.406
+shanxi_rlm_g1250_lane_stop,setup_slack_ns,0.05769
+shanxi_rlm_g1250_lane_stop,synth_cells,40389
+shanxi_rlm_g1250_lane_stop,timed_endpoints,41235
+shanxi_rlm_g1250_lane_stop,wire_length_um,375966
+shanxi_rlm_lane_stop,bench_release_latency_cycles,4
+shanxi_rlm_lane_stop,bench_snapshot_cycles,527789
+shanxi_rlm_lane_stop,cell_area_um2,6722.3
+shanxi_rlm_lane_stop,core_area_um2,35149.5
+shanxi_rlm_lane_stop,die_area_um2,36013.8
+shanxi_rlm_lane_stop,excepted_endpoints,6946
+shanxi_rlm_lane_stop,exceptions,22
+shanxi_rlm_lane_stop,hold_slack_ns,0.002736
+shanxi_rlm_lane_stop,max_delays_ns,0.85
+shanxi_rlm_lane_stop,period_ns,0.941
+shanxi_rlm_lane_stop,power_mw,114.83
+shanxi_rlm_lane_stop,setup_slack_ns,0.058735
+shanxi_rlm_lane_stop,synth_cells,40314
+shanxi_rlm_lane_stop,timed_endpoints,41233
+shanxi_rlm_lane_stop,wire_length_um,376186
