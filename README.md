@@ -2,7 +2,7 @@
 
 Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital front end. It takes forward and reverse coupler samples from four JESD204C lanes, releases them with a fixed latency as a 128-bit stream to the DPD adaptation block, captures up to 4,096 samples per stream into eight SRAMs, and correlates reverse against forward samples over 512 lags with 48-bit accumulators in six register files. Firmware reads the correlation, two power sums and a four-entry peak list over AHB-Lite, either the four largest lag magnitudes or, since release 1.1, the four largest local maxima. The block is one flat level, `shanxi_rlm`, in ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, and since release 1.2 also in a grade at 800 ps (1.25 GHz) for the same slot.
 
-![The release 1.3 change on the 1.25 GHz grade's layout](runs/release_1_3_g1250.png)
+![The release 1.3 change on the 1.25 GHz grade's layout](runs/release_1_3_g1250_lane_stop.png)
 
 The current release is **1.3** (`runs/release_1_3.rst`, figures from the release run of commit c24aca4 with the configuration fix of commit 4752bef). It makes the link safe against a lane clock that stops, at both grades, as one functional ECO (`eco/lane_stop.patch`) on each released layout:
 
