@@ -34,7 +34,17 @@ The release bar of ``shanxi_rlm_lane_stop`` on the same build, with the configur
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS shanxi_rlm_lane_stop: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Its record check compared the run's main figures with ``runs/signoff.csv`` as the ``--record`` sign-off of ``make signoff`` had left it, including the rows of ``shanxi_rlm_lane_stop`` that the failed sign-off had written. That file is committed with this record. The release bar of ``shanxi_rlm_g1250_lane_stop`` was still running when this record was written.
+Its record check compared the run's main figures with ``runs/signoff.csv`` as the ``--record`` sign-off of ``make signoff`` had left it, including the rows of ``shanxi_rlm_lane_stop`` that the failed sign-off had written. That file is committed with this record. The release bar of ``shanxi_rlm_g1250_lane_stop`` then took 40 minutes on the same build and passed::
+
+    PASS  crossings    11 of 11 items passed, 191 s
+    PASS  slack        48 of 48 items passed, 200 s
+    PASS  frozen       7 of 7 items passed, 207 s
+    PASS  drc          3 of 3 items passed, 1679 s
+    PASS  ir           2 of 2 items passed, 2005 s
+    PASS  mutants      2 of 2 items passed, 2446 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS shanxi_rlm_g1250_lane_stop: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 On each of the five layouts every project check passed: the Gray buses, the clock targets at SS and FF, the Vt share, the scan shift through all 16 chains, the shift false-path proof (396 pins on the 1.3 layouts), the four-state run and the five random-start runs, the worst-path report in all four sessions, and the views check. ``make lane-stop-seeds`` and ``make g1250-lane-stop-seeds`` passed ``link_errors`` at seeds 3, 4, 9, 14 and 16, and ``make g1250-lane-stop-seeds-bad`` saw each of them fail on the 1.2 sources with 25 misses.
 

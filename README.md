@@ -11,7 +11,7 @@ The current release is **1.3** (`runs/release_1_3.rst`, figures from the release
 
 A lane whose clock stops, for any length and in any state of the link, never sends a word whose four lanes come from different blocks out with `dpd_valid` high. A running link drops at once and shows the lane in DROP_CAUSE[20:17], a waiting link gives up the lane's held word, and the link releases again at a later SYSREF edge with the latency of a reset (`doc/specification.rst`, release 1.3). Without a stop every port and register behaves as in 1.1 or 1.2 apart from the ID, the new DROP_CAUSE bits and one change: the multiblock boundary right after a lane gains lock is never released, so firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL. Firmware picks the RBD rule by ID[7:4]. Ports, pins, outline and abstract are those of 1.1 at both grades, and the top must keep each lane clock running through every reset and for three lane cycles after `core_rst_n` rises (`doc/integration.rst`).
 
-The release run cloned commit c24aca4 with an empty build folder and ran `make signoff` (179 minutes, twelve sign-off jobs). It rebuilt releases 1.0, 1.1 and 1.2 with their released final DEFs (sha256 6b2ac8198a1a…, be0b5959254a… and 243abccfb984…) and SIGNOFF PASS, built both 1.3 ECOs, and every project check passed on all five layouts. The sign-off of `shanxi_rlm_lane_stop` failed one item, a crossing from the buffer entries to the new stop mark that its configuration did not list, and passed its 28 other groups, so `make signoff` exited 2. Commit 4752bef lists that crossing in both 1.3 configurations. The run's build took it before the grade's 1.3 sign-off, which gave SIGNOFF PASS, and the release bar of `shanxi_rlm_lane_stop` then passed on the same build (SIGNOFF PASS, 30 passed). The release bar of `shanxi_rlm_g1250_lane_stop` was still running when this README was written. No single clean `make signoff` has yet passed all five configurations (open items). The hand-off views of each 1.3 layout come from that run (`doc/integration.rst`). Figures through the memories rest on their typical-only views and are estimates.
+The release run cloned commit c24aca4 with an empty build folder and ran `make signoff` (179 minutes, twelve sign-off jobs). It rebuilt releases 1.0, 1.1 and 1.2 with their released final DEFs (sha256 6b2ac8198a1a…, be0b5959254a… and 243abccfb984…) and SIGNOFF PASS, built both 1.3 ECOs, and every project check passed on all five layouts. The sign-off of `shanxi_rlm_lane_stop` failed one item, a crossing from the buffer entries to the new stop mark that its configuration did not list, and passed its 28 other groups, so `make signoff` exited 2. Commit 4752bef lists that crossing in both 1.3 configurations. The run's build took it before the grade's 1.3 sign-off, which gave SIGNOFF PASS, and the release bar then passed on both 1.3 configurations on the same build (SIGNOFF PASS, 30 passed each). No single clean `make signoff` has yet passed all five configurations (open items). The hand-off views of each 1.3 layout come from that run (`doc/integration.rst`). Figures through the memories rest on their typical-only views and are estimates.
 
 Releases 1.0 (commit 4a4ec42), 1.1 (97bdffc) and 1.2 (914ac54) stay buildable from the same repository, and `make signoff` rebuilds their layouts bit for bit. All three have the weakness that 1.3 removes: a lane clock that stops for about a multiple of 32 words, give or take two, or for less than a lane's fill, can let the link pair a lane's words with the others' at a wrong block with `dpd_valid` high (`doc/specification.rst`, elastic buffer). The testbench's stopped-clock case fails this way on 1.2 with seeds 3, 4, 9, 14 and 16, which `make g1250-lane-stop-seeds-bad` requires.
 
@@ -127,13 +127,13 @@ Closed:
 - The hand-off views from the signed-off run (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC of each mode, and a manifest of their checksums with the commit and the layout they come from), read back against the layout by `make check-views`.
 - Release 1.1 as a functional ECO on the 1.0 database (`eco/`, the ECO stages `flow/eco_*` with the settings `flow/eco_local_peaks_settings.tcl`): the patch of RTL, model and testbench, synthesis of the patched copy with the 1.0 script, the changed cones copied in with 1.0 logic reused where proved equal, new cells placed among the locked 1.0 cells, new flops in the core chains (an even number each) on leaf buffers of their own, incremental routing and repair, fill, GDS, the equivalence proof of the routed netlist against the patched RTL, and the 1.1 views (`make eco-views`). Its sign-off configuration `signoff/shanxi_rlm_eco.toml` has the same locked limits, a frozen table generated from the removed cells (`make eco-frozen`) and goals on the change's size (`doc/specification.rst`, release 1.1).
 - The 1.25 GHz grade, released in 1.2: the grade setting as a patch on the 1.1 sources, the grade's design file, constraints, settings and sign-off configuration, the testbench at both grades (RBD by the rule that the ID names, the reset sweep and other time spans derived from the clock periods, the pacer checked against the driven clocks, the fast-lane drop checked against the lane's margin), the four-state and random-start runs at the design file's period, the specification, interface and design review of the grade, its first pass (`runs/grade_1250_first_pass.rst`), its closure (`runs/grade_1250_closure.rst`: the `scan_en` tree of buffers that the flow builds and keeps from repair, the grid below the unchanged supply pins, the Gray bus nets kept from buffering, the memory branches moved to their tap by their placed arrival, setup repair aimed at 25 ps), its release run with views (`runs/release_1_2.rst`) and `make drop-estimate`, a design aid for the grid.
-- Release 1.3, a lane clock that stops, at both grades (`eco/lane_stop.patch`, `eco/lane_stop.mk`, `flow/eco_lane_stop_settings.tcl`, `signoff/shanxi_rlm_lane_stop.toml`, `signoff/shanxi_rlm_g1250_lane_stop.toml`): the RTL and testbench change, the specification with the stop threshold, drop timing and tag window derived at both grades, the interface and integration notes, the review of the plan (L1 to L4) and six further faults found while the RTL was written (L5 to L10, `doc/design_review.rst`), the 1.1 ECO stages made general by settings with the 1.1 layout rebuilt bit for bit, both ECOs with their trials (`runs/lane_stop_eco.rst`), frozen tables generated from their change lists, the equivalence proof of each routed netlist, views, every project check and each damaged case on both layouts, the 1.2 stopped-clock seeds (`make lane-stop-seeds`, `make g1250-lane-stop-seeds` and their failure on 1.2), and the release run with the release bar of `shanxi_rlm_lane_stop` (`runs/release_1_3.rst`).
+- Release 1.3, a lane clock that stops, at both grades (`eco/lane_stop.patch`, `eco/lane_stop.mk`, `flow/eco_lane_stop_settings.tcl`, `signoff/shanxi_rlm_lane_stop.toml`, `signoff/shanxi_rlm_g1250_lane_stop.toml`): the RTL and testbench change, the specification with the stop threshold, drop timing and tag window derived at both grades, the interface and integration notes, the review of the plan (L1 to L4) and six further faults found while the RTL was written (L5 to L10, `doc/design_review.rst`), the 1.1 ECO stages made general by settings with the 1.1 layout rebuilt bit for bit, both ECOs with their trials (`runs/lane_stop_eco.rst`), frozen tables generated from their change lists, the equivalence proof of each routed netlist, views, every project check and each damaged case on both layouts, the 1.2 stopped-clock seeds (`make lane-stop-seeds`, `make g1250-lane-stop-seeds` and their failure on 1.2), and the release run with the release bar of both 1.3 configurations (`runs/release_1_3.rst`).
 - The findings of the release 1.2 review: the sign-off's worst clock slew in `runs/release_1_2.rst`, the port-register measure of the clock check traced and corrected (commit c578891: it now measures from the mean of all `core_clk` flops, as the sign-off does, and its damaged case moves every port register), the configuration behind each random-cycle figure of the RTL comparison, and the time of `make signoff` at the default of four sign-off jobs.
 - Whole sign-off of all five configurations in both modes, the release bar of each release, and the project's checks on all five layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (`make checks-bad`), and in the release 1.2 run each failed as it must on the 1.0 layout and on the grade's layout and views (`make g1250-checks-bad`).
 
 Open and known weaknesses:
 
-- No single clean `make signoff` has passed all five configurations. The release run of commit c24aca4 failed one crossing item of `shanxi_rlm_lane_stop`, a crossing into the new stop mark that its configuration did not list. Commit 4752bef lists it, and the grade's 1.3 sign-off and the release bar of `shanxi_rlm_lane_stop` passed with it on the same build, but `shanxi_rlm_lane_stop` has not passed inside a `make signoff` run (`runs/release_1_3.rst`).
+- No single clean `make signoff` has passed all five configurations. The release run of commit c24aca4 failed one crossing item of `shanxi_rlm_lane_stop`, a crossing into the new stop mark that its configuration did not list. Commit 4752bef lists it, and the grade's 1.3 sign-off and both 1.3 release bars passed with it on the same build, but `shanxi_rlm_lane_stop` has not passed inside a `make signoff` run (`runs/release_1_3.rst`).
 - Nothing is pending: there is no `signoff/pending`.
 - Release 1.3 changes one behaviour without a stop: the multiblock boundary right after a lane gains lock is never released, because the lock decision can rest on pilots received before a stop that the core cannot see (review row L5). Firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL, and after a long stop the link came back within 13 SYSREF edges at 941 ps and 12 at 800 ps in the testbench.
 - The testbench does not stop a lane clock inside a lane's lock search (row L5). Only a directed run outside the testbench covered that case, before the RTL was final.
