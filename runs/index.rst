@@ -215,7 +215,7 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 6,722
    * - ``release_1_3`` at 1.25 GHz (``shanxi_rlm_g1250_lane_stop``)
      - c24aca4, configuration of 4752bef
-     - sign-off, SIGNOFF PASS
+     - sign-off and release bar, SIGNOFF PASS
      - +57.7
      - 0
      - +5.0 (FF)
