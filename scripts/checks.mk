@@ -26,7 +26,7 @@ CHECK_ENV = $(FLOW_ENV) FLOW_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_DIR) CHECK_SPEF=$(
 	CHECK_CLOCKS="$(CLOCK_PORTS)"
 CLOCK_TARGET_RUNS := $(addprefix check-clock-targets-,$(CHECK_CORNERS))
 
-.PHONY: checks checks-bad eco-checks $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) $(CLOCK_TARGET_RUNS)
+.PHONY: checks checks-bad eco-checks eco-checks-bad $(SIGNOFF_SCRIPTS) $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) $(CLOCK_TARGET_RUNS)
 
 checks: $(SIGNOFF_SCRIPTS)
 
@@ -44,6 +44,9 @@ ECO_CHECK_ARGS = CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 eco-checks:
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS)
+
+eco-checks-bad:
+	$(MAKE) --no-print-directory checks-bad $(ECO_CHECK_ARGS)
 
 checks-bad: $(addsuffix -bad,$(SIGNOFF_SCRIPTS)) worst-paths-bad
 
