@@ -188,6 +188,20 @@ $(ECO_EQ_DIR)/passed: $(ECO_FLOW)/final.def $(ECO_SYNTH)/$(TOP).v $(EQ_SCRIPT)
 # PATHS THROUGH THE CHANGE
 # For the run record: the ten worst setup and hold paths into the ECO's registers and into the base registers
 # around the new cells, in the functional mode at SS and FF, on the sign-off's extraction of each corner.
+# CLOCK LEAVES
+# A report for the run record: each new leaf's flops, their spread, its routed length and the worst slew at a
+# flop at TT, with the leaf's own size and with each other size in its place.
+ECO_LEAF_SIZES ?= BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+.PHONY: eco-leaf-slew
+
+eco-leaf-slew:
+	@mkdir -p $(ECO_DIR)/checks
+	$(ECO_ENV) FLOW_DB=$(ECO_FLOW)/final.odb CHECK_OUT=$(ECO_DIR)/checks CHECK_SPEF=$(ECO_FLOW)/final.spef \
+	  CHECK_REPORT=$(ECO_DIR)/checks/leaf_slew.txt LEAF_PREFIX=$$(sed -n 's/^set eco_prefix //p' $(ECO_SETTINGS)) \
+	  LEAF_SIZES="$(ECO_LEAF_SIZES)" $(PNR_RUN) scripts/leaf_slew.tcl > $(ECO_DIR)/checks/leaf_slew.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/checks/leaf_slew.log; exit 1; }
+	cat $(ECO_DIR)/checks/leaf_slew.txt
+
 ECO_PATH_RUNS := $(addprefix eco-paths-,$(CHECK_CORNERS))
 ECO_SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(ECO_CONFIG)/parasitics
 

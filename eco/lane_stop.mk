@@ -21,7 +21,7 @@ G1250_LANE_STOP_VARS = ECO_DIR=$(G1250_LANE_STOP_DIR) ECO_BASE=g1250/flow ECO_PA
 G1250_LANE_STOP_MAKE = $(MAKE) --no-print-directory $(G1250_LANE_STOP_VARS)
 
 # The ECO steps of each, under the names of release 1.1's, such as lane-stop-layout for eco-layout
-LANE_STOP_STEPS := source synth layout gds equivalence views picture frozen paths checks checks-bad
+LANE_STOP_STEPS := source synth layout gds equivalence views picture frozen paths leaf-slew checks checks-bad
 
 .PHONY: $(addprefix lane-stop-,$(LANE_STOP_STEPS)) $(addprefix g1250-lane-stop-,$(LANE_STOP_STEPS)) \
 	lane-stop-signoff g1250-lane-stop-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff
