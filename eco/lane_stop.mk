@@ -40,6 +40,8 @@ lane-stop-signoff:
 	status=0; \
 	$(LANE_STOP_MAKE) eco-layout eco-equivalence eco-views || status=1; \
 	$(MAKE) lane-stop-seeds || status=1; \
+	$(MAKE) lane-stop-lock-stops || status=1; \
+	$(MAKE) lane-stop-lock-stops-bad || status=1; \
 	$(SIGNOFF_TOOL) run signoff/$(LANE_STOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  $(LANE_STOP_MAKE) $$check $(call eco_check_args,$(LANE_STOP_DIR)) \
@@ -51,6 +53,8 @@ g1250-lane-stop-signoff:
 	status=0; \
 	$(G1250_LANE_STOP_MAKE) eco-layout eco-equivalence eco-views || status=1; \
 	$(MAKE) g1250-lane-stop-seeds g1250-lane-stop-seeds-bad || status=1; \
+	$(MAKE) g1250-lane-stop-lock-stops || status=1; \
+	$(MAKE) g1250-lane-stop-lock-stops-bad || status=1; \
 	$(SIGNOFF_TOOL) run signoff/$(G1250_LANE_STOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  $(G1250_LANE_STOP_MAKE) $$check $(call eco_check_args,$(G1250_LANE_STOP_DIR)) \
@@ -80,6 +84,45 @@ g1250-lane-stop-seeds-bad: g1250-source
 	  tools/sim_seeds.sh link_errors $(LANE_STOP_SEEDS) > $(G1250_DIR)/sim_seeds_bad/result.txt
 	cat $(G1250_DIR)/sim_seeds_bad/result.txt
 	test $$(grep -c "^FAIL: link_errors seed .*, [1-9][0-9]* misses" $(G1250_DIR)/sim_seeds_bad/result.txt) -eq $(words $(LANE_STOP_SEEDS))
+
+# STOPS IN THE LOCK SEARCH
+# Each lane clock stops at counts 24 to 31 of both multiblocks of a lane's lock search, for 1, 5 and 16 words
+# and 32k + d words (k = 1, 2, d = -3 to 3), in a run of its own beside the sign-off's twelve. Each 1.3 copy
+# must pass it at its own grade. A copy of the 1.3 sources without the untagged boundary after the lock
+# (eco/lane_stop_without_l5.patch) must fail it with wrong words, and it is made beside the 1.3 sources so
+# that these stay as the layout was built from them.
+LOCK_STOP_SEEDS := 1
+
+.PHONY: lane-stop-lock-stops g1250-lane-stop-lock-stops lane-stop-lock-stops-bad g1250-lane-stop-lock-stops-bad
+
+lane-stop-lock-stops: lane-stop-source
+	SIM_OUT=$(LANE_STOP_DIR)/sim_lock_stops SIM_DESIGN=$(LANE_STOP_DIR)/src/design.json \
+	  tools/sim_seeds.sh lock_stops $(LOCK_STOP_SEEDS)
+
+g1250-lane-stop-lock-stops: g1250-lane-stop-source
+	SIM_OUT=$(G1250_LANE_STOP_DIR)/sim_lock_stops SIM_DESIGN=$(G1250_LANE_STOP_DIR)/src/design.json \
+	  tools/sim_seeds.sh lock_stops $(LOCK_STOP_SEEDS)
+
+# $(1) is the folder of a 1.3 copy. Every seed must fail, and the runs must show wrong words.
+define lock_stops_without_l5
+	rm -rf $(1)/without_l5
+	mkdir -p $(1)/without_l5
+	cp -r $(1)/src $(1)/without_l5/src
+	patch -p1 -d $(1)/without_l5/src --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/lane_stop_without_l5.patch
+	sed 's#$(1)/src/#$(1)/without_l5/src/#g' $(1)/src/design.json > $(1)/without_l5/src/design.json
+	! SIM_OUT=$(1)/without_l5/sim_lock_stops SIM_DESIGN=$(1)/without_l5/src/design.json \
+	  tools/sim_seeds.sh lock_stops $(LOCK_STOP_SEEDS) > $(1)/without_l5/result.txt
+	cat $(1)/without_l5/result.txt
+	grep -h "^lock stops with wrong words" $(1)/without_l5/sim_lock_stops/lock_stops_*.log
+	test $$(grep -c "^FAIL: lock_stops seed .*, [1-9][0-9]* misses" $(1)/without_l5/result.txt) -eq $(words $(LOCK_STOP_SEEDS))
+	test $$(grep -l "^lock stops with wrong words: [1-9]" $(1)/without_l5/sim_lock_stops/lock_stops_*.log | wc -l) -eq $(words $(LOCK_STOP_SEEDS))
+endef
+
+lane-stop-lock-stops-bad: lane-stop-source
+	$(call lock_stops_without_l5,$(LANE_STOP_DIR))
+
+g1250-lane-stop-lock-stops-bad: g1250-lane-stop-source
+	$(call lock_stops_without_l5,$(G1250_LANE_STOP_DIR))
 
 # CONTINUOUS INTEGRATION
 ci-lane-stop-signoff: lane-stop-source
