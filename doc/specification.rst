@@ -857,6 +857,15 @@ The testbench must stop each lane clock for 1, 2, 3, 4, 5, 8 and 16 words and fo
 
 The testbench of release 1.3 ends each ``link_errors`` run with 320 lane clock stops, so the twelve runs of each configuration stay as in 1.1 and ``+test=lane_stops`` runs the same set alone. The stops take all 21 lengths in each of four states (waiting with SYSREF running, the link up on the earliest lane, up on the latest lane, and a lane reset's drop) and every one of the 32 phases on each lane, and the countdown takes the phases that its release instant allows. Each stop checks every beat against the model, the exact DROP_CAUSE with the link up (that lane's stop bit alone) or at a reset's drop, RELEASE_FAIL or a drop with the stop or underflow bit in the countdown, and a release at a later SYSREF edge with the latency of a reset, within 16 edges, followed for 40 words. The link came back within 13 SYSREF edges at 941 ps and 12 at 800 ps. On the 1.1 RTL the same stops streamed wrong words with ``dpd_valid`` high in 35 to 46 of each 64 stops in every state but the reset's drop, at both grades. The seeds at which the stopped-clock case of 1.2 failed (3, 4, 9, 14 and 16) are not among the sign-off's runs, so ``make lane-stop-seeds`` and ``make g1250-lane-stop-seeds`` run them on each 1.3 copy, and ``make g1250-lane-stop-seeds-bad`` requires each to fail with wrong words on the 1.2 sources.
 
+The stops of ``lane_stops`` never fall inside a lane's lock search, so ``+test=lock_stops`` is a run of its own, which ``make lane-stop-lock-stops`` and ``make g1250-lane-stop-lock-stops`` start and ``make signoff`` includes. In each case one lane is reset with its pilots left out until LINK_STATUS shows its block lock. The pilots then return from a boundary that the testbench picks, so it knows the multiblock that ends in the first pilot and the one whose pilot gives the lock, and the lane clock stops at a count from 24 to 31 of either. Every lane takes every such count in both multiblocks with stops of 1, 5 and 16 words and of 32k + d words, 1,088 stops in all. Each case checks the lane reset's DROP_CAUSE, RELEASE_FAIL while the lane searches, every beat against the model, and a release at a later SYSREF edge with the latency of a reset, followed for 168 words. Both grades passed, with 2 to 7 failed releases after each stop and the link back within 8 SYSREF edges, and each run took 6 to 13 s.
+
+``make lane-stop-lock-stops-bad`` and ``make g1250-lane-stop-lock-stops-bad`` run the same test on a copy of the 1.3 sources in which the boundary right after the lock is tagged again, and require wrong words. That copy streamed wrong words with ``dpd_valid`` high in 63 of the 1,088 stops at 941 ps and in 64 at 800 ps.
+
+* Every one was in the multiblock whose pilot gives the lock, at count 31 (50 and 51 stops), 30 (12) or 29 (1).
+* Stops of 32 and 64 words sent word 0 of the release from a block 32k words old and every later word right (7 stops at each grade).
+* Other stops sent 56 to 62 wrong beats each, until the lane missed two pilots and dropped the link. They were stops of 1 word and of 32k + d words with d of −3, −2, −1, 1 or 2.
+* No stop in the multiblock of the first pilot, and none of 5, 16, 35 or 67 words, gave a wrong word.
+
 The mutant draw of both 1.3 copies leaves one survivor in the new logic besides the four below: bit 2 of a lane's stop count stuck at 1 in the stall compare, so that the stall never reads as ongoing and a tagged entry loaded while the lane is still stopped clears the stop mark. A tagged entry can wait unread during a stop only if it was written at most seven words before it, and the next tag is then at least 24 words after the restart, so its confirming pilot check, or with a shifted count the relock, lies wholly after the restart. The two cases that need the discard both start within about five words before a boundary, when no tagged entry is in the buffer, so no input within the interface shows this mutant and we add no test for it.
 
 
