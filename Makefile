@@ -295,7 +295,8 @@ ci-eco-signoff: eco-source
 # repository's, and both 1.3 copies, which apply every patch. The 1.1 and 1.2 copies are the same sources with
 # locked patches, and make signoff runs their whole sign-off.
 ci: ci-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff lane-stop-seeds \
-	g1250-lane-stop-seeds g1250-lane-stop-seeds-bad ci-flow early check-floorplan check-floorplan-bad
+	g1250-lane-stop-seeds g1250-lane-stop-seeds-bad lane-stop-lock-stops g1250-lane-stop-lock-stops \
+	lane-stop-lock-stops-bad g1250-lane-stop-lock-stops-bad ci-flow early check-floorplan check-floorplan-bad
 
 include scripts/checks.mk
 include flow/views.mk
