@@ -3,6 +3,8 @@ include tools/tools.mk
 TOP := shanxi_rlm
 MODES := func shift
 LAG_LANES ?= 4
+# The kit as the flow installs it, also where the environment does not name the flow's folder
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD := build
