@@ -235,7 +235,7 @@ Release 1.3 changes the link of both released layouts, so its plan went through 
      - Lane 2 is in the second multiblock of its lock search, and its clock stops for 34 words at count 24 to 31, before the lock edge. The pilot blocks 27 to 31 wait in the receiver pipeline, so the lock decision after the restart is made on blocks from before the stop, and the lock's own count-0 block is confirmed and held with the data after it 34 words off. The core cannot see this stop, because the lane wrote nothing before it. With the plan's mechanism the release then streamed lane 2 34 words off with ``dpd_valid`` high, in every seed of a directed run at both grades.
      - serious
      - The boundary right after the lock is never tagged before release (``have_first`` now means that a pilot check has passed since the lock). A lane is released from its second boundary after the lock. Without a stop this is seen only by firmware that leaves LINK_EN set across a relock, as one more RELEASE_FAIL.
-     - ``lock_stops`` at both grades (``make lane-stop-lock-stops`` and ``make g1250-lane-stop-lock-stops``), which stops every lane at counts 24 to 31 of both multiblocks of its lock search. It was added after the release 1.3 run, and ``make lane-stop-lock-stops-bad`` and ``make g1250-lane-stop-lock-stops-bad`` require it to stream wrong words with this fix taken out (specification, verification of the change)
+     - ``lock_stops`` at both grades (``make lane-stop-lock-stops`` and ``make g1250-lane-stop-lock-stops``), which stops every lane at counts 24 to 31 of both multiblocks of its lock search. ``make signoff`` runs it for both 1.3 configurations, and ``make lane-stop-lock-stops-bad`` and ``make g1250-lane-stop-lock-stops-bad`` require it to stream wrong words with this fix taken out (specification, verification of the change)
    * - L6
      - A watch timed from the lock or from the end of a buffer reset fires every time. The first write comes two lane periods after ``mb_lock`` rises, and ``mb_lock`` and the pointer cross on different synchronizers up to 850 ps apart, so the first move can come 7 core cycles (8 at 800 ps) after the lock is seen, and up to 12 (14) after a core reset. The lane would be marked stopped and lose its first boundary at every lock.
      - serious

@@ -266,7 +266,8 @@ Closed
 - Release 1.3, a lane clock that stops, at both grades (``eco/lane_stop.patch``, ``eco/lane_stop.mk``, ``flow/eco_lane_stop_settings.tcl``, ``signoff/shanxi_rlm_lane_stop.toml``, ``signoff/shanxi_rlm_g1250_lane_stop.toml``): the RTL and testbench change, the specification with the stop threshold, drop timing and tag window derived at both grades, the interface and integration notes, the review of the plan (L1 to L4) and six further faults found while the RTL was written (L5 to L10, ``doc/design_review.rst``), the 1.1 ECO stages made general by settings with the 1.1 layout rebuilt bit for bit, both ECOs with their trials (``runs/lane_stop_eco.rst``), frozen tables generated from their change lists, the equivalence proof of each routed netlist, views, every project check and each damaged case on both layouts, the 1.2 stopped-clock seeds (``make lane-stop-seeds``, ``make g1250-lane-stop-seeds`` and their failure on 1.2), and the release run with the release bar of both 1.3 configurations (``runs/release_1_3.rst``).
 - The findings of the release 1.2 review: the sign-off's worst clock slew in ``runs/release_1_2.rst``, the port-register measure of the clock check traced and corrected (commit c578891: it now measures from the mean of all ``core_clk`` flops, as the sign-off does, and its damaged case moves every port register), the configuration behind each random-cycle figure of the RTL comparison, and the time of ``make signoff`` at the default of four sign-off jobs.
 - Whole sign-off of all five configurations in both modes, the release bar of each release, and the project's checks on all five layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (``make checks-bad``), and in the release 1.2 run each failed as it must on the 1.0 layout and on the grade's layout and views (``make g1250-checks-bad``).
-
+- Stops of a lane clock inside a lane's lock search (review row L5), in a testbench run of their own, ``lock_stops``: every lane stops at counts 24 to 31 of both multiblocks of its lock search for 1, 5, 16 and 32k + d words, 1,088 stops at each grade (``make lane-stop-lock-stops``, ``make g1250-lane-stop-lock-stops``), and a copy of the 1.3 sources without the fix must stream wrong words in them (``make lane-stop-lock-stops-bad`` and its grade twin: 63 and 64 of 1,088 stops). ``make signoff`` and CI run all four.
+- The 1.3 frozen tables name each new register exactly, and their generator fails when an entry names a cell that the ECO kept, so the frozen check holds the released bits of the four registers that gained bits. The patterns of the first tables had left 68 released flops unheld (17 each in ``drop_cause``, ``drop_status``, ``host_wdata`` and ``bus_wdata``). The 1.1 table was written the same way and holds the same cells as before, since its patterns named no kept cell.
 
 Open and known weaknesses
 =========================
@@ -274,10 +275,8 @@ Open and known weaknesses
 - No single clean ``make signoff`` has passed all five configurations. The release run of commit c24aca4 failed one crossing item of ``shanxi_rlm_lane_stop``, a crossing into the new stop mark that its configuration did not list. Commit 4752bef lists it, and the grade's 1.3 sign-off and both 1.3 release bars passed with it on the same build, but ``shanxi_rlm_lane_stop`` has not passed inside a ``make signoff`` run (``runs/release_1_3.rst``).
 - Nothing is pending: there is no ``signoff/pending``.
 - Release 1.3 changes one behaviour without a stop: the multiblock boundary right after a lane gains lock is never released, because the lock decision can rest on pilots received before a stop that the core cannot see (review row L5). Firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL, and after a long stop the link came back within 13 SYSREF edges at 941 ps and 12 at 800 ps in the testbench.
-- The testbench does not stop a lane clock inside a lane's lock search (row L5). Only a directed run outside the testbench covered that case, before the RTL was final.
 - One mutant of the new logic survives at both grades (a stop-count bit stuck at 1 in the stall compare), and no input that the interface allows shows it (``doc/specification.rst``, verification of the change).
-- The 1.3 frozen tables name the new registers by patterns such as ``u_link.u_release.drop_cause*``, which also cover the released bits of the same registers, so the frozen check does not hold those flops in place. The ECO's own change list and the sign-off's cells_moved figure of 0 do.
-- The 1.3 ECOs copy the read pointer cones, so the Gray read pointer buses spread more than in the base layouts (146.0 ps at 1.0625 GHz against 94, within 200). The write pointer buses, which the stop watch reads, stay at 53 to 98 ps. The grade's worst clock slew at TT rose from 30.2 to 50.0 ps at a new flop, within 60.
+- The 1.3 ECOs copy the read pointer cones, so the Gray read pointer buses spread more than in the base layouts (146.0 ps at 1.0625 GHz against 94, within 200). The write pointer buses, which the stop watch reads, stay at 53 to 98 ps. The grade's worst clock slew at TT rose from 30.2 to 50.0 ps at a new flop, within 60. The ECO groups the new flops of a clock by count alone (at most 30, as the base tree's clusters) and gives each group a copy of the nearest base leaf, a BUFx8 here, which drives 22 flops of all four lanes spread over 53.8 by 44.3 µm on 146.5 µm of wire, where the base tree holds a cluster to 30 µm. With the same wires a BUFx12f would give 38.4 ps and a BUFx24 33.1 ps (``make g1250-lane-stop-leaf-slew`` on the flow's extraction, which reads 49.7 ps for the sign-off's 50.0), so no leaf size holds the base figure. The 1.1 ECO's leaves have the same cause (50.9 ps). A diameter bound on the groups would need new 1.3 layouts, and the figure is within its limit.
 - The ECO's own change lists count 997 and 1,069 nets rerouted where the sign-off counts 1,161 and 1,233, as in 1.1, and the difference was not traced.
 - The twelve bench runs of the 1.3 copies took 49.5 s (1.0625 GHz) and 60.5 s (1.25 GHz) of simulation in the release run, above the design file's 40 s, because each ``link_errors`` run now ends with 320 stops. The command passed them.
 - Both modes hold ``scan_en`` by case analysis, so the flow's timer sees no slew on its tree. The grade's flow builds that tree itself and reads its slews with ``scan_en`` freed. Releases 1.0 and 1.1 keep the tree that placement and repair built, which sign-off passed (worst SE slew 314.7 ps in 1.1 against 320) and the structural proof accepted; the flow does not read its slews.

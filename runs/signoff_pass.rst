@@ -51,4 +51,4 @@ What the run left unchecked or only sampled:
 - The RTL comparison proved all but 333 of 30,253 compare points (partial products in the lag lanes), which rest on 20,000 random cycles.
 - The crossing entry for the asynchronous assertion of the core and lane resets is taken on its written reason and is not verified by the command.
 - The two shift-mode false paths inside the test clock (constraints/test_shift.sdc) rest on the scan shift simulation, which shifts every chain with scan_en high and would see a D pin captured in place of SI. No formal proof was run.
-- Six mutants survive, listed in the README.
+- Six mutants survive, listed in the release notes (`doc/release_notes.rst`).

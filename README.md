@@ -26,7 +26,7 @@ Figures below are from the release run, with those of the base layout in parenth
 | static IR drop at SS, memories all active | 3% per rail | VSS 2.56%, VDD 1.90% (estimate, unchanged) | sign-off ir |
 | SLVT share | 25% | 0% (77.9% RVT, 22.1% LVT) | `make check-vt-share` |
 | release latency, one snapshot | 5 cycles, 530,000 cycles | 4 cycles, 527,789 cycles (unchanged) | bench |
-| lane clock stops | no misaligned word with `dpd_valid` high, drop cause, release with the latency of a reset | 640 stops in the twelve runs, all 21 lengths, 32 phases on every lane; the 1.2 failing seeds pass | bench `link_errors`, `make lane-stop-seeds` |
+| lane clock stops | no misaligned word with `dpd_valid` high, drop cause, release with the latency of a reset | 640 stops in the twelve runs, all 21 lengths, 32 phases on every lane; 1,088 stops inside the lock search (counts 24 to 31 of both multiblocks), which fail without the L5 fix; the 1.2 failing seeds pass | bench `link_errors`, `make lane-stop-lock-stops`, `make lane-stop-lock-stops-bad`, `make lane-stop-seeds` |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% of 831 lines and 345 branches, 28 of 30 and 17 of 20 | sign-off |
 | ECO size against 1.1 | 1,000 added, 600 removed, 2,500 nets, none moved or resized | 429 added, 164 removed, 1,161 nets rerouted, none moved or resized | sign-off goals and frozen |
 | ports, pins, outline, abstract, 1.1 placement and clock tree | unchanged but for the listed cells | unchanged; abstract LEF the same file as 1.1's | sign-off frozen, views manifest |
@@ -48,7 +48,7 @@ Figures below are from the release run, with those of the base layout in parenth
 | static IR drop, VSS / VDD | 3% | 1.48% / 1.15% (estimate, unchanged) | sign-off ir |
 | SLVT share | 25% | 0% (74.2% RVT, 25.8% LVT) | `make check-vt-share` |
 | release latency, one snapshot | 5 cycles, 530,000 cycles | 4 cycles, 528,312 cycles (unchanged) | bench |
-| lane clock stops | as at 941 ps | 640 stops in the twelve runs; seeds 3, 4, 9, 14 and 16 pass, and fail on 1.2 | bench `link_errors`, `make g1250-lane-stop-seeds`, `make g1250-lane-stop-seeds-bad` |
+| lane clock stops | as at 941 ps | 640 stops in the twelve runs; 1,088 inside the lock search, which fail without the L5 fix; seeds 3, 4, 9, 14 and 16 pass, and fail on 1.2 | bench `link_errors`, `make g1250-lane-stop-lock-stops` and its `-bad` twin, `make g1250-lane-stop-seeds`, `make g1250-lane-stop-seeds-bad` |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% of 831 lines and 345 branches, 28 of 30 and 17 of 20 | sign-off |
 | ECO size against the grade | 1,000 added, 600 removed, 2,500 nets, none moved or resized | 473 added, 164 removed, 1,233 nets rerouted, none moved or resized | sign-off goals and frozen |
 | ports, pins, outline, abstract | those of 1.1 | unchanged; abstract LEF the same file as 1.1's | sign-off frozen, views manifest |
@@ -57,13 +57,12 @@ Figures below are from the release run, with those of the base layout in parenth
 
 ## Status
 
-Closed are the whole sign-off of all five configurations in both modes, the release bar of each release and the project's checks on all five layouts, each check with a damaged case that it must fail on. Nothing is pending (there is no `signoff/pending`).
+Closed are the whole sign-off of all five configurations in both modes, the release bar of each release and the project's checks on all five layouts, each check with a damaged case that it must fail on. Stops inside a lane's lock search have a testbench run of their own at both grades, and the 1.3 frozen tables name each new register exactly, so the released bits of the registers that gained bits are held. Nothing is pending (there is no `signoff/pending`).
 
 Open:
 
 - No single clean `make signoff` has passed all five configurations (`shanxi_rlm_lane_stop` failed one unlisted crossing, since listed by commit 4752bef).
-- The testbench does not stop a lane clock inside a lane's lock search (row L5).
-- The 1.3 frozen tables name the new registers by patterns, so the frozen check does not hold those flops in place.
+- The grade's worst clock slew at TT rose from 30.2 to 50.0 ps (limit 60), because a new leaf drives 22 flops spread over 54 by 44 µm; no leaf size alone would hold 30.2.
 - Without a stop, 1.3 never releases the multiblock boundary right after a lane gains lock, so firmware can see one more RELEASE_FAIL.
 - One mutant of the new logic survives at both grades, and no input that the interface allows shows it.
 - Releases 1.0, 1.1 and 1.2 keep the stopped-clock weakness that 1.3 removes.
