@@ -34,9 +34,8 @@ all: place
 # A stamp file is rewritten only when the content of its inputs or its settings changes, and each stage
 # depends on its stamp, so a stage is redone for new content and never for a newer date alone.
 define stamp
-@mkdir -p $(@D)
-@{ echo "$(2)"; md5sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+@mkdir -p $(@D); new=$@.new.$$$$; { echo "$(2)"; md5sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 # SYNTHESIS
