@@ -72,19 +72,19 @@ The full lists of what is closed and open, each open item with its figure and th
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run`, is
+The test command, which CI runs, is
 
-    make ci
+    .ci/run
 
-It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0 and of both 1.3 copies of the sources (`make ci-lane-stop-signoff`, `make ci-g1250-lane-stop-signoff`), the 1.2 stopped-clock seeds on both 1.3 copies and their failure on the 1.2 sources, synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. The source checks of the 1.1 and 1.2 copies (`make ci-eco-signoff`, `make ci-g1250-signoff`) moved to `make signoff`, which runs their whole sign-off: with all five configurations a dry run of `.ci/run` beside the release run had spent 25 minutes on the first three, and the 1.1 and 1.2 copies are the repository's sources with locked patches, which the 1.3 copies apply as well. A dry run of `.ci/run` from a clean clone of commit 858476a with an empty HOME ended with 10 passed, 0 failed in 41 minutes, with the mutant runs on twelve jobs beside a release-bar sign-off on twelve more, so on a shared machine; it has not been timed alone. Later commits change only the records, the documents and the README. What CI leaves to `make signoff` is the layout from detailed placement on, the sign-off checks that need a layout, the project checks and the views, for all five configurations.
+It first checks that every tool the targets call is installed (`make tools-present`). It then runs the sign-off command's source checks (lock, design, bench, coverage, mutants) of release 1.0 and of both 1.3 copies of the sources (`make ci-signoff`, `make ci-lane-stop-signoff`, `make ci-g1250-lane-stop-signoff`), the 1.2 stopped-clock seeds on both 1.3 copies and their failure on the 1.2 sources, the lock-search stops on both 1.3 copies and their failure without the L5 fix, synthesis and the layout flow through global placement with its checks in both modes, the equivalence proof of that netlist against the RTL (`make equivalence`), the early sign-off on the placed design, and the floorplan and scan check together with its failure on a damaged copy. `make ci` runs the same targets one after another. `.ci/run` makes the patched sources once and then runs the targets in four groups side by side on the machine's 15 job slots: each 1.3 copy's source checks on five sign-off jobs, those of 1.0 on three, and the simulations and the early flow on two threads. It prints each target's log, a pass or fail line per target and one count line. From a clean clone of commit 9744481 with an empty HOME and nothing else running, `.ci/run` took 19 minutes (1,143 s) and ended with 14 passed, 0 failed. The source checks of the 1.1 and 1.2 copies (`make ci-eco-signoff`, `make ci-g1250-signoff`) run in `make signoff`, with their whole sign-off, because those copies are the repository's sources with locked patches, which the 1.3 copies apply as well. What CI leaves to `make signoff` is the layout from detailed placement on, the sign-off checks that need a layout, the project checks and the views, for all five configurations.
 
 `make signoff` builds and signs off the five configurations in turn. It rebuilds release 1.0 from synthesis to GDS (clock trees, routing, timing ECO, fill, GDS merge), writes its hand-off views under `build/views/`, runs the whole sign-off of `signoff/shanxi_rlm.toml` with `--record`, and then each project check (`make checks`: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check and the worst-path report).
 
-It then builds release 1.1 on that layout (`make eco-layout`: patched sources, synthesis, the ECO stages and GDS in `build/eco/`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the sign-off of `signoff/shanxi_rlm_eco.toml` with `--record` and every project check on the ECO layout (`make eco-checks`). The 1.25 GHz grade follows (`make g1250-signoff` in `build/g1250`: the grade's sources, synthesis at 800 ps, the flow with the grade's settings, its views, its sign-off with `--record` and every project check). Last come both 1.3 ECOs (`make lane-stop-signoff` on the 1.1 layout in `build/lane_stop`, `make g1250-lane-stop-signoff` on the grade's layout in `build/g1250_lane_stop`), each with its patched sources, synthesis, the ECO stages, the equivalence proof, the views, the 1.2 stopped-clock seeds, the sign-off of its configuration with `--record` and every project check on its layout.
+It then builds release 1.1 on that layout (`make eco-layout`: patched sources, synthesis, the ECO stages and GDS in `build/eco/`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the sign-off of `signoff/shanxi_rlm_eco.toml` with `--record` and every project check on the ECO layout (`make eco-checks`). The 1.25 GHz grade follows (`make g1250-signoff` in `build/g1250`: the grade's sources, synthesis at 800 ps, the flow with the grade's settings, its views, its sign-off with `--record` and every project check). Last come both 1.3 ECOs (`make lane-stop-signoff` on the 1.1 layout in `build/lane_stop`, `make g1250-lane-stop-signoff` on the grade's layout in `build/g1250_lane_stop`), each with its patched sources, synthesis, the ECO stages, the equivalence proof, the views, the 1.2 stopped-clock seeds, the lock-search stops and their failing copy, the sign-off of its configuration with `--record` and every project check on its layout.
 
 The release bar is `signoff run signoff/NAME.toml --release` on the same build, for `shanxi_rlm_lane_stop` and `shanxi_rlm_g1250_lane_stop` in release 1.3 (and for the configurations of the earlier releases in theirs). With the five configurations, `make signoff SIGNOFF_THREADS=12` took 179 minutes in the release run of 1.3, and the times of earlier runs are in the release notes.
 
-`make eco-paths` and `make eco-picture` give the run record's paths through the 1.1 change and its picture, and `make lane-stop-paths`, `make lane-stop-picture` and their `g1250-lane-stop-` twins do so for 1.3. `make lane-stop-frozen` and `make g1250-lane-stop-frozen` write the frozen tables anew. `make checks-bad` runs every check on its damaged case, and `make g1250-checks-bad` does so on the grade's layout and views. `make drop-estimate DROP_POWER=...` estimates the drop of a routed database with a sign-off power table, as a design aid for the grid. `build/` may be a link to a cache folder.
+`make eco-paths` and `make eco-picture` give the run record's paths through the 1.1 change and its picture, and `make lane-stop-paths`, `make lane-stop-picture` and their `g1250-lane-stop-` twins do so for 1.3. `make lane-stop-frozen` and `make g1250-lane-stop-frozen` write the frozen tables anew. `make lane-stop-leaf-slew` and its grade twin report the new clock leaves' spread and slew with each buffer size. `make checks-bad` runs every check on its damaged case, and `make g1250-checks-bad`, `make lane-stop-checks-bad` and `make g1250-lane-stop-checks-bad` do so on the other layouts and their views. `make drop-estimate DROP_POWER=...` estimates the drop of a routed database with a sign-off power table, as a design aid for the grid. `build/` may be a link to a cache folder.
 
 Release 1.0 is built from the committed sources as they stand, and `make views` gives its views in `build/views/`.
 
