@@ -77,7 +77,7 @@ In shift mode the grade's closest margins at FF are hold 5.5 ps and removal 19.6
 Release 1.3: a lane clock that stops
 ====================================
 
-Release 1.3 puts one change on both layouts of release 1.2, as a functional ECO on each: a lane whose clock stops never makes the block stream words from different blocks with ``dpd_valid`` high. The top takes the 1.3 netlist of its grade in place of the 1.1 or 1.2 one. The figures below come from the release run of commit c24aca4 (``runs/release_1_3.rst``).
+Release 1.3 puts one change on both layouts of release 1.2, as a functional ECO on each: a lane whose clock stops never makes the block stream words from different blocks with ``dpd_valid`` high. The top takes the 1.3 netlist of its grade in place of the 1.1 or 1.2 one. The figures below come from the release run of commit 9744481 (``runs/release_1_3.rst``).
 
 - Ports, pins, pin order, outline, supply pins and layers are those of 1.1 at both grades. The frozen check of each 1.3 configuration held them to its base layout and found no change, and both abstracts are the same file as 1.1's (sha256 ac12e94788d0…). Inside the block, 429 cells were added and 164 removed at 1,062.5 MHz, 473 and 164 at 1,250 MHz, and no cell of the base layout was moved or resized.
 - DROP_CAUSE is cleared by writing ones, and its new bits [20:17] are cleared through ``hwdata[20:17]``. Those pins were unread before 1.3 and are read now, so the top must drive them like the other AHB write data bits, as AHB-Lite asks anyway.

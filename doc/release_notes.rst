@@ -36,14 +36,14 @@
      - its own
      - ``runs/release_1_2.rst``
    * - 1.3
-     - c24aca4 with 4752bef
+     - 9744481
      - 941 ps
      - ``shanxi_rlm_lane_stop``
      - 0x524C4D03
      - ECO on 1.1
      - ``runs/release_1_3.rst``
    * - 1.3
-     - c24aca4 with 4752bef
+     - 9744481
      - 800 ps
      - ``shanxi_rlm_g1250_lane_stop``
      - 0x524C4D13
@@ -58,7 +58,7 @@ A lane whose clock stops, for any length and in any state of the link, never sen
 
 The change is one patch on the 1.1 sources with the grade setting (``eco/lane_stop.patch``: RTL and testbench; the reference model needs no change). Each grade's copy is built in a folder of its own (``build/lane_stop/``, ``build/g1250_lane_stop/``) by the ECO stages of 1.1, which take the change, its base layout and its folder as settings (``eco/eco.mk``, ``eco/lane_stop.mk``, ``flow/eco_lane_stop_settings.tcl``). New cells are placed among the locked cells of the base, the 48 new flops join the chains of their own clocks on leaf buffers of their own, and the routed netlist is proved equal to its patched RTL. The trials that shaped the ECO flow are in ``runs/lane_stop_eco.rst``. The targets of both 1.3 configurations against the figures of the release run (``runs/release_1_3.rst``) are tabled in ``README.md``.
 
-The release run cloned commit c24aca4 with an empty build folder and ran ``make signoff`` (179 minutes, twelve sign-off jobs). It rebuilt releases 1.0, 1.1 and 1.2 with their released final DEFs (sha256 6b2ac8198a1a…, be0b5959254a… and 243abccfb984…) and SIGNOFF PASS, built both 1.3 ECOs, and every project check passed on all five layouts. The sign-off of ``shanxi_rlm_lane_stop`` failed one item, a crossing from the buffer entries to the new stop mark that its configuration did not list, and passed its 28 other groups, so ``make signoff`` exited 2. Commit 4752bef lists that crossing in both 1.3 configurations. The run's build took it before the grade's 1.3 sign-off, which gave SIGNOFF PASS, and the release bar then passed on both 1.3 configurations on the same build (SIGNOFF PASS, 30 passed each). No single clean ``make signoff`` has yet passed all five configurations (open items). The hand-off views of each 1.3 layout come from that run (``doc/integration.rst``). Figures through the memories rest on their typical-only views and are estimates.
+The release run cloned commit 9744481 with an empty build folder and ran ``make signoff SIGNOFF_THREADS=12`` (195 minutes). It rebuilt releases 1.0, 1.1 and 1.2 with their released final DEFs (sha256 6b2ac8198a1a…, be0b5959254a… and 243abccfb984…), built both 1.3 ECOs with the final DEFs of the first run (eaaf1e2dd51f… and ccb9592b6244…), gave SIGNOFF PASS for all five configurations, and every project check passed on all five layouts, so ``make signoff`` exited 0. The release bar of both 1.3 configurations then passed on the same build (SIGNOFF PASS, 30 passed each, in 36 and 40 minutes), and every project check failed on its damaged case as it must on all five layouts. The first release run, of commit c24aca4, had exited 2 on one crossing of ``shanxi_rlm_lane_stop`` that its configuration did not list (the buffer entries to the new stop mark), which commit 4752bef lists. The hand-off views of each 1.3 layout come from the release run (``doc/integration.rst``). Figures through the memories rest on their typical-only views and are estimates.
 
 
 Release 1.2, the 1.25 GHz grade
@@ -249,7 +249,7 @@ Releases 1.0 (commit 4a4ec42), 1.1 (97bdffc) and 1.2 (914ac54) stay buildable fr
 Time of a full sign-off
 =======================
 
-From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit c24aca4, ``runs/release_1_3.rst``), the first 25 minutes of it beside a CI dry run. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included.
+From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` in the first run (commit c24aca4), the first 25 minutes of it beside a CI dry run, and 195 minutes alone in the release run (commit 9744481, ``runs/release_1_3.rst``), which also ran the lock-search stops. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included.
 
 
 Closed
@@ -268,17 +268,17 @@ Closed
 - Whole sign-off of all five configurations in both modes, the release bar of each release, and the project's checks on all five layouts: Gray buses, clock insertion and skew, port registers, Vt share and utilization, scan shift through every chain, the structural proof of the shift-mode false paths, a four-state run and runs from random start states, the views check and the worst-path report. Each check has a damaged case that it must fail on (``make checks-bad``), and in the release 1.2 run each failed as it must on the 1.0 layout and on the grade's layout and views (``make g1250-checks-bad``).
 - Stops of a lane clock inside a lane's lock search (review row L5), in a testbench run of their own, ``lock_stops``: every lane stops at counts 24 to 31 of both multiblocks of its lock search for 1, 5, 16 and 32k + d words, 1,088 stops at each grade (``make lane-stop-lock-stops``, ``make g1250-lane-stop-lock-stops``), and a copy of the 1.3 sources without the fix must stream wrong words in them (``make lane-stop-lock-stops-bad`` and its grade twin: 63 and 64 of 1,088 stops). ``make signoff`` and CI run all four.
 - The 1.3 frozen tables name each new register exactly, and their generator fails when an entry names a cell that the ECO kept, so the frozen check holds the released bits of the four registers that gained bits. The patterns of the first tables had left 68 released flops unheld (17 each in ``drop_cause``, ``drop_status``, ``host_wdata`` and ``bus_wdata``). The 1.1 table was written the same way and holds the same cells as before, since its patterns named no kept cell.
+- One clean ``make signoff`` of all five configurations from an empty build folder: commit 9744481, SIGNOFF PASS for each, exit 0 (``runs/release_1_3.rst``).
 
 Open and known weaknesses
 =========================
 
-- No single clean ``make signoff`` has passed all five configurations. The release run of commit c24aca4 failed one crossing item of ``shanxi_rlm_lane_stop``, a crossing into the new stop mark that its configuration did not list. Commit 4752bef lists it, and the grade's 1.3 sign-off and both 1.3 release bars passed with it on the same build, but ``shanxi_rlm_lane_stop`` has not passed inside a ``make signoff`` run (``runs/release_1_3.rst``).
 - Nothing is pending: there is no ``signoff/pending``.
 - Release 1.3 changes one behaviour without a stop: the multiblock boundary right after a lane gains lock is never released, because the lock decision can rest on pilots received before a stop that the core cannot see (review row L5). Firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL, and after a long stop the link came back within 13 SYSREF edges at 941 ps and 12 at 800 ps in the testbench.
 - One mutant of the new logic survives at both grades (a stop-count bit stuck at 1 in the stall compare), and no input that the interface allows shows it (``doc/specification.rst``, verification of the change).
 - The 1.3 ECOs copy the read pointer cones, so the Gray read pointer buses spread more than in the base layouts (146.0 ps at 1.0625 GHz against 94, within 200). The write pointer buses, which the stop watch reads, stay at 53 to 98 ps. The grade's worst clock slew at TT rose from 30.2 to 50.0 ps at a new flop, within 60. The ECO groups the new flops of a clock by count alone (at most 30, as the base tree's clusters) and gives each group a copy of the nearest base leaf, a BUFx8 here, which drives 22 flops of all four lanes spread over 53.8 by 44.3 µm on 146.5 µm of wire, where the base tree holds a cluster to 30 µm. With the same wires a BUFx12f would give 38.4 ps and a BUFx24 33.1 ps (``make g1250-lane-stop-leaf-slew`` on the flow's extraction, which reads 49.7 ps for the sign-off's 50.0), so no leaf size holds the base figure. The 1.1 ECO's leaves have the same cause (50.9 ps). A diameter bound on the groups would need new 1.3 layouts, and the figure is within its limit.
 - The ECO's own change lists count 997 and 1,069 nets rerouted where the sign-off counts 1,161 and 1,233, as in 1.1, and the difference was not traced.
-- The twelve bench runs of the 1.3 copies took 49.5 s (1.0625 GHz) and 60.5 s (1.25 GHz) of simulation in the release run, above the design file's 40 s, because each ``link_errors`` run now ends with 320 stops. The command passed them.
+- The twelve bench runs of the 1.3 copies took 49 s (1.0625 GHz) and 59 s (1.25 GHz) of simulation in the release run of 9744481 (49.5 and 60.5 s in the first run), above the design file's 40 s, because each ``link_errors`` run now ends with 320 stops. The command passed them.
 - Both modes hold ``scan_en`` by case analysis, so the flow's timer sees no slew on its tree. The grade's flow builds that tree itself and reads its slews with ``scan_en`` freed. Releases 1.0 and 1.1 keep the tree that placement and repair built, which sign-off passed (worst SE slew 314.7 ps in 1.1 against 320) and the structural proof accepted; the flow does not read its slews.
 - The grade's Gray bus nets and memory branches are kept by settings that are off for 1.0 and 1.1, whose layouts passed without them.
 - In the grade the ``core_clk`` port registers lie 24.1 ps from the mean of all ``core_clk`` flops at SS by the sign-off (limit 40 ps), at ``u_link.u_release.sysref_q``, and 24.8 ps by the project's clock check against the specification's 30 ps, which leaves the grade about 5 ps. The first pass read 3.2 and 4.0 ps. Until commit c578891 the check measured from the port registers' own mean, in which their common early arrival cancels, and read 9.9 ps (``runs/release_1_2.rst``, port registers).

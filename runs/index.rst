@@ -204,7 +204,7 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0 (router)
      - not read
-   * - ``release_1_3`` at 1.0625 GHz (``shanxi_rlm_lane_stop``, with 1.0, 1.1 and the grade rebuilt)
+   * - ``release_1_3`` first run at 1.0625 GHz (``shanxi_rlm_lane_stop``, with 1.0, 1.1 and the grade rebuilt)
      - c24aca4, configuration of 4752bef for the release bar
      - sign-off FAIL on one unlisted crossing, then release bar SIGNOFF PASS with the crossing listed
      - +58.7
@@ -213,8 +213,26 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,722
-   * - ``release_1_3`` at 1.25 GHz (``shanxi_rlm_g1250_lane_stop``)
+   * - ``release_1_3`` first run at 1.25 GHz (``shanxi_rlm_g1250_lane_stop``)
      - c24aca4, configuration of 4752bef
+     - sign-off and release bar, SIGNOFF PASS
+     - +57.7
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 6,780
+   * - ``release_1_3`` release run at 1.0625 GHz (``make signoff`` of all five configurations)
+     - 9744481
+     - make signoff SIGNOFF PASS for all five configurations, exit 0; release bar SIGNOFF PASS
+     - +58.7
+     - 0
+     - +2.7 (FF, shift removal)
+     - 0
+     - 0
+     - 6,722
+   * - ``release_1_3`` release run at 1.25 GHz
+     - 9744481
      - sign-off and release bar, SIGNOFF PASS
      - +57.7
      - 0

@@ -6,7 +6,7 @@ Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital fr
 
 ## Release 1.3
 
-The current release is **1.3** (`runs/release_1_3.rst`, figures from the release run of commit c24aca4 with the configuration fix of commit 4752bef). It makes the link safe against a lane clock that stops, at both grades, as one functional ECO (`eco/lane_stop.patch`) on each released layout:
+The current release is **1.3** (`runs/release_1_3.rst`, figures from the release run of commit 9744481, in which `make signoff` gave SIGNOFF PASS for all five configurations and exited 0). It makes the link safe against a lane clock that stops, at both grades, as one functional ECO (`eco/lane_stop.patch`) on each released layout:
 
 - **1.3 at 1.0625 GHz**, sign-off configuration `shanxi_rlm_lane_stop`, ID 0x524C4D03, on the layout of release 1.1.
 - **1.3 at 1.25 GHz**, sign-off configuration `shanxi_rlm_g1250_lane_stop`, ID 0x524C4D13, on the grade's layout of release 1.2.
@@ -57,16 +57,16 @@ Figures below are from the release run, with those of the base layout in parenth
 
 ## Status
 
-Closed are the whole sign-off of all five configurations in both modes, the release bar of each release and the project's checks on all five layouts, each check with a damaged case that it must fail on. Stops inside a lane's lock search have a testbench run of their own at both grades, and the 1.3 frozen tables name each new register exactly, so the released bits of the registers that gained bits are held. Nothing is pending (there is no `signoff/pending`).
+Closed are one clean `make signoff` of all five configurations from an empty build folder (commit 9744481, SIGNOFF PASS for each, exit 0), the whole sign-off of all five configurations in both modes, the release bar of each release and the project's checks on all five layouts, each check with a damaged case that it must fail on. Stops inside a lane's lock search have a testbench run of their own at both grades, and the 1.3 frozen tables name each new register exactly, so the released bits of the registers that gained bits are held. Nothing is pending (there is no `signoff/pending`).
 
 Open:
 
-- No single clean `make signoff` has passed all five configurations (`shanxi_rlm_lane_stop` failed one unlisted crossing, since listed by commit 4752bef).
 - The grade's worst clock slew at TT rose from 30.2 to 50.0 ps (limit 60), because a new leaf drives 22 flops spread over 54 by 44 µm; no leaf size alone would hold 30.2.
 - Without a stop, 1.3 never releases the multiblock boundary right after a lane gains lock, so firmware can see one more RELEASE_FAIL.
 - One mutant of the new logic survives at both grades, and no input that the interface allows shows it.
 - Releases 1.0, 1.1 and 1.2 keep the stopped-clock weakness that 1.3 removes.
 - The memories have typical-only views, so their timing, power and IR figures are estimates.
+- The bench runs of the 1.3 copies take 49 s and 59 s of simulation, above the design file's 40 s, because each `link_errors` run ends with 320 stops.
 
 The full lists of what is closed and open, each open item with its figure and the run that gave it, are in [doc/release_notes.rst](doc/release_notes.rst).
 
@@ -82,7 +82,7 @@ It first checks that every tool the targets call is installed (`make tools-prese
 
 It then builds release 1.1 on that layout (`make eco-layout`: patched sources, synthesis, the ECO stages and GDS in `build/eco/`), proves the ECO's netlist against the patched RTL (`make eco-equivalence`), writes the 1.1 views under `build/eco/views/`, runs the sign-off of `signoff/shanxi_rlm_eco.toml` with `--record` and every project check on the ECO layout (`make eco-checks`). The 1.25 GHz grade follows (`make g1250-signoff` in `build/g1250`: the grade's sources, synthesis at 800 ps, the flow with the grade's settings, its views, its sign-off with `--record` and every project check). Last come both 1.3 ECOs (`make lane-stop-signoff` on the 1.1 layout in `build/lane_stop`, `make g1250-lane-stop-signoff` on the grade's layout in `build/g1250_lane_stop`), each with its patched sources, synthesis, the ECO stages, the equivalence proof, the views, the 1.2 stopped-clock seeds, the lock-search stops and their failing copy, the sign-off of its configuration with `--record` and every project check on its layout.
 
-The release bar is `signoff run signoff/NAME.toml --release` on the same build, for `shanxi_rlm_lane_stop` and `shanxi_rlm_g1250_lane_stop` in release 1.3 (and for the configurations of the earlier releases in theirs). With the five configurations, `make signoff SIGNOFF_THREADS=12` took 179 minutes in the release run of 1.3, and the times of earlier runs are in the release notes.
+The release bar is `signoff run signoff/NAME.toml --release` on the same build, for `shanxi_rlm_lane_stop` and `shanxi_rlm_g1250_lane_stop` in release 1.3 (and for the configurations of the earlier releases in theirs). With the five configurations, `make signoff SIGNOFF_THREADS=12` took 195 minutes in the release run of 1.3 (commit 9744481), and the times of earlier runs are in the release notes.
 
 `make eco-paths` and `make eco-picture` give the run record's paths through the 1.1 change and its picture, and `make lane-stop-paths`, `make lane-stop-picture` and their `g1250-lane-stop-` twins do so for 1.3. `make lane-stop-frozen` and `make g1250-lane-stop-frozen` write the frozen tables anew. `make lane-stop-leaf-slew` and its grade twin report the new clock leaves' spread and slew with each buffer size. `make checks-bad` runs every check on its damaged case, and `make g1250-checks-bad`, `make lane-stop-checks-bad` and `make g1250-lane-stop-checks-bad` do so on the other layouts and their views. `make drop-estimate DROP_POWER=...` estimates the drop of a routed database with a sign-off power table, as a design aid for the grid. `build/` may be a link to a cache folder.
 
