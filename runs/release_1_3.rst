@@ -14,7 +14,7 @@ We cloned commit 9744481 into a fresh folder beside the locked files, with an em
     SIGNOFF PASS shanxi_rlm_lane_stop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS shanxi_rlm_g1250_lane_stop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Releases 1.0, 1.1 and the grade rebuilt with their released final DEFs (sha256 6b2ac8198a1a…, be0b5959254a… and 243abccfb984…). The 1.3 ECO stages kept the final DEFs of the c24aca4 run, eaaf1e2dd51f… at 1.0625 GHz and ccb9592b6244… at 1.25 GHz. Between c24aca4 and 9744481 the changes reach the 1.3 testbench, the frozen tables, CI and the make rules, but no RTL, constraint or flow setting that the layouts are built from, and the thread counts are fixed.
+Releases 1.0, 1.1 and the grade rebuilt with their released final DEFs (sha256 6b2ac8198a1a…, be0b5959254a… and 243abccfb984…). The 1.3 ECO stages kept the final DEFs of the c24aca4 run, eaaf1e2dd51f… at 1.0625 GHz and ccb9592b6244… at 1.25 GHz. Every figure of the five sign-off reports equals the c24aca4 run's but the bench's simulation time (49.3 and 59.4 s for the 1.3 copies against 49.5 and 60.5 s), so the tables below hold for both runs. Between c24aca4 and 9744481 the changes reach the 1.3 testbench, the frozen tables, CI and the make rules, but no RTL, constraint or flow setting that the layouts are built from, and the thread counts are fixed.
 
 The frozen check of both 1.3 configurations now names each new register exactly and passed with 164 excepted placement changes (the removed cells) and 51 clock tree changes (the 48 new flops and the three new leaves), as the patterns did. ``make lane-stop-seeds`` and ``make g1250-lane-stop-seeds`` passed ``link_errors`` at seeds 3, 4, 9, 14 and 16, and ``make g1250-lane-stop-seeds-bad`` saw each of them fail on the 1.2 sources. ``make lane-stop-lock-stops`` and ``make g1250-lane-stop-lock-stops`` passed all 1,088 stops inside the lock search. The copies without the L5 fix streamed wrong words in 63 of them at 941 ps and 64 at 800 ps, so both ``-bad`` targets passed. On each of the five layouts every project check passed: the Gray buses, the clock targets at SS and FF, the Vt share, the scan shift through all 16 chains, the shift false-path proof (396 pins on the 1.3 layouts), the four-state run and the five random-start runs, the worst-path report in all four sessions, and the views check.
 
