@@ -22,7 +22,9 @@ FLOW_PINS_DEF ?=
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 RTL_INCLUDES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"] or []))' $(DESIGN_JSON))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc))
-FLOW_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/setup.tcl
+# Settings files that a layout's settings source besides the release settings
+FLOW_SETTINGS_SOURCED ?=
+FLOW_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_SOURCED)) flow/setup.tcl
 
 .PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow ci-eco-signoff \
 	equivalence early check-floorplan check-floorplan-bad picture drop-estimate clean FORCE
@@ -73,11 +75,14 @@ $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.md5
 	$(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/2_floorplan.odb \
 	$(PNR_RUN) flow/global_place.tcl > $(FLOW_DIR)/3_1_global_place.log 2>&1 || { tail -30 $(FLOW_DIR)/3_1_global_place.log; exit 1; }
 
-$(FLOW_DIR)/detail_place.md5: $(FLOW_DIR)/3_1_global_place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/3_1_global_place.odb $(SDC_FILES) $(FLOW_FILES) flow/place.tcl)
+# A layout with spare cells places them in a stage of its own between the two placements (respin/respin.mk).
+PLACE_FROM ?= $(FLOW_DIR)/3_1_global_place.odb
+
+$(FLOW_DIR)/detail_place.md5: $(PLACE_FROM) FORCE
+	$(call stamp,$(PLACE_FROM) $(SDC_FILES) $(FLOW_FILES) flow/place.tcl)
 
 $(FLOW_DIR)/3_2_detail_place.odb: $(FLOW_DIR)/detail_place.md5
-	$(FLOW_ENV) FLOW_DB=$(FLOW_DIR)/3_1_global_place.odb \
+	$(FLOW_ENV) FLOW_DB=$(PLACE_FROM) \
 	$(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/3_2_detail_place.log 2>&1 || { tail -30 $(FLOW_DIR)/3_2_detail_place.log; exit 1; }
 
 # PLACEMENT REPORTS
@@ -247,11 +252,11 @@ early: $(FLOW_DIR)/3_2_detail_place.odb
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
-	CHECK_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | grep -v "^read\|generated-by\|ODB-0227" ; exit $${PIPESTATUS[0]}
+	CHECK_DB=$< FLOW_SETTINGS=$(FLOW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | grep -v "^read\|generated-by\|ODB-0227" ; exit $${PIPESTATUS[0]}
 
 # The same check on a damaged copy of the placed design must fail, with each planted fault reported.
 check-floorplan-bad: $(FLOW_DIR)/3_2_detail_place.odb
-	! CHECK_DB=$< CHECK_DAMAGE=tests/cases/floorplan_damage.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	! CHECK_DB=$< CHECK_DAMAGE=tests/cases/floorplan_damage.tcl FLOW_SETTINGS=$(FLOW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
 	grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
 	for fault in $$(sed -n 's/^# expect: //p' tests/cases/floorplan_damage.tcl); do \
@@ -304,3 +309,4 @@ include flow/views.mk
 include eco/eco.mk
 include grade/g1250.mk
 include eco/lane_stop.mk
+include respin/respin.mk
