@@ -1,5 +1,5 @@
 # Holds a placed database and the flow settings to the floorplan and scan targets.
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] .. flow settings.tcl]}]
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,18 +16,27 @@ set height [microns [$core dy]]
 if {abs($width - $core_width) > 0.001 || abs($height - $core_height) > 0.001} {
     fail [format "core %.2f x %.2f um, frozen outline %.2f x %.2f um" $width $height $core_width $core_height]
 }
+# Fill goes in last and does not count. Spare cells count, and their share is printed.
 set used 0.0
+set spare_used 0.0
 set memories {}
+set spare_pattern [expr {[info exists spare_prefix] ? "${spare_prefix}_c*" : ""}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} continue
     if {[$master isBlock]} { lappend memories $inst }
-    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} { set spare_used [expr {$spare_used + $area}] }
 }
 set utilization [expr {$used / ($width * $height)}]
 if {$utilization < $core_utilization - 0.01 || $utilization > $core_utilization + 0.06} {
     fail [format "utilization %.3f, planned %.3f (at most 6 points of repair growth)" $utilization $core_utilization]
 }
 puts [format "core %.2f x %.2f um, utilization %.3f" $width $height $utilization]
+if {$spare_pattern ne ""} {
+    puts [format "utilization without spare cells %.3f" [expr {($used - $spare_used) / ($width * $height)}]]
+}
 
 # MEMORIES
 # All fourteen sit on the south core edge, within one M4 pitch, or on a regfile below them, in R0 or MY only. Capture
@@ -191,8 +200,12 @@ proc clock_port {iterm} {
     }
     return ""
 }
+# Spare flops stay out of every chain, and the spare check below holds them.
 set scan_flops 0
-foreach inst [$block getInsts] { if {[$inst findITerm SI] ne "NULL"} { incr scan_flops } }
+foreach inst [$block getInsts] {
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} continue
+    if {[$inst findITerm SI] ne "NULL"} { incr scan_flops }
+}
 set stitched 0
 set chained 0
 for {set index 0} {$index < $scan_chain_count} {incr index} {
@@ -232,6 +245,10 @@ if {$stitched > 0 && ($stitched != $scan_chain_count || $chained != $scan_flops)
     fail "$stitched chains hold $chained of $scan_flops scan flops"
 }
 if {$stitched == 0} { puts "scan chains are not stitched yet" }
+
+# SPARE CELLS AND ID TIES
+# Only a layout whose settings plan spare cells has them.
+if {$spare_pattern ne ""} { source [file join [file dirname [info script]] check_spares.tcl] }
 
 # VERDICT
 if {[llength $failures]} { error "check_floorplan: [llength $failures] failure(s)" }
