@@ -5,17 +5,16 @@ out=${SIM_OUT:-build/sim_four_state}
 mkdir -p "$out"
 
 # SOURCES
-# SIM_DESIGN names the design file, whose paths count from the checkout. The clock gate model is taken from the
+# SIM_DESIGN names the design file, whose paths count from the checkout. The kit cell models are taken from the
 # sim folder beside it.
 design=${SIM_DESIGN:-design.json}
 python3 - "$design" > "$out/files.f" <<'PY' || { echo "FAIL: cannot read $design"; exit 1; }
-import json, os, sys
+import glob, json, os, sys
 path = sys.argv[1]
 design = json.load(open(path))
 files = design["files"] + design["bench"]["files"]
-gate_model = os.path.join(os.path.dirname(path), "sim", "ICGx1_ASAP7_75t_R.sv")
-if os.path.exists(gate_model):
-    files.append(gate_model)
+# Models of the kit cells that the RTL instantiates (clock gate, and the ID's tie cells where there are any)
+files += sorted(glob.glob(os.path.join(os.path.dirname(path), "sim", "*_ASAP7_75t_R.sv")))
 print("\n".join(files))
 PY
 

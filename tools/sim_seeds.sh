@@ -12,13 +12,12 @@ shift
 # SIM_DESIGN names the design file, whose paths count from the checkout.
 design=${SIM_DESIGN:-design.json}
 python3 - "$design" > "$out/files.f" <<'PY' || { echo "FAIL: cannot read $design"; exit 1; }
-import json, os, sys
+import glob, json, os, sys
 path = sys.argv[1]
 design = json.load(open(path))
 files = design["files"] + design["bench"]["files"]
-gate_model = os.path.join(os.path.dirname(path), "sim", "ICGx1_ASAP7_75t_R.sv")
-if os.path.exists(gate_model):
-    files.append(gate_model)
+# Models of the kit cells that the RTL instantiates (clock gate, and the ID's tie cells where there are any)
+files += sorted(glob.glob(os.path.join(os.path.dirname(path), "sim", "*_ASAP7_75t_R.sv")))
 print("\n".join(files))
 PY
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || \
