@@ -26,7 +26,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc))
 FLOW_SETTINGS_SOURCED ?=
 FLOW_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_SOURCED)) flow/setup.tcl
 
-.PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff ci-flow ci-eco-signoff \
+.PHONY: all synth floorplan place cts route eco finish gds route-picture final-report views signoff-release-1-3 ci-flow ci-eco-signoff \
 	equivalence early check-floorplan check-floorplan-bad picture drop-estimate clean FORCE
 SHELL := /bin/bash
 
@@ -193,7 +193,9 @@ $(FLOW_DIR)/reports/final.done: $(FLOW_DIR)/final.def flow/report.tcl
 	cat $(FLOW_DIR)/reports/final_clocks.txt
 	touch $@
 
-# SIGN-OFF
+# SIGN-OFF OF RELEASES 1.0 TO 1.3
+# make signoff-release-1-3 signs off the five earlier configurations, and make signoff (respin/respin.mk) the
+# current release.
 # Release 1.0: the whole flow from synthesis to GDS with its views, the sign-off command, and then each of the
 # project's own checks, named by their make targets. Release 1.1: the ECO layout made on that one, its
 # equivalence proof and views, its own sign-off configuration, and the same checks on the ECO layout. The
@@ -207,7 +209,7 @@ SIGNOFF_ARGS ?= --record -j $(SIGNOFF_THREADS)
 SIGNOFF_ECO := $(TOP)_eco
 SIGNOFF_ECO_STEPS := eco-layout eco-equivalence eco-views
 
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done views
+signoff-release-1-3: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.done views
 	status=0; \
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) $$check WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; done; \
@@ -283,10 +285,9 @@ drop-estimate:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQ_DIR) $(VIEWS_DIR)
 
-# TEST COMMAND
-# What continuous integration runs on every landing: the sign-off command's source checks, the flow through
-# global placement with its equivalence proof, the early sign-off on the placed design, and the floorplan check
-# together with its failure on a damaged copy.
+# SOURCE CHECKS
+# The sign-off command's source checks of each release's sources. Continuous integration runs those of the
+# current release (respin/respin.mk), and make ci-release-1-3 those of releases 1.0 to 1.3.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 12
 ci-signoff:
@@ -297,10 +298,10 @@ ci-eco-signoff: eco-source
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_eco
 
 # The same source checks for the 1.25 GHz grade are in grade/g1250.mk, and those of release 1.3 in
-# eco/lane_stop.mk. CI runs those of the sources that a change can reach: release 1.0, whose sources are the
-# repository's, and both 1.3 copies, which apply every patch. The 1.1 and 1.2 copies are the same sources with
-# locked patches, and make signoff runs their whole sign-off.
-ci: ci-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff lane-stop-seeds \
+# eco/lane_stop.mk. Release 1.3's test command ran those of release 1.0, whose sources are the repository's, and
+# of both 1.3 copies, which apply every patch, with the flow checks of release 1.0. The 1.1 and 1.2 copies are the
+# same sources with locked patches, and make signoff-release-1-3 runs their whole sign-off.
+ci-release-1-3: ci-signoff ci-lane-stop-signoff ci-g1250-lane-stop-signoff lane-stop-seeds \
 	g1250-lane-stop-seeds g1250-lane-stop-seeds-bad lane-stop-lock-stops g1250-lane-stop-lock-stops \
 	lane-stop-lock-stops-bad g1250-lane-stop-lock-stops-bad ci-flow early check-floorplan check-floorplan-bad
 
@@ -310,3 +311,4 @@ include eco/eco.mk
 include grade/g1250.mk
 include eco/lane_stop.mk
 include respin/respin.mk
+include respin/id_twins.mk

@@ -38,7 +38,7 @@ $(FLOW_DIR)/3_1_spares.odb: $(FLOW_DIR)/spares.md5
 
 # The steps of each layout, named respin-STEP and g1250-respin-STEP
 RESPIN_STEPS := place layout views checks checks-bad picture ci-flow early check-floorplan check-floorplan-bad \
-	check-spares-bad check-final-floorplan check-final-floorplan-bad
+	check-spares-bad check-final-floorplan check-final-floorplan-bad check-id-twins check-id-twins-bad
 
 .PHONY: respin-source g1250-respin-source $(addprefix respin-,$(RESPIN_STEPS)) $(addprefix g1250-respin-,$(RESPIN_STEPS)) \
 	$(addprefix respin-step-,$(RESPIN_STEPS))
@@ -54,6 +54,13 @@ $(addprefix respin-,$(RESPIN_STEPS)): respin-%: respin-source
 
 $(addprefix g1250-respin-,$(RESPIN_STEPS)): g1250-respin-%: g1250-respin-source
 	$(G1250_RESPIN_MAKE) respin-step-$*
+
+# Any other target of the project in a layout's make call, such as respin-run-check-four-state
+respin-run-%: respin-source
+	$(RESPIN_MAKE) $*
+
+g1250-respin-run-%: g1250-respin-source
+	$(G1250_RESPIN_MAKE) $*
 
 # STEPS
 # Each runs in a make call that has the layout's folders and files.
@@ -76,6 +83,10 @@ respin-step-early: early
 respin-step-check-floorplan: check-floorplan
 
 respin-step-check-floorplan-bad: check-floorplan-bad
+
+respin-step-check-id-twins: check-id-twins
+
+respin-step-check-id-twins-bad: check-id-twins-bad
 
 # The floorplan and scan check on the final database, after the tree, repair and the timing ECO have added and
 # moved cells
@@ -107,3 +118,93 @@ respin-step-check-final-floorplan-bad:
 respin-pin-table:
 	test -f $(ECO_FLOW)/final.def || { echo "respin-pin-table: no 1.1 final DEF at $(ECO_FLOW)/final.def"; exit 1; }
 	python3 flow/pin_table.py $(ECO_FLOW)/final.def $(RESPIN_PINS)
+
+# SIGN-OFF OF THE CURRENT RELEASE
+# Release 1.4: the 1.0 layout and the 1.1 ECO only as far as the respin's frozen start needs them, with both final
+# DEFs compared with the released ones, then each respin layout from synthesis with its views, its sign-off with
+# --record, and every project check on it. Every step runs even after a failure, and any failure fails the target.
+RELEASED_LAYOUTS := signoff/released_layouts.sha256
+RESPIN_SIGNOFF_SCRIPTS = $(SIGNOFF_SCRIPTS) respin-step-check-final-floorplan respin-step-check-final-floorplan-bad \
+	check-id-twins check-id-twins-bad
+
+.PHONY: signoff released-start layouts-release-1-3 respin-signoff g1250-respin-signoff
+
+signoff:
+	status=0; \
+	$(MAKE) released-start || status=1; \
+	$(MAKE) respin-signoff || status=1; \
+	$(MAKE) g1250-respin-signoff || status=1; \
+	exit $$status
+
+released-start:
+	$(MAKE) $(FLOW_DIR)/final.def eco-layout
+	grep -E " $(FLOW_DIR)/final.def$$| $(ECO_FLOW)/final.def$$" $(RELEASED_LAYOUTS) | sha256sum -c
+
+# $(call respin_signoff,MAKE CALL,CONFIGURATION,SIMULATION TARGETS)
+define respin_signoff
+	status=0; \
+	$(1) respin-step-layout views || status=1; \
+	$(MAKE) $(3) || status=1; \
+	$(SIGNOFF_TOOL) run signoff/$(2).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(RESPIN_SIGNOFF_SCRIPTS); do \
+	  $(1) $$check WORST_PATH_SPEF_DIR=$(BUILD)/signoff/$(2)/parasitics || status=1; \
+	done; \
+	exit $$status
+endef
+
+respin-signoff: respin-source
+	$(call respin_signoff,$(RESPIN_MAKE),$(RESPIN),respin-seeds respin-lock-stops respin-lock-stops-bad)
+
+g1250-respin-signoff: g1250-respin-source
+	$(call respin_signoff,$(G1250_RESPIN_MAKE),$(G1250_RESPIN),g1250-respin-seeds g1250-lane-stop-seeds-bad \
+	  g1250-respin-lock-stops g1250-respin-lock-stops-bad)
+
+# EARLIER LAYOUTS
+# The five final DEFs of releases 1.0 to 1.3 rebuilt and compared with the released ones, without their sign-off
+layouts-release-1-3:
+	$(MAKE) $(FLOW_DIR)/final.def eco-layout g1250-layout lane-stop-layout g1250-lane-stop-layout
+	sha256sum -c $(RELEASED_LAYOUTS)
+
+# STOPPED-CLOCK SEEDS AND LOCK-SEARCH STOPS
+# The runs of release 1.3 on the respin sources at each grade, with the failing copy without the untagged
+# boundary after the lock (eco/lane_stop.mk). The 1.2 sources' failing seeds stay as they are.
+.PHONY: respin-seeds g1250-respin-seeds respin-lock-stops g1250-respin-lock-stops respin-lock-stops-bad \
+	g1250-respin-lock-stops-bad
+
+respin-seeds: respin-source
+	SIM_OUT=$(RESPIN_DIR)/sim_seeds SIM_DESIGN=$(RESPIN_DIR)/src/design.json tools/sim_seeds.sh link_errors $(LANE_STOP_SEEDS)
+
+g1250-respin-seeds: g1250-respin-source
+	SIM_OUT=$(G1250_RESPIN_DIR)/sim_seeds SIM_DESIGN=$(G1250_RESPIN_DIR)/src/design.json \
+	  tools/sim_seeds.sh link_errors $(LANE_STOP_SEEDS)
+
+respin-lock-stops: respin-source
+	SIM_OUT=$(RESPIN_DIR)/sim_lock_stops SIM_DESIGN=$(RESPIN_DIR)/src/design.json tools/sim_seeds.sh lock_stops $(LOCK_STOP_SEEDS)
+
+g1250-respin-lock-stops: g1250-respin-source
+	SIM_OUT=$(G1250_RESPIN_DIR)/sim_lock_stops SIM_DESIGN=$(G1250_RESPIN_DIR)/src/design.json \
+	  tools/sim_seeds.sh lock_stops $(LOCK_STOP_SEEDS)
+
+respin-lock-stops-bad: respin-source
+	$(call lock_stops_without_l5,$(RESPIN_DIR))
+
+g1250-respin-lock-stops-bad: g1250-respin-source
+	$(call lock_stops_without_l5,$(G1250_RESPIN_DIR))
+
+# CONTINUOUS INTEGRATION
+# The current release: the source checks at both grades, the stopped-clock seeds and lock-search stops, and the
+# 941 ps layout through global placement with its spares and equivalence proof, the early sign-off and the
+# floorplan and scan check with its damaged cases.
+.PHONY: ci ci-respin-signoff ci-g1250-respin-signoff
+
+ci-respin-signoff: respin-source
+	$(SIGNOFF_TOOL) run signoff/$(RESPIN).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_respin
+
+ci-g1250-respin-signoff: g1250-respin-source
+	$(SIGNOFF_TOOL) run signoff/$(G1250_RESPIN).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_g1250_respin
+
+CI_TARGETS := ci-respin-signoff ci-g1250-respin-signoff respin-seeds g1250-respin-seeds g1250-lane-stop-seeds-bad \
+	respin-lock-stops g1250-respin-lock-stops respin-lock-stops-bad g1250-respin-lock-stops-bad respin-ci-flow \
+	respin-early respin-check-floorplan respin-check-floorplan-bad respin-check-spares-bad
+
+ci: $(CI_TARGETS)
