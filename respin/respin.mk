@@ -66,7 +66,7 @@ g1250-respin-run-%: g1250-respin-source
 # Each runs in a make call that has the layout's folders and files.
 respin-step-place: place picture
 
-respin-step-layout: $(FLOW_DIR)/final.gds final-report route-picture
+respin-step-layout: $(FLOW_DIR)/final.gds final-report route-picture $(FLOW_DIR)/spares.png
 
 respin-step-views: views
 
@@ -111,6 +111,11 @@ respin-step-check-spares-bad: $(FLOW_DIR)/3_2_detail_place.odb
 
 respin-step-check-final-floorplan-bad:
 	$(call spares_bad,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/check_final_spares_bad.log)
+
+# The picture of the whole layout with its memories, spare clusters and ID ties
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.gds flow/spare_picture.py
+	python3 flow/spare_picture.py $(FLOW_DIR)/final.def $< $@ 560 \
+	  $(foreach memory,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(memory).lef)
 
 # PIN TABLE
 # Written once from the 1.1 final DEF and committed, with the sha256 of that DEF in its first line.
