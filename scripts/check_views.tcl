@@ -306,18 +306,26 @@ switch $step {
         with_output_to_variable text {
             check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -no_input_delay -no_output_delay
         }
+        # Spare flops (spare_cNN_flop_N) have their clocks tied low by design, so an unclocked register pin
+        # counts only if it is not the clock pin of a spare flop.
         set unread {}
+        set spare_clocks 0
         set heading ""
         foreach line [split $text "\n"] {
             if {[regexp {^\s*$} $line]} continue
             if {![regexp {^\s} $line]} {
                 set heading [string trim $line]
-                if {![regexp {unconstrained endpoints|missing set_(input|output)_delay} $heading]} {
+                if {![regexp {unconstrained endpoints|missing set_(input|output)_delay|unclocked register/latch pins} $heading]} {
                     lappend problems "check_setup: $heading"
                 }
                 continue
             }
             set name [string trim $line]
+            if {[string match "*unclocked register/latch pins*" $heading]} {
+                if {![regexp {^spare_c\d+_flop_\d+/CLK$} $name]} { lappend problems "unclocked register pin: $name" }
+                incr spare_clocks
+                continue
+            }
             if {[regexp {missing set_(input|output)_delay} $heading -> direction]} {
                 set side [expr {$direction eq "input" ? "-from" : "-to"}]
                 set bounded 0
@@ -343,7 +351,7 @@ switch $step {
             }
             if {!$bounded} { lappend problems "unconstrained endpoint: $name" }
         }
-        save handoff_${mode}_$corner [dict create clocks [clock_slacks] problems $problems unread $unread]
+        save handoff_${mode}_$corner [dict create clocks [clock_slacks] problems $problems unread $unread spare_clocks $spare_clocks]
     }
 
     compare {
@@ -437,6 +445,9 @@ switch $step {
                 set handoff [load handoff_${mode}_$corner]
                 if {$flat eq "" || $handoff eq ""} { fail "hand-off constraints of $mode at $corner not compared (see its logs)"; continue }
                 foreach problem [dict get $handoff problems] { fail "$mode at $corner: $problem" }
+                if {[dict exists $handoff spare_clocks] && [dict get $handoff spare_clocks]} {
+                    dict set spare_clock_pins "$mode at $corner" [dict get $handoff spare_clocks]
+                }
                 if {[llength [dict get $handoff unread]]} {
                     lappend unread_inputs {*}[dict get $handoff unread]
                 }
@@ -460,6 +471,9 @@ switch $step {
                     say [format "%-6s %-10s %-6s %-3s %9s %9s %8s" $mode $clock $check $corner {*}$values $difference]
                 }
             }
+        }
+        if {[info exists spare_clock_pins]} {
+            say "spare flop clock pins, tied and left unclocked: [join [lmap {where count} $spare_clock_pins { list $where $count }] {, }]"
         }
         if {[info exists unread_inputs]} {
             say "inputs that nothing reads, left out of the endpoint check: [join [lsort -dictionary -unique $unread_inputs] { }]"

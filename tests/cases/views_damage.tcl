@@ -7,6 +7,8 @@
 # expect: func at SS: port without an input delay: sysref
 # expect: func at FF: port without an input delay: sysref
 # expect: view shanxi_rlm.lef differs from its manifest entry
+# expect: func at SS: unclocked register pin:
+# expect: func at FF: unclocked register pin:
 
 set views $::env(VIEWS_DIR)
 set damaged $::env(DAMAGE_DIR)
@@ -27,7 +29,7 @@ proc write_file {name text} {
 # The large views are linked and the rest copied
 foreach file [glob -type f $views/*] {
     set name [file tail $file]
-    if {[file extension $name] in {.gds .spef .v}} {
+    if {[file extension $name] in {.gds .spef}} {
         file link -symbolic $damaged/$name [file normalize $file]
     } else {
         file copy $file $damaged/$name
@@ -60,4 +62,16 @@ set text [read_file $damaged/shanxi_rlm_func.sdc]
 set kept [lmap line [split $text "\n"] { if {[regexp {^set_input_delay .* -max \S+ \[get_ports sysref\]$} $line]} continue; set line }]
 if {[llength $kept] != [llength [split $text "\n"]] - 1} { error "no sysref setup budget in the functional constraints" }
 write_file $damaged/shanxi_rlm_func.sdc [join $kept "\n"]
+# The clock pin of the netlist's first scan flop that is not a spare tied low
+set text [read_file $damaged/shanxi_rlm.v]
+set clock {}
+foreach {match name} [regexp -all -indices -inline {SDFHx\d_ASAP7_75t_\w+ (\S+)\s+\(} $text] {
+    if {[string match spare_* [string range $text {*}$name]]} continue
+    set start [string first ".CLK(" $text [lindex $match 1]]
+    set clock [list [expr {$start + 5}] [expr {[string first ")" $text $start] - 1}]]
+    break
+}
+if {![llength $clock]} { error "no scan flop in the netlist" }
+write_file $damaged/shanxi_rlm.v [string replace $text {*}$clock "1'b0"]
+
 puts "damaged views in $damaged"
