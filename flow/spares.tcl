@@ -248,6 +248,28 @@ foreach entry [lsort -real -index 0 [lmap entry $rows { list [expr {abs([lindex 
 if {!$placed} { error "spares: no free row stretch for the ID tie cells" }
 puts [format "spares: %d ID bits with a tie cell pair each, in one row at %.2f %.2f um" [dict size $pairs] $start $row_y]
 
+# PORT BUFFERS
+# Every port but the clocks must reach the logic through a buffer. Timing-driven placement can put a buffer of
+# its own on a port before the port buffers go in, buffer_ports then passes that port over, and the incremental
+# placement can take that buffer out again. In the 800 ps layout this left core_rst_n on logic. A port whose
+# net has a load other than one buffer gets a kept port buffer here.
+set added {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set port [$bterm getName]
+    if {[sta::is_clock_src [sta::get_port_pin [get_ports $port]]]} continue
+    set name [regsub -all {\W} $port _]_port
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_name $name -net_name $name
+    set_dont_touch [get_cells $name]
+    lappend added $port
+}
+puts "spares: [llength $added] port buffers added ([join $added { }])"
+
 # SAVE
 write_db $::env(FLOW_OUT)/3_1_spares.odb
 write_def $::env(FLOW_OUT)/3_1_spares.def
