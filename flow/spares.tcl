@@ -265,10 +265,12 @@ foreach bterm [$block getBTerms] {
     if {[sta::is_clock_src [sta::get_port_pin [get_ports $port]]]} continue
     set name [regsub -all {\W} $port _]_port
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_name $name -net_name $name
-    set_dont_touch [get_cells $name]
-    lappend added $port
+    set buffers [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+    if {[llength $buffers] != 1} { error "spares: port $port has [llength $buffers] loads after its buffer went in" }
+    [lindex $buffers 0] setDoNotTouch 1
+    lappend added "$port ([[lindex $buffers 0] getName])"
 }
-puts "spares: [llength $added] port buffers added ([join $added { }])"
+puts "spares: [llength $added] port buffers added[expr {[llength $added] ? ": [join $added {, }]" : ""}]"
 
 # SAVE
 write_db $::env(FLOW_OUT)/3_1_spares.odb
