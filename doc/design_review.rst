@@ -2,7 +2,7 @@
 Shanxi-RLM design review
 =========================
 
-These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). The last three sections hold the reviews of the release 1.1 change, of the 1.25 GHz grade and of release 1.3. Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named in the first two tables passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
+These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). The last four sections hold the reviews of the release 1.1 change, of the 1.25 GHz grade, of release 1.3 and of the release 1.4 respin. Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named in the first two tables passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
 
 Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state), ``reset_sweep`` (each reset at its minimum length at every step of a clock-domain transfer, and asserted mid-stream at random phases) and ``link_errors`` (lock loss, underflow, drops during capture, a moved multiblock boundary and the lane-side overflow threshold), plus short runs for single cases.
 
@@ -261,3 +261,84 @@ Release 1.3 changes the link of both released layouts, so its plan went through 
      - low
      - The interface requires each lane clock to run through every reset and for three lane cycles after ``core_rst_n`` rises.
      - Interface, rules for the top. The testbench keeps the lane clocks running through every reset
+
+
+Review of release 1.4, the respin base
+======================================
+
+Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and a metal-programmable ID, so its plan went through the same review. The review found three serious and seven minor faults (S1 to S10), and each was folded into the plan. Building the two layouts found three more (S11 to S13). The runs named in the last column are those of the two respin sign-off configurations and of the project's checks on their layouts (``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The ID wrapper holds a TIEHI and a TIELO for each bit, one of them unloaded. Synthesis removes a cell that drives nothing, so the netlist keeps 8 lone ties and a metal-only ID change has no twin to move a net to. Equivalence and an ID read both still pass.
+     - serious
+     - The 16 cells and the bit nets carry ``dont_touch`` in the RTL, which synthesis keeps, and in the layout from the spare stage on.
+     - The ID tie rules of the floorplan and scan check on both final databases, and ``make respin-check-id-twins`` and ``make g1250-respin-check-id-twins``, which move each bit's net to its twin on a copy of the final netlist and must fail without the twins
+   * - S2
+     - The capture row's four pin channels (y 0 to 84 um) hold taps and the write-data hold cells, up to 45 um from the nearest north-strip cluster and 83 um at the channel floor, so the 40 um rule fails there.
+     - serious
+     - Two clusters in each capture pin channel, at a third and two thirds of the memories' height. Taps and fill do not count for the rule.
+     - The spare rules of the floorplan and scan check on both final databases (farthest cell 31.9 um at 941 ps, 31.5 um at 800 ps)
+   * - S3
+     - The floorplan and scan check reads only the placed database in CI. The 800 ps layout's spares and ties are never checked, and cells that the tree, repair and the timing ECO add or move are never held to the rules.
+     - serious
+     - The check runs in ``make signoff`` on both respin final databases, with its damaged case.
+     - ``make respin-check-final-floorplan`` and ``make g1250-respin-check-final-floorplan`` with their ``-bad`` cases in ``make signoff``
+   * - S4
+     - A 2-bit register with load enable and synchronous reset, as this design builds them, takes 7 of a cluster's 12 gates, leaving 5 for the fix.
+     - minor
+     - The mix is sized from the cells that the 1.1 and 1.3 changes added, mapped onto the spare kinds, with 25 gates a cluster and more inverters, NAND and AOI/OAI cells.
+     - The mapping of both changes onto the spare kinds (``scripts/spare_mapping.py``, specification, spare cells)
+   * - S5
+     - The design's flop type is SDFH after the scan swap but DFFHQN in synthesis. A DFFHQN spare cannot join a chain, and an SDFH spare with a tied clock stops the stitcher.
+     - minor
+     - Spare flops are ``SDFHx1``, inserted after the chains are stitched and left out of the chain count by name. A fix flop joins a chain of its domain in metal, two at a time, so each chain stays even.
+     - The spare and chain rules of the floorplan and scan check, and scan shift through every chain on both layouts
+   * - S6
+     - A fix flop wired to a released leaf net adds a sink where the worst hold slack is +4.0 ps at 941 ps and +5.0 ps at 800 ps. The mix has no clock buffer or hold cell.
+     - minor
+     - One clock buffer of the tree's smallest size and one hold delay cell a cluster. A fix drives its flops from the cluster's clock buffer, whose input joins the nearest leaf.
+     - Release 1.5 timing, planned
+   * - S7
+     - Taking 1.1's pins from the 1.1 final DEF puts the 1.0 layout and the 1.1 ECO into CI, which is at 19 of its 20 minutes.
+     - minor
+     - The release pin script places pins by the first placement, so it cannot give 1.1's pins for a new netlist. A pin table written once from the 1.1 final DEF (``flow/pins_release_1_1.def``, by ``flow/pin_table.py``) is committed, and the frozen table holds pins, pin order and outline against that DEF.
+     - Sign-off frozen items on both layouts, and the CI time
+   * - S8
+     - The new ``make signoff``, two release bars and the unchanged 195-minute five-configuration run do not fit one six-hour session.
+     - minor
+     - ``make layouts-release-1-3`` rebuilds the five earlier final DEFs and compares their sha256 without sign-off. The five-configuration run stays as ``make signoff-release-1-3``.
+     - ``make layouts-release-1-3`` on the release commit
+   * - S9
+     - "The top sees only the ID" is wrong for a new layout: views, insertion and port arrivals change.
+     - minor
+     - The plan and the integration notes say that the top re-times with the 1.4 views.
+     - Views and their read-back on both respin layouts
+   * - S10
+     - The tie fanout rule binds nothing, since neither limits file nor the Liberty sets a fanout limit.
+     - minor
+     - Five ties a cluster for its 76 inputs, and the spare check holds each tie to 16 inputs.
+     - The tie rule of the floorplan and scan check, with its damaged case
+   * - S11
+     - With each twin placed beside its loaded cell and left to the detailed placement, legalization moved two twins of the 800 ps layout 2.27 um from their loaded cells, over the 2 um of the plan.
+     - minor
+     - The spare stage lines the 16 ID cells up in one free row stretch at the centre of the bit nets' loads and fixes them there, each twin 0.16 um from its loaded cell.
+     - The ID tie rules of the floorplan and scan check on both final databases
+   * - S12
+     - A grid point 0.9 um inside the 2 um clearance of the westmost capture memory's halo was dropped, which left the west band's south-east corner 40.1 um from the nearest point.
+     - minor
+     - A point near a halo moves by up to 2.5 um to keep the clearance before it is dropped.
+     - The reach rule of the spare stage and of the floorplan and scan check
+   * - S13
+     - Timing-driven placement put a buffer of its own on ``core_rst_n`` of the 800 ps layout before the port buffers went in, so the port buffering passed the port over, and the incremental placement then took that buffer out. The port met logic with no buffer, and the sign-off's port buffer item failed.
+     - minor
+     - The spare stage gives every port but the clocks whose net has a load other than one buffer a kept port buffer. At 941 ps it finds none and leaves the database as it was.
+     - The sign-off's electrical check, port buffers, on both layouts

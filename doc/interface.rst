@@ -10,6 +10,8 @@ The 1.1 function comes in two grades of ``core_clk``, 1.0625 GHz (941 ps) and 1.
 
 Release 1.3 keeps every port and adds the handling of a lane clock that stops, at both grades. A lane whose clock stops drops a running link and shows it in DROP_CAUSE[20:17], a waiting link releases only on lanes that have not stopped since their boundary was confirmed, and the ID reads revision 3. The boundary right after a lane gains multiblock lock is not released (section "SYSREF and release").
 
+Release 1.4 is a new layout of the 1.3 function at both grades, in the same slot with the same pins. Nothing changes for firmware but the ID, which reads revision 4 (0x524C4D04, and 0x524C4D14 at 1.25 GHz). Its bits [7:0] come from tie cells, so a later metal-only change can set the revision.
+
 
 Ports
 =====
@@ -173,12 +175,12 @@ Before release a lane holds only a first block that its receiver has confirmed: 
 
 RBD counts core cycles, so its value depends on the grade. Firmware reads ID and chooses RBD from the link delay D, in picoseconds, by the rule of that grade. It picks the rule by ID[7:4] and ignores ID[3:0], which counts revisions of the function. The rules are derived in the specification, section "Choosing RBD", and a value from the other grade's rule can fall outside the release window.
 
-=========  ==============  ==============================  ===============================
-ID[7:4]    ``core_clk``    ID (1.1 function, release 1.3)  RBD
-=========  ==============  ==============================  ===============================
-0          941.18 ps       0x524C4D02, 0x524C4D03          floor(D / 941.18 ps) + 18
-1          800 ps          0x524C4D12, 0x524C4D13          floor(D / 800 ps) + 21
-=========  ==============  ==============================  ===============================
+=========  ==============  ======================================  ===============================
+ID[7:4]    ``core_clk``    ID (1.1 function, releases 1.3, 1.4)    RBD
+=========  ==============  ======================================  ===============================
+0          941.18 ps       0x524C4D02, 0x524C4D03, 0x524C4D04      floor(D / 941.18 ps) + 18
+1          800 ps          0x524C4D12, 0x524C4D13, 0x524C4D14      floor(D / 800 ps) + 21
+=========  ==============  ======================================  ===============================
 
 
 DPD stream
@@ -269,8 +271,8 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
    * - 0x000
      - ID
      - RO
-     - 0x524C4D03, 0x524C4D13 at 1.25 GHz
-     - [31:8] 0x524C4D, [7:4] grade (0 for 1.0625 GHz, 1 for 1.25 GHz), [3:0] function revision (3 for release 1.3). Release 1.0 reads 0x524C4D01, the 1.1 function 0x524C4D02 and 0x524C4D12
+     - 0x524C4D04, 0x524C4D14 at 1.25 GHz
+     - [31:8] 0x524C4D, [7:4] grade (0 for 1.0625 GHz, 1 for 1.25 GHz), [3:0] function revision (4 for release 1.4). Release 1.0 reads 0x524C4D01, the 1.1 function 0x524C4D02 and 0x524C4D12, release 1.3 0x524C4D03 and 0x524C4D13
    * - 0x004
      - CTRL
      - RW

@@ -56,9 +56,163 @@ Release 1.3, a lane clock that stops
 
 A lane whose clock stops, for any length and in any state of the link, never sends a word whose four lanes come from different blocks out with ``dpd_valid`` high. A running link drops at once and shows the lane in DROP_CAUSE[20:17], a waiting link gives up the lane's held word, and the link releases again at a later SYSREF edge with the latency of a reset (``doc/specification.rst``, release 1.3). Without a stop every port and register behaves as in 1.1 or 1.2 apart from the ID, the new DROP_CAUSE bits and one change: the multiblock boundary right after a lane gains lock is never released, so firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL. Firmware picks the RBD rule by ID[7:4]. Ports, pins, outline and abstract are those of 1.1 at both grades, and the top must keep each lane clock running through every reset and for three lane cycles after ``core_rst_n`` rises (``doc/integration.rst``).
 
-The change is one patch on the 1.1 sources with the grade setting (``eco/lane_stop.patch``: RTL and testbench; the reference model needs no change). Each grade's copy is built in a folder of its own (``build/lane_stop/``, ``build/g1250_lane_stop/``) by the ECO stages of 1.1, which take the change, its base layout and its folder as settings (``eco/eco.mk``, ``eco/lane_stop.mk``, ``flow/eco_lane_stop_settings.tcl``). New cells are placed among the locked cells of the base, the 48 new flops join the chains of their own clocks on leaf buffers of their own, and the routed netlist is proved equal to its patched RTL. The trials that shaped the ECO flow are in ``runs/lane_stop_eco.rst``. The targets of both 1.3 configurations against the figures of the release run (``runs/release_1_3.rst``) are tabled in ``README.md``.
+The change is one patch on the 1.1 sources with the grade setting (``eco/lane_stop.patch``: RTL and testbench; the reference model needs no change). Each grade's copy is built in a folder of its own (``build/lane_stop/``, ``build/g1250_lane_stop/``) by the ECO stages of 1.1, which take the change, its base layout and its folder as settings (``eco/eco.mk``, ``eco/lane_stop.mk``, ``flow/eco_lane_stop_settings.tcl``). New cells are placed among the locked cells of the base, the 48 new flops join the chains of their own clocks on leaf buffers of their own, and the routed netlist is proved equal to its patched RTL. The trials that shaped the ECO flow are in ``runs/lane_stop_eco.rst``. The targets of both 1.3 configurations against the figures of the release run (``runs/release_1_3.rst``) are tabled below.
 
 The release run cloned commit 9744481 with an empty build folder and ran ``make signoff SIGNOFF_THREADS=12`` (195 minutes). It rebuilt releases 1.0, 1.1 and 1.2 with their released final DEFs (sha256 6b2ac8198a1a…, be0b5959254a… and 243abccfb984…), built both 1.3 ECOs with the final DEFs of the first run (eaaf1e2dd51f… and ccb9592b6244…), gave SIGNOFF PASS for all five configurations, and every project check passed on all five layouts, so ``make signoff`` exited 0. The release bar of both 1.3 configurations then passed on the same build (SIGNOFF PASS, 30 passed each, in 36 and 40 minutes), and every project check failed on its damaged case as it must on all five layouts. The first release run, of commit c24aca4, had exited 2 on one crossing of ``shanxi_rlm_lane_stop`` that its configuration did not list (the buffer entries to the new stop mark), which commit 4752bef lists. The hand-off views of each 1.3 layout come from the release run (``doc/integration.rst``). Figures through the memories rest on their typical-only views and are estimates.
+
+
+Targets of release 1.3
+----------------------
+
+The targets of both 1.3 configurations against the release run of commit 9744481, with the base layout's figures in parentheses.
+
+At 1.0625 GHz (``shanxi_rlm_lane_stop``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target at 941 ps
+     - limit
+     - 1.3 (1.1)
+     - source
+   * - core clock at SS, 5% OCV, 30 ps uncertainty
+     - 941 ps
+     - setup +58.7 ps in the peak unit (+58.7)
+     - sign-off slack
+   * - hold at FF, functional / shift
+     - 0 ps, 10 ps uncertainty
+     - +4.0 / +3.9 ps (+3.9 / +4.4); removal +2.7 ps in shift (+2.7)
+     - sign-off slack
+   * - worst clock slew at TT
+     - 60 ps
+     - 51.0 ps (50.9)
+     - sign-off clocks
+   * - insertion and skew at SS
+     - 350 ps, 80 ps
+     - core 308.5 / 51.3 ps, lanes 135.5 to 168.1 / 7.0 ps at most, hclk 89.1 / 5.5 ps
+     - ``make check-clock-targets``
+   * - core_clk port registers from the mean of all core_clk flops (SS / FF)
+     - 30 ps
+     - 3.7 / 10.2 ps (4.9 / 10.3); sign-off 3.3 ps at SS against 47 ps
+     - ``make check-clock-targets``
+   * - Gray buses: spread, delay, buffers
+     - 200 ps, 850 ps, none
+     - write pointers 53.0 to 94.4 ps, read pointers 77.6 to 146.0 ps (53 to 94), delay at most 482 ps, no buffers
+     - ``make check-gray-buses``
+   * - static IR drop at SS, memories all active
+     - 3% per rail
+     - VSS 2.56%, VDD 1.90% (estimate, unchanged)
+     - sign-off ir
+   * - SLVT share
+     - 25%
+     - 0% (77.9% RVT, 22.1% LVT)
+     - ``make check-vt-share``
+   * - release latency, one snapshot
+     - 5 cycles, 530,000 cycles
+     - 4 cycles, 527,789 cycles (unchanged)
+     - bench
+   * - lane clock stops
+     - no misaligned word with ``dpd_valid`` high, drop cause, release with the latency of a reset
+     - 640 stops in the twelve runs, all 21 lengths, 32 phases on every lane; 1,088 stops inside the lock search (counts 24 to 31 of both multiblocks), which fail without the L5 fix; the 1.2 failing seeds pass
+     - bench ``link_errors``, ``make lane-stop-lock-stops``, ``make lane-stop-lock-stops-bad``, ``make lane-stop-seeds``
+   * - coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100% of 831 lines and 345 branches, 28 of 30 and 17 of 20
+     - sign-off
+   * - ECO size against 1.1
+     - 1,000 added, 600 removed, 2,500 nets, none moved or resized
+     - 429 added, 164 removed, 1,161 nets rerouted, none moved or resized
+     - sign-off goals and frozen
+   * - ports, pins, outline, abstract, 1.1 placement and clock tree
+     - unchanged but for the listed cells
+     - unchanged; abstract LEF the same file as 1.1's
+     - sign-off frozen, views manifest
+   * - hand-off views against the layout
+     - 5 ps a port group
+     - within 3.4 ps at SS, 2.6 at FF, 2.7 at TT
+     - ``make check-views``
+   * - cell area, utilization, power on the workload (SS)
+     - none
+     - 6,722 µm², 56.4%, 114.8 mW (estimate)
+     - sign-off
+
+At 1.25 GHz (``shanxi_rlm_g1250_lane_stop``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target at 800 ps
+     - limit
+     - 1.3 (1.2)
+     - source
+   * - core clock at SS, 5% OCV, 30 ps uncertainty
+     - 800 ps
+     - setup +57.7 ps in the power unit (+57.5)
+     - sign-off slack
+   * - hold at FF, functional / shift
+     - 0 ps, 10 ps uncertainty
+     - +5.0 / +5.0 ps (+4.9 / +5.5)
+     - sign-off slack
+   * - worst clock slew at TT
+     - 60 ps
+     - 50.0 ps at a new stop-watch flop (30.2)
+     - sign-off clocks
+   * - slew at SS
+     - 320 ps
+     - met, worst 212 ps
+     - sign-off electrical
+   * - insertion and skew at SS
+     - 350 ps, 80 ps
+     - core 310.1 / 61.4 ps (310.0 / 61.4), lanes 145.0 to 159.1 / 5.6 ps at most, hclk 90.3 / 8.3 ps
+     - ``make check-clock-targets``
+   * - core_clk port registers from the mean of all core_clk flops (SS / FF)
+     - 30 ps
+     - 21.5 / 16.5 ps (24.8 / 18.1); sign-off 20.4 ps at SS against 40 ps
+     - ``make check-clock-targets``
+   * - Gray buses: spread, delay, buffers
+     - 200 ps, 850 ps, none
+     - 66.6 to 115.2 ps (68 to 92), delay at most 453 ps, no buffers
+     - ``make check-gray-buses``
+   * - ``scan_en`` tree
+     - buffers only, kept
+     - the same 675 buffers; the 48 new scan enables hang on its leaves
+     - ``make check-shift-false-paths`` (396 pins)
+   * - static IR drop, VSS / VDD
+     - 3%
+     - 1.48% / 1.15% (estimate, unchanged)
+     - sign-off ir
+   * - SLVT share
+     - 25%
+     - 0% (74.2% RVT, 25.8% LVT)
+     - ``make check-vt-share``
+   * - release latency, one snapshot
+     - 5 cycles, 530,000 cycles
+     - 4 cycles, 528,312 cycles (unchanged)
+     - bench
+   * - lane clock stops
+     - as at 941 ps
+     - 640 stops in the twelve runs; 1,088 inside the lock search, which fail without the L5 fix; seeds 3, 4, 9, 14 and 16 pass, and fail on 1.2
+     - bench ``link_errors``, ``make g1250-lane-stop-lock-stops`` and its ``-bad`` twin, ``make g1250-lane-stop-seeds``, ``make g1250-lane-stop-seeds-bad``
+   * - coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100% of 831 lines and 345 branches, 28 of 30 and 17 of 20
+     - sign-off
+   * - ECO size against the grade
+     - 1,000 added, 600 removed, 2,500 nets, none moved or resized
+     - 473 added, 164 removed, 1,233 nets rerouted, none moved or resized
+     - sign-off goals and frozen
+   * - ports, pins, outline, abstract
+     - those of 1.1
+     - unchanged; abstract LEF the same file as 1.1's
+     - sign-off frozen, views manifest
+   * - hand-off views against the layout
+     - 5 ps a port group
+     - within 2.4 ps at SS, 1.7 at FF, 2.0 at TT
+     - ``make check-views``
+   * - cell area, utilization, power on the workload (SS)
+     - none
+     - 6,780 µm², 56.6%, 133.4 mW (estimate)
+     - sign-off
 
 
 Release 1.2, the 1.25 GHz grade

@@ -869,6 +869,115 @@ The stops of ``lane_stops`` never fall inside a lane's lock search, so ``+test=l
 The mutant draw of both 1.3 copies leaves one survivor in the new logic besides the four below: bit 2 of a lane's stop count stuck at 1 in the stall compare, so that the stall never reads as ongoing and a tagged entry loaded while the lane is still stopped clears the stop mark. A tagged entry can wait unread during a stop only if it was written at most seven words before it, and the next tag is then at least 24 words after the restart, so its confirming pilot check, or with a shifted count the relock, lies wholly after the restart. The two cases that need the discard both start within about five words before a boundary, when no tagged entry is in the buffer, so no input within the interface shows this mutant and we add no test for it.
 
 
+Release 1.4, a respin base with spare cells
+===========================================
+
+Releases 1.1 and 1.3 changed the function as placement ECOs on released layouts, so every change cost new masks on each layer that a changed cell touches. Release 1.4 is the next all-layer tape-out, and it prepares the base layers for fixes that need metal masks only. It carries the 1.3 function at both grades, synthesized and laid out afresh in the same slot, with clusters of spare cells placed with the design and an ID whose grade and revision bits come from tie cells with twins. Files, folders and configurations of this release are named ``respin``: ``shanxi_rlm_respin`` at 941 ps in ``build/respin`` and ``shanxi_rlm_g1250_respin`` at 800 ps in ``build/g1250_respin``.
+
+Function and layout
+-------------------
+
+The function is that of release 1.3 at each grade. The only change is the ID, which reads revision 4 (0x524C4D04 at 1.0625 GHz and 0x524C4D14 at 1.25 GHz). The sources are the 1.3 copies (the repository's sources with the local peaks patch, the grade setting and the lane stop patch) with ``respin/id.patch`` applied after them. That patch holds the ID wrapper, its cell models and the testbench's expectation of revision 4. Nothing that builds releases 1.0 to 1.3 changes, and ``make layouts-release-1-3`` rebuilds their five final DEFs and compares them with the released sha256 in ``signoff/released_layouts.sha256``.
+
+Each grade is synthesized from these sources and laid out with its released flow and settings: the 1.0 flow at 941 ps and the grade's settings (``flow/settings_g1250.tcl``) at 800 ps, on the same outline, floorplan, macro places, grid and clock plans. A spare cell stage runs between the first and the detailed placement. Ports, pin shapes, pin order and outline are those of release 1.1. The pins are read from ``flow/pins_release_1_1.def``, a table of the signal pins written once from the 1.1 final DEF by ``flow/pin_table.py`` (``make respin-pin-table``), because the release pin script places pins by the first placement and gives other places for a new netlist. The sign-off's frozen table holds ports, pins, pin order and outline against the 1.1 final DEF.
+
+Both ECO generations are now part of one synthesized netlist, so the artifacts of the two placement ECOs are gone. These are the copied cones that spread the Gray read pointer, the moved clock arrivals of release 1.1 and the 1.3 stop watch's own clock leaf on the grade. The layout is new all the same, and its timing views, clock insertion and port arrivals are new, so the top re-times with the 1.4 views (integration notes, section on release 1.4).
+
+Spare cells
+-----------
+
+A later release will make a fix of a few register bits and gates with metal masks only. The spare cells for it stand in clusters, and one cluster takes a fix of two register bits with load enable and synchronous reset, as this design builds them, and about ten gates of new logic. Every spare is an RVT cell that the flow already uses, so a fix maps onto them without new cell types.
+
+=========  ========================  =========  ===========================================================
+Kind       Cell                      Count      Use in a fix
+=========  ========================  =========  ===========================================================
+flop       ``SDFHx1_ASAP7_75t_R``    2          register bits, joined to a chain of their domain in metal
+inv        ``INVx1_ASAP7_75t_R``     6          enables, resets, polarity
+nand       ``NAND2xp5_ASAP7_75t_R``  4          logic
+nor        ``NOR2xp67_ASAP7_75t_R``  3          logic
+oai22      ``OAI22xp5_ASAP7_75t_R``  4          load enable and reset of a register bit
+aoi22      ``AOI22xp5_ASAP7_75t_R``  3          load enable and reset of a register bit, two-way selects
+oai21      ``OAI21xp5_ASAP7_75t_R``  1          logic
+aoi21      ``AOI21xp5_ASAP7_75t_R``  1          logic
+xor        ``XOR2xp5_ASAP7_75t_R``   1          compares, parity
+ao22       ``AO22x1_ASAP7_75t_R``    2          selects with an inverter
+buf        ``BUFx2_ASAP7_75t_R``     2          drive of a longer net
+clkbuf     ``BUFx4_ASAP7_75t_R``     1          clock of the cluster's fix flops, the tree's smallest buffer
+hold       ``HB1xp67_ASAP7_75t_R``   1          hold delay
+tiehi      ``TIEHIx1_ASAP7_75t_R``   1          a constant 1 for the fix
+tielo      ``TIELOx1_ASAP7_75t_R``   1          a constant 0 for the fix
+tie        ``TIELOx1_ASAP7_75t_R``   5          holds the cluster's 76 spare inputs low, at most 16 each
+=========  ========================  =========  ===========================================================
+
+The mix comes from the cells that the 1.1 and 1.3 ECOs added, mapped onto these kinds by ``scripts/spare_mapping.py``. A register bit of this design with load enable and synchronous reset takes about four gates, mostly OAI22, AOI22 and inverters (1.1 added 120 bits with 325 OAI22, 161 AOI22 and 133 inverters), so two bits take about eight of a cluster's 25 gates and leave 17 for new logic. The mapping counts how many clusters each change would have taken:
+
+=============================  =============  =========  ==============  =====================================
+Change                         Register bits  Gates      Gates per bit   Clusters taken (kind that limits)
+=============================  =============  =========  ==============  =====================================
+Release 1.1, local peaks       120            1,123      9.4             82 (oai22), 60 for the flops alone
+Release 1.3, lane stop         48             680        14.2            49 (nand), 24 for the flops alone
+=============================  =============  =========  ==============  =====================================
+
+Both were changes of 50 to 120 register bits, well beyond the 43 clusters, and would still be all-layer ECOs. The spares serve fixes of up to about 16 register bits spread over the block, or 4 bits and 30 gates in one region from two or three neighbouring clusters. Complex cells that have no spare kind (FA, AOI322, AO331 and the like, 17 cells in 1.1 and 11 in 1.3) are counted by their inputs.
+
+Placement of the clusters
+-------------------------
+
+Clusters are placed on a grid of 10 by 5 points over the core, 26.6 um by 26.5 um apart, so a cell is never more than 26.6 um (Manhattan) from the nearest grid point inside a region. A point that falls within 2 um of a memory's halo moves up to 2.5 um to keep clear of it and is otherwise dropped, which removes the points over the capture memories and regfiles. Two more clusters stand in each of the four pin channels of the capture row, at a third and two thirds of the memories' height, because the channels hold taps and the write-data hold cells up to 83 um below the north strip. Every standard cell but taps and fill must lie within 40 um (Manhattan) of a cluster's centre.
+
+==========================================  ========  ==============================================
+Region                                      Clusters  Units
+==========================================  ========  ==============================================
+West band (two columns of five)             10        lane receivers, elastic buffers, release
+North strip (two rows of eight)             16        stream, capture write path, register bank, AHB
+East, beside and between the regfiles       6         correlator, power and peak units
+Capture pin channels                        11        write-data hold cells (two a channel, and three
+                                                      grid points that fell in the channel at 145 um)
+Total                                       43
+==========================================  ========  ==============================================
+
+The stage that inserts them (``flow/spares.tcl``) runs after the scan chains are stitched, so the stitcher never sees a spare flop. It builds each cluster in rows of about 5.4 um around its point, ties the inputs and leaves the detailed placement to legalize the cells with the design, before the clock tree and routing. The same stage gives a kept port buffer to any port but the clocks that meets logic without a buffer, which timing-driven placement can leave behind (review row S13). On the final layouts the farthest cell lies 31.9 um from a cluster at 941 ps and 31.5 um at 800 ps.
+
+Every input of a spare is tied low by one of its cluster's five tie cells, the clock, D, SI and SE of a flop included, and every output is left open. A tie drives at most 16 inputs, so a fix that takes one input off its tie leaves a short net. Gates, ties and the tie nets carry dont_touch, so no repair takes, sizes or buffers them. The flops carry none, because the tree builder stops at a dont_touch flop, and they are kept from repair by having no timed path: their clocks and inputs are tied and their outputs are open, so no repair command reaches them. With the clock tied low a spare flop loads no tree and draws no clock power. Cells are named ``spare_cNN_KIND_INDEX`` (for example ``spare_c07_oai22_2``), so scripts find them by name.
+
+Use in a metal-only fix
+-----------------------
+
+A fix is made on the routed 1.4 database with every cell and fill in its place, and signs off with a frozen table that keeps ``base_layers``. It takes spares from the clusters nearest to the logic it changes, moves each used input from its tie to the fix's net, and wires the outputs to their loads. A fix flop takes its clock from its cluster's clock buffer, whose input joins the nearest leaf net of its clock, so a released leaf gains one buffer input rather than the flops. The hold cell of the cluster is there for the new paths, because the worst hold slack of the released leaves is about 4 to 7 ps. Fix flops are scan flops, and they join a chain of their domain in metal two at a time, after a flop of that chain, so each chain keeps an even length and its polarity. The ID's revision then moves to 5 through the ties.
+
+Metal-programmable ID
+---------------------
+
+ID[7:0] comes from ``rlm_id_ties``, a wrapper that holds a ``TIEHIx1`` and a ``TIELOx1`` for each bit. The bit's net is on the cell that gives the release's value and the other cell is left unloaded, so a metal-only change moves the net to its twin. Synthesis and the layout remove a cell that drives nothing, so the wrapper gives the 16 cells the ``dont_touch`` attribute and the bit nets ``dont_touch`` too, which keeps synthesis from folding the constants into the read multiplexer. The spare stage lines the 16 cells up in one row at the centre of the bit nets' loads in the north strip, each twin beside its loaded cell (0.16 um apart), fixes them there and marks them and the bit nets ``dont_touch``. ID[31:8] stays ordinary logic. The wrapper has simulation models of both cells in ``sim/``, and the equivalence proofs hold with the constants coming from cells.
+
+Neither equivalence nor a register read can show that a twin exists. ``make respin-check-id-twins`` and ``make g1250-respin-check-id-twins`` therefore write the final netlist once unchanged and once for each bit with its net moved to the twin, and read ID from all nine copies in one simulation. The unchanged copy must read the release ID and each moved copy that ID with its own bit flipped and no other. The damaged case removes every twin and must fail.
+
+Cost of the spares
+------------------
+
+The spares cost more than the plan's first estimate of about 900 cells and 2% of the instances, because the mix holds 25 gates and five ties a cluster and the channels add eight clusters to the grid's 35. The figures come from the first sign-off of each layout (``runs/respin_first_pass.rst``).
+
+=========================================  ==========================================  ==========================
+Figure                                     941 ps                                      800 ps
+=========================================  ==========================================  ==========================
+Clusters and spare cells                   43 and 1,634                                43 and 1,634
+ID tie cells                               16                                          16
+Spare area                                 139.8 um², 0.40% of the core                the same
+Share of the placed cells                  3.4% (of 47,811)                            GRADE_TODO
+Utilization with spares, final layout      57.0% (56.6% without)                       GRADE_TODO
+Leakage of the spares at SS                1.2 uW, 1.0% of the standard cells'         GRADE_TODO
+=========================================  ==========================================  ==========================
+
+Spares are not counted toward the planned size. Their leakage is 0.06% of the block's at 941 ps, where the memories' leakage rests on their typical views and is an estimate. With their clocks tied the spares draw no dynamic power.
+
+Checks
+------
+
+The floorplan and scan check holds the spares and the ID ties as well as the floorplan targets. For every cluster it checks the count and cell of each kind, the ties on every input (clocks and scan pins by name), open outputs, a tie fanout of at most 16 and dont_touch on gates, ties and tie nets but not on flops. It checks two clusters in each capture pin channel and the 40 um reach of every cell but taps and fill, and for the ID that each bit has one TIEHI and one TIELO within 2 um, both kept, with the loaded cell giving the bit's value of the settings (``id_tie_value``). Spare flops are left out of the chain count, and the chain trace shows that none is in a chain. The check runs in CI on the placed 941 ps layout and in ``make signoff`` on the final database of both layouts, after the clock tree, repair and the timing ECO have added and moved cells. Its damaged case (``tests/cases/spares_damage.tcl``) plants a fault for each rule and must fail with every fault reported.
+
+Every other project check runs on both layouts as on the earlier releases: Gray buses, clock targets, Vt share, scan shift, the shift false-path proof, four-state and random-start simulations, views, worst paths, and the stopped-clock seeds and lock-search stops of release 1.3 with their failing copies.
+
+
 Verification
 ============
 
