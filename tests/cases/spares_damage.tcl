@@ -98,6 +98,7 @@ proc id_cells {bit} {
 foreach inst [id_cells 0] {
     if {[[output_of $inst] getNet] eq "NULL" || [llength [[[output_of $inst] getNet] getITerms]] < 2} {
         set box [$inst getBBox]
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {[$box xMin] + 5 * $dbu}] [$box yMin]
     }
 }
