@@ -266,7 +266,7 @@ Release 1.3 changes the link of both released layouts, so its plan went through 
 Review of release 1.4, the respin base
 ======================================
 
-Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and a metal-programmable ID, so its plan went through the same review. The review found three serious and seven minor faults (S1 to S10), and each was folded into the plan. Building the two layouts found three more (S11 to S13). The runs named in the last column are those of the two respin sign-off configurations and of the project's checks on their layouts (``runs/release_1_4.rst``).
+Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and a metal-programmable ID, so its plan went through the same review. The review found three serious and seven minor faults (S1 to S10), and each was folded into the plan. Building the two layouts found three more (S11 to S13), and reading the release run found one that stays open (S14). The runs named in the last column are those of the two respin sign-off configurations and of the project's checks on their layouts (``runs/release_1_4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and
      - The capture row's four pin channels (y 0 to 84 um) hold taps and the write-data hold cells, up to 45 um from the nearest north-strip cluster and 83 um at the channel floor, so the 40 um rule fails there.
      - serious
      - Two clusters in each capture pin channel, at a third and two thirds of the memories' height. Taps and fill do not count for the rule.
-     - The spare rules of the floorplan and scan check on both final databases (farthest cell 31.9 um at 941 ps, 31.5 um at 800 ps)
+     - The spare rules of the floorplan and scan check on both final databases (farthest cell 31.9 um at 941 ps, 31.3 um at 800 ps)
    * - S3
      - The floorplan and scan check reads only the placed database in CI. The 800 ps layout's spares and ties are never checked, and cells that the tree, repair and the timing ECO add or move are never held to the rules.
      - serious
@@ -342,3 +342,8 @@ Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and
      - minor
      - The spare stage gives every port but the clocks whose net has a load other than one buffer a kept port buffer. At 941 ps it finds none and leaves the database as it was.
      - The sign-off's electrical check, port buffers, on both layouts
+   * - S14
+     - At 800 ps the flow builds the ``scan_en`` tree of buffers itself and keeps it from repair. In the 1.4 layout timing-driven placement had put a hold cell (``HB1xp67``) on the net below the port buffer, and the tree builder takes out only BUF and INV cells, so it stopped there. Its tree of 206 buffers drives 2,880 of the 9,524 SE pins, and the other 6,612 hang below the hold cell on buffers that placement built and repair may change, as in releases 1.0 and 1.1.
+     - minor
+     - None in this release. The sign-off passed the layout, with the worst SE slew at 209 ps at SS against 320 ps, and the shift false-path proof passed on all 396 pins. The fix is to let the tree builder take out every one-input buffer cell, which needs a new 800 ps layout and its sign-off.
+     - Sign-off electrical (slews) and ``make g1250-respin-check-shift-false-paths`` on the 800 ps layout; open in ``README.md``

@@ -2,7 +2,7 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.3, which puts the handling of a stopped lane clock on both layouts of release 1.2 (section `Release 1.3: a lane clock that stops`_). Release 1.2 holds release 1.1, the layout of commit 97bdffc at 1,062.5 MHz, whose run is recorded in ``runs/eco_local_peaks.rst``, and the 1.25 GHz grade of the same function for the same slot (section `Release 1.2: the 1.25 GHz grade`_). Release 1.1 was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure outside the grade's section comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.4, a new layout of the 1.3 function at both grades with spare cells and a metal-programmable ID (section `Release 1.4: the respin base`_). Release 1.3 put the handling of a stopped lane clock on both layouts of release 1.2 (section `Release 1.3: a lane clock that stops`_). Release 1.2 holds release 1.1, the layout of commit 97bdffc at 1,062.5 MHz, whose run is recorded in ``runs/eco_local_peaks.rst``, and the 1.25 GHz grade of the same function for the same slot (section `Release 1.2: the 1.25 GHz grade`_). Release 1.1 was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure outside the grade's section comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
 
 Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification"), and the method of the ECO is in its section "Release 1.1 on the released layout".
 
@@ -72,6 +72,64 @@ AHB outputs and ``irq``                  ``hclk``        output 1,250 ps   81.4 
 Each grade's hand-off constraints name reference registers of its own netlist: 1.1's (``build/eco/views``, from ``make eco-views``) go with 1.1's netlist, SPEF and Liberty views, and the grade's (``build/g1250/views``, from ``make g1250-views``) with the grade's. The grade's functional constraints set ``core_clk`` to 800 ps; its shift constraints are those of 1.1. Neither set may be read against the other grade's netlist, where some of the named registers do not exist and the arrivals differ.
 
 In shift mode the grade's closest margins at FF are hold 5.5 ps and removal 19.6 ps at sign-off (1.1: 4.4 and 2.7 ps).
+
+
+Release 1.4: the respin base
+============================
+
+Release 1.4 is a new layout of the 1.3 function at each grade, synthesized and laid out afresh for the same slot, with spare cells and an ID whose grade and revision bits metal can change (specification, release 1.4). The top takes the 1.4 layout of its grade in place of the 1.3 one. The figures below come from the release run of commit b506c7a (``runs/release_1_4.rst``).
+
+- Ports, pin shapes, pin order, outline, supply pins and layers are those of 1.1. The frozen check of each configuration held ports, pins, pin order and outline to the 1.1 final DEF, and both abstracts are the same file as 1.1's (sha256 ac12e94788d0…).
+- Nothing changes for firmware but the ID, which reads 0x524C4D04 at 1,062.5 MHz and 0x524C4D14 at 1,250 MHz.
+- The layout is new, so the netlist, SPEF, GDS, timing views and constraints are all new. Clock insertion, the port registers' arrivals and the budgets' reference registers differ from 1.3's, and the top must re-time the block with the 1.4 views of its grade. No 1.3 view may be read with a 1.4 netlist, nor the other way round.
+- 43 clusters of spare cells and a row of 16 ID tie cells are part of the layout (1,634 spare cells at each grade). They carry no timed path, the spare flops' clocks are tied low, and the timing views leave them out. The scan chains hold no spare.
+
+Each ID goes with one set of views, and the hand-off constraints of each set name reference registers of its own netlist:
+
+==========  ==================  ================================================================  ==============================
+ID          Grade               Views (make target)                                               Sign-off configuration
+==========  ==================  ================================================================  ==============================
+0x524C4D04  1.4 at 1,062.5 MHz  ``build/respin/views`` (``make respin-views``)                    ``shanxi_rlm_respin``
+0x524C4D14  1.4 at 1,250 MHz    ``build/g1250_respin/views`` (``make g1250-respin-views``)        ``shanxi_rlm_g1250_respin``
+0x524C4D03  1.3 at 1,062.5 MHz  ``build/lane_stop/views`` (``make lane-stop-views``)              ``shanxi_rlm_lane_stop``
+0x524C4D13  1.3 at 1,250 MHz    ``build/g1250_lane_stop/views`` (``make g1250-lane-stop-views``)  ``shanxi_rlm_g1250_lane_stop``
+0x524C4D02  1.1 at 1,062.5 MHz  ``build/eco/views`` (``make eco-views``)                          ``shanxi_rlm_eco``
+0x524C4D12  1.2 at 1,250 MHz    ``build/g1250/views`` (``make g1250-views``)                      ``shanxi_rlm_g1250``
+0x524C4D01  1.0 at 1,062.5 MHz  ``build/views`` (``make views``)                                  ``shanxi_rlm``
+==========  ==================  ================================================================  ==============================
+
+Clock insertion of the 1.4 layouts, read from their Liberty views as for 1.3 (nominal delays at an input transition of 20 ps):
+
+=============  ================================  ===============================
+Clock          1.4 at 1,062.5 MHz, SS / FF (ps)  1.4 at 1,250 MHz, SS / FF (ps)
+=============  ================================  ===============================
+``lane_clk0``  114.6 to 124.9 / 67.3 to 73.8     115.7 to 127.6 / 67.1 to 74.8
+``lane_clk1``  137.0 to 148.9 / 78.4 to 87.3     137.7 to 150.2 / 78.8 to 88.5
+``lane_clk2``  121.1 to 132.3 / 71.0 to 78.4     123.3 to 134.6 / 72.7 to 80.1
+``lane_clk3``  112.5 to 123.4 / 65.5 to 72.6     114.5 to 124.8 / 65.7 to 72.5
+``core_clk``   216.3 to 285.6 / 123.6 to 156.9   208.1 to 278.4 / 116.3 to 160.0
+``hclk``       69.8 to 76.3 / 42.0 to 46.3       69.5 to 75.7 / 41.8 to 45.6
+=============  ================================  ===============================
+
+The port budgets count from the mean arrival of all ``core_clk`` flops, 251.8 ps at SS and 137.9 ps at FF at 1,062.5 MHz and 268.9 and 144.7 ps at 1,250 MHz by the project's clock check. The 131 port registers of ``core_clk`` lie within 9.0 ps (SS) and 5.8 ps (FF) of it at 1,062.5 MHz and within 22.3 and 13.2 ps at 1,250 MHz, against the 30 ps target. The sign-off reads 9.0 and 20.4 ps at SS against its limits of 47 and 40 ps.
+
+The scan chains are new. Every chain keeps its domain, and the chains of one domain have equal lengths but the last:
+
+=============  ===============  ================  =========  ==========
+Chains         Domain           Flops per chain   Output     Flops
+=============  ===============  ================  =========  ==========
+0 to 5         ``core_clk``     830               plain      4,980
+6              ``core_clk``     824               plain      824
+7              ``hclk``         126               plain      126
+8, 9           ``lane_clk0``    449               inverted   898
+10, 11         ``lane_clk1``    449               inverted   898
+12, 13         ``lane_clk2``    449               inverted   898
+14, 15         ``lane_clk3``    449               inverted   898
+=============  ===============  ================  =========  ==========
+
+The chains are the same at both grades. The 86 spare flops are in no chain, and a metal-only fix adds its flops to a chain of their domain two at a time, so each output keeps its polarity.
+
+Setup at SS is +85.1 ps at 1,062.5 MHz and +48.8 ps at 1,250 MHz, and hold at FF +5.8 and +5.0 ps in the functional mode and +6.5 and +5.7 ps in shift. The closest shift margin at FF is the removal check of ``core_rst_n`` at its reset synchronizer, 3.4 ps at 1,062.5 MHz (2.7 ps in 1.3) and 18.7 ps at 1,250 MHz. The workload drew 114.8 and 133.2 mW at SS, and the static drop is 2.56% on VSS and 1.91% on VDD at 1,062.5 MHz and 1.47% and 1.15% at 1,250 MHz. The power and drop rest on the memories' typical views and are estimates.
 
 
 Release 1.3: a lane clock that stops

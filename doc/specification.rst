@@ -936,7 +936,7 @@ Capture pin channels                        11        write-data hold cells (two
 Total                                       43
 ==========================================  ========  ==============================================
 
-The stage that inserts them (``flow/spares.tcl``) runs after the scan chains are stitched, so the stitcher never sees a spare flop. It builds each cluster in rows of about 5.4 um around its point, ties the inputs and leaves the detailed placement to legalize the cells with the design, before the clock tree and routing. The same stage gives a kept port buffer to any port but the clocks that meets logic without a buffer, which timing-driven placement can leave behind (review row S13). On the final layouts the farthest cell lies 31.9 um from a cluster at 941 ps and 31.5 um at 800 ps.
+The stage that inserts them (``flow/spares.tcl``) runs after the scan chains are stitched, so the stitcher never sees a spare flop. It builds each cluster in rows of about 5.4 um around its point, ties the inputs and leaves the detailed placement to legalize the cells with the design, before the clock tree and routing. The same stage gives a kept port buffer to any port but the clocks that meets logic without a buffer, which timing-driven placement can leave behind (review row S13). On the final layouts the farthest cell lies 31.9 um from a cluster at 941 ps and 31.3 um at 800 ps.
 
 Every input of a spare is tied low by one of its cluster's five tie cells, the clock, D, SI and SE of a flop included, and every output is left open. A tie drives at most 16 inputs, so a fix that takes one input off its tie leaves a short net. Gates, ties and the tie nets carry dont_touch, so no repair takes, sizes or buffers them. The flops carry none, because the tree builder stops at a dont_touch flop, and they are kept from repair by having no timed path: their clocks and inputs are tied and their outputs are open, so no repair command reaches them. With the clock tied low a spare flop loads no tree and draws no clock power. Cells are named ``spare_cNN_KIND_INDEX`` (for example ``spare_c07_oai22_2``), so scripts find them by name.
 
@@ -955,7 +955,7 @@ Neither equivalence nor a register read can show that a twin exists. ``make resp
 Cost of the spares
 ------------------
 
-The spares cost more than the plan's first estimate of about 900 cells and 2% of the instances, because the mix holds 25 gates and five ties a cluster and the channels add eight clusters to the grid's 35. The figures come from the first sign-off of each layout (``runs/respin_first_pass.rst``).
+The spares cost more than the plan's first estimate of about 900 cells and 2% of the instances, because the mix holds 25 gates and five ties a cluster and the channels add eight clusters to the grid's 35. The figures come from the release run's sign-off of each layout (``runs/release_1_4.rst``).
 
 =========================================  ==========================================  ==========================
 Figure                                     941 ps                                      800 ps
@@ -963,9 +963,9 @@ Figure                                     941 ps                               
 Clusters and spare cells                   43 and 1,634                                43 and 1,634
 ID tie cells                               16                                          16
 Spare area                                 139.8 um², 0.40% of the core                the same
-Share of the placed cells                  3.4% (of 47,811)                            GRADE_TODO
-Utilization with spares, final layout      57.0% (56.6% without)                       GRADE_TODO
-Leakage of the spares at SS                1.2 uW, 1.0% of the standard cells'         GRADE_TODO
+Share of the placed cells                  3.4% (of 47,811)                            3.4% (of 47,865)
+Utilization with spares, final layout      57.0% (56.6% without)                       56.9% (56.5% without)
+Leakage of the spares at SS                1.2 uW, 1.0% of the standard cells'         1.2 uW, 0.9%
 =========================================  ==========================================  ==========================
 
 Spares are not counted toward the planned size. Their leakage is 0.06% of the block's at 941 ps, where the memories' leakage rests on their typical views and is an estimate. With their clocks tied the spares draw no dynamic power.
