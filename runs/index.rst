@@ -240,3 +240,48 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,780
+   * - ``respin_first_pass`` at 1.0625 GHz (``shanxi_rlm_respin``)
+     - 4a5f464 flow, seven router threads
+     - sign-off, SIGNOFF FAIL on the record item alone (no row yet)
+     - +85.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 6,920
+   * - ``respin_first_pass`` at 1.25 GHz (``shanxi_rlm_g1250_respin``)
+     - 4a5f464 flow
+     - sign-off, SIGNOFF FAIL on one port buffer
+     - +53.0
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 6,883
+   * - ``respin_first_pass`` at 1.25 GHz with the port buffer
+     - 33e0405
+     - sign-off ``--only`` electrical, slack, frozen, structure, clocks: all passed
+     - +48.8
+     - 0
+     - +5.0 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_4`` release run at 1.0625 GHz (``make signoff`` of both respin configurations)
+     - b506c7a
+     - make signoff SIGNOFF PASS for both, exit 0; release bar SIGNOFF PASS
+     - +85.1
+     - 0
+     - +3.4 (FF, shift removal)
+     - 0
+     - 0
+     - 6,920
+   * - ``release_1_4`` release run at 1.25 GHz
+     - b506c7a
+     - sign-off SIGNOFF PASS; release bar SIGNOFF PASS
+     - +48.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 6,891
