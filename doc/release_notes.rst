@@ -2,7 +2,7 @@
  Shanxi-RLM release notes
 ==========================
 
-``shanxi_rlm`` has had four releases, each a flat ASAP7 layout with a sign-off configuration of its own. Release 1.0 set the function at 941 ps (1.0625 GHz). Release 1.1 added the peak list of local maxima as a functional ECO on the 1.0 layout. Release 1.2 kept 1.1 as released and added a grade at 800 ps (1.25 GHz) with its own layout for the same slot. Release 1.3 makes the link safe against a lane clock that stops, as one ECO on the 1.1 layout and one on the grade's layout.
+``shanxi_rlm`` has had five releases, each a flat ASAP7 layout with a sign-off configuration of its own. Release 1.0 set the function at 941 ps (1.0625 GHz). Release 1.1 added the peak list of local maxima as a functional ECO on the 1.0 layout. Release 1.2 kept 1.1 as released and added a grade at 800 ps (1.25 GHz) with its own layout for the same slot. Release 1.3 made the link safe against a lane clock that stops, as one ECO on the 1.1 layout and one on the grade's layout. Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and an ID whose revision metal can set, for the next all-layer tape-out.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,28 @@
      - 0x524C4D13
      - ECO on the grade
      - ``runs/release_1_3.rst``
+   * - 1.4
+     - b506c7a
+     - 941 ps
+     - ``shanxi_rlm_respin``
+     - 0x524C4D04
+     - its own, with spares
+     - ``runs/release_1_4.rst``
+   * - 1.4
+     - b506c7a
+     - 800 ps
+     - ``shanxi_rlm_g1250_respin``
+     - 0x524C4D14
+     - its own, with spares
+     - ``runs/release_1_4.rst``
 
+
+Release 1.4, a respin base with spare cells
+===========================================
+
+Release 1.4 carries the 1.3 function at both grades, synthesized and laid out afresh in the same slot, with 43 clusters of spare cells placed with the design and the ID's grade and revision bits driven by tie cells with twins, so a later fix can be made with metal masks only (``doc/specification.rst``, release 1.4). The ID reads revision 4, and nothing else changes for firmware. The layouts are new, so the top re-times with the 1.4 views (``doc/integration.rst``). The ECO artifacts of 1.1 and 1.3 are gone: the worst clock slew is back at the base tree's 31 ps at both grades, and the Gray read pointers spread 76 to 100 ps at 941 ps against 146 ps in 1.3. The targets of both configurations against the release run are tabled in ``README.md``, and the first pass and the release run are recorded in ``runs/respin_first_pass.rst`` and ``runs/release_1_4.rst``.
+
+``make signoff`` now signs off release 1.4 alone. Releases 1.0 to 1.3 stay buildable from the same repository: ``make layouts-release-1-3`` rebuilds their five final DEFs and compares them with the released sha256, and ``make signoff-release-1-3`` is their five-configuration sign-off, unchanged. Their CI targets are ``make ci-release-1-3``.
 
 Release 1.3, a lane clock that stops
 ====================================
@@ -397,13 +418,19 @@ The size check of the locked limits plans 96,000 cells, twice the requirements' 
 The stopped-clock weakness of earlier releases
 ==============================================
 
-Releases 1.0 (commit 4a4ec42), 1.1 (97bdffc) and 1.2 (914ac54) stay buildable from the same repository, and ``make signoff`` rebuilds their layouts bit for bit. All three have the weakness that 1.3 removes: a lane clock that stops for about a multiple of 32 words, give or take two, or for less than a lane's fill, can let the link pair a lane's words with the others' at a wrong block with ``dpd_valid`` high (``doc/specification.rst``, elastic buffer). The testbench's stopped-clock case fails this way on 1.2 with seeds 3, 4, 9, 14 and 16, which ``make g1250-lane-stop-seeds-bad`` requires.
+Releases 1.0 (commit 4a4ec42), 1.1 (97bdffc) and 1.2 (914ac54) stay buildable from the same repository, and ``make layouts-release-1-3`` and ``make signoff-release-1-3`` rebuild their layouts bit for bit. All three have the weakness that 1.3 removes: a lane clock that stops for about a multiple of 32 words, give or take two, or for less than a lane's fill, can let the link pair a lane's words with the others' at a wrong block with ``dpd_valid`` high (``doc/specification.rst``, elastic buffer). The testbench's stopped-clock case fails this way on 1.2 with seeds 3, 4, 9, 14 and 16, which ``make g1250-lane-stop-seeds-bad`` requires.
+
+
+Targets of the earlier releases
+===============================
+
+``make signoff-release-1-3`` rebuilds and signs off releases 1.0, 1.1, 1.2 and both 1.3 ECOs in turn, each with its views and every project check, and ``make layouts-release-1-3`` rebuilds their five final DEFs alone and compares them with ``signoff/released_layouts.sha256``. ``make eco-paths`` and ``make eco-picture`` give the run record's paths through the 1.1 change and its picture, and ``make lane-stop-paths``, ``make lane-stop-picture`` and their ``g1250-lane-stop-`` twins do so for 1.3. ``make lane-stop-frozen`` and ``make g1250-lane-stop-frozen`` write the frozen tables anew. ``make lane-stop-leaf-slew`` and its grade twin report the 1.3 clock leaves' spread and slew with each buffer size. ``make checks-bad`` runs every check on its damaged case on release 1.0, and ``make g1250-checks-bad``, ``make lane-stop-checks-bad`` and ``make g1250-lane-stop-checks-bad`` do so on the other layouts and their views. ``make drop-estimate DROP_POWER=...`` estimates the drop of a routed database with a sign-off power table, as a design aid for the grid. ``make ci-release-1-3`` runs the CI targets of release 1.3.
 
 
 Time of a full sign-off
 =======================
 
-From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` in the first run (commit c24aca4), the first 25 minutes of it beside a CI dry run, and 195 minutes alone in the release run (commit 9744481, ``runs/release_1_3.rst``), which also ran the lock-search stops. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included.
+From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` in the first run (commit c24aca4), the first 25 minutes of it beside a CI dry run, and 195 minutes alone in the release run (commit 9744481, ``runs/release_1_3.rst``), which also ran the lock-search stops. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included. ``make signoff`` of release 1.4, with the 1.0 and 1.1 layouts as the frozen start and both respin configurations, took 94 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit b506c7a, ``runs/release_1_4.rst``), and ``make layouts-release-1-3`` 11 minutes beside the release bar on the same build.
 
 
 Closed
@@ -423,11 +450,17 @@ Closed
 - Stops of a lane clock inside a lane's lock search (review row L5), in a testbench run of their own, ``lock_stops``: every lane stops at counts 24 to 31 of both multiblocks of its lock search for 1, 5, 16 and 32k + d words, 1,088 stops at each grade (``make lane-stop-lock-stops``, ``make g1250-lane-stop-lock-stops``), and a copy of the 1.3 sources without the fix must stream wrong words in them (``make lane-stop-lock-stops-bad`` and its grade twin: 63 and 64 of 1,088 stops). ``make signoff`` and CI run all four.
 - The 1.3 frozen tables name each new register exactly, and their generator fails when an entry names a cell that the ECO kept, so the frozen check holds the released bits of the four registers that gained bits. The patterns of the first tables had left 68 released flops unheld (17 each in ``drop_cause``, ``drop_status``, ``host_wdata`` and ``bus_wdata``). The 1.1 table was written the same way and holds the same cells as before, since its patterns named no kept cell.
 - One clean ``make signoff`` of all five configurations from an empty build folder: commit 9744481, SIGNOFF PASS for each, exit 0 (``runs/release_1_3.rst``).
+- Release 1.4, the respin base, at both grades (``respin/``, ``flow/spares.tcl`` with its settings, ``flow/pins_release_1_1.def`` with its generator, ``signoff/shanxi_rlm_respin.toml``, ``signoff/shanxi_rlm_g1250_respin.toml``): the ID change with its tie cell wrapper, models and testbench expectation (``respin/id.patch``), both layouts from synthesis in the slot of 1.1 with 43 spare clusters and the ID tie row, the port buffer that timing-driven placement can leave out (review row S13), the spare and ID tie rules of the floorplan and scan check on the placed and both final databases with their damaged case, the ID twin move with its damaged case, the views check passing the spare flops' tied clocks by name, the spare mapping of the 1.1 and 1.3 changes, the specification, interface, integration notes and review rows S1 to S13, the first pass (``runs/respin_first_pass.rst``) and the release run with the release bar of both configurations and ``make layouts-release-1-3`` on the same commit (``runs/release_1_4.rst``). ``make signoff`` signs off release 1.4 alone, ``make signoff-release-1-3`` keeps the five-configuration sign-off, and CI checks release 1.4.
 
 Open and known weaknesses
 =========================
 
 - Nothing is pending: there is no ``signoff/pending``.
+- Release 1.4's spares take 1,634 cells (3.4% of the placed cells) where the plan estimated about 900 (2%), because each cluster holds 25 gates and five ties and the capture pin channels add eight clusters to the grid's 35. They cost 0.4 points of utilization and about 1% of the standard cells' leakage (``doc/specification.rst``, release 1.4).
+- The spare flops carry no dont_touch, because the tree builder stops at such a flop, and are kept from repair only by having no timed path. The floorplan check confirms on each final database that they kept their cell, their ties and their open outputs.
+- The spare clusters' clock buffer and hold cell (review row S6) serve the metal-only fix of release 1.5, whose timing is not planned yet. The ID twin move reads ID with the lane clocks held, so it does not exercise the lane domains.
+- In the 1.4 layout at 800 ps the flow's ``scan_en`` tree of 206 kept buffers drives 2,880 of the 9,524 SE pins. Timing-driven placement had put a hold cell (``HB1xp67``) on the net below the port buffer, where the tree builder, which takes out only BUF and INV cells, stopped, so 6,612 SE pins hang below it on buffers that placement built and repair may change (review row S14). The sign-off passed with the worst SE slew at 209 ps against 320 ps, and the shift false-path proof passed. The fix, a tree builder that takes out every one-input buffer cell, needs a new 800 ps layout.
+- The five-configuration sign-off of releases 1.0 to 1.3 did not run on the 1.4 release commit. ``make layouts-release-1-3`` rebuilt their five final DEFs bit for bit there instead (review row S8), and the last full run is that of commit 9744481.
 - Release 1.3 changes one behaviour without a stop: the multiblock boundary right after a lane gains lock is never released, because the lock decision can rest on pilots received before a stop that the core cannot see (review row L5). Firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL, and after a long stop the link came back within 13 SYSREF edges at 941 ps and 12 at 800 ps in the testbench.
 - One mutant of the new logic survives at both grades (a stop-count bit stuck at 1 in the stall compare), and no input that the interface allows shows it (``doc/specification.rst``, verification of the change).
 - The 1.3 ECOs copy the read pointer cones, so the Gray read pointer buses spread more than in the base layouts (146.0 ps at 1.0625 GHz against 94, within 200). The write pointer buses, which the stop watch reads, stay at 53 to 98 ps. The grade's worst clock slew at TT rose from 30.2 to 50.0 ps at a new flop, within 60. The ECO groups the new flops of a clock by count alone (at most 30, as the base tree's clusters) and gives each group a copy of the nearest base leaf, a BUFx8 here, which drives 22 flops of all four lanes spread over 53.8 by 44.3 µm on 146.5 µm of wire, where the base tree holds a cluster to 30 µm. With the same wires a BUFx12f would give 38.4 ps and a BUFx24 33.1 ps (``make g1250-lane-stop-leaf-slew`` on the flow's extraction, which reads 49.7 ps for the sign-off's 50.0), so no leaf size holds the base figure. The 1.1 ECO's leaves have the same cause (50.9 ps). A diameter bound on the groups would need new 1.3 layouts, and the figure is within its limit.
