@@ -313,7 +313,7 @@ Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and
      - The release pin script places pins by the first placement, so it cannot give 1.1's pins for a new netlist. A pin table written once from the 1.1 final DEF (``flow/pins_release_1_1.def``, by ``flow/pin_table.py``) is committed, and the frozen table holds pins, pin order and outline against that DEF.
      - Sign-off frozen items on both layouts, and the CI time
    * - S8
-     - The new ``make signoff``, two release bars and the unchanged 195-minute five-configuration run do not fit one six-hour session.
+     - The new ``make signoff``, two release bars and the unchanged 195-minute five-configuration run take over five hours together.
      - minor
      - ``make layouts-release-1-3`` rebuilds the five earlier final DEFs and compares their sha256 without sign-off. The five-configuration run stays as ``make signoff-release-1-3``.
      - ``make layouts-release-1-3`` on the release commit

@@ -64,7 +64,7 @@ for {set bit 0} {$bit < $id_tie_bits} {incr bit} {
     dict set moves $bit [list $loaded $twin $net]
 }
 
-# The ties and their nets are dont_touch, which stops every edit on them. This session writes no database.
+# The ties and their nets are dont_touch, which stops every edit on them. The database is read and never written back.
 dict for {bit sides} $ties {
     dict for {side inst} $sides {
         $inst setDoNotTouch 0
