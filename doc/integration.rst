@@ -245,7 +245,7 @@ Every signal pin is a shape of 0.084 × 0.024 µm on M4 (west and east) or 0.024
      - M5
      - 164.604
 
-The slave reads neither ``htrans[0]`` nor ``hwdata[31:17]``, so the pin placement put them away from the bus. They still carry budgets, and their pins must be connected at the top.
+The slave reads neither ``htrans[0]`` nor ``hwdata[31:21]``, so the pin placement put them away from the bus. They still carry budgets, and their pins must be connected at the top.
 
 Inputs are sized for a driver like ``BUFx4_ASAP7_75t_R``, and outputs for a load of 4 fF (west, east and south) or 10 fF (north).
 
@@ -333,6 +333,7 @@ Each reset input is asserted asynchronously and released through a synchronizer 
 
 - ``lane_rst_nN`` stays low for at least 32 lane cycles (86.8 ns), ``core_rst_n`` for 96 core cycles (90.3 ns) and ``hresetn`` for 32 ``hclk`` cycles (80 ns). One chip reset pulse of at least 90.3 ns serves all three.
 - All six clocks run for the whole of every assertion.
+- ``core_clk`` runs at its stated period while the link is up.
 - ``hresetn`` rises just after an ``hclk`` edge. The other resets may rise at any time.
 - ``test_mode`` stays 0 in functional use.
 - The DPD block takes ``dpd_mb_start`` only together with ``dpd_valid``.

@@ -145,9 +145,9 @@ In shift mode one test clock at 100 MHz drives all six clock pins, with ``test_m
 Lanes
 =====
 
-Each lane delivers 64b/66b words. The receiver finds the block boundary itself, so a block may start at any bit of a word. A block's sync header is its first two bits (01 or 10). Its sync bit is 1 for header 10 and 0 for header 01. The 64-bit payload is scrambled with 1 + x^39 + x^58, payload bit 0 first.
+Each lane delivers 64b/66b words. The receiver finds the block boundary itself, so a block may start at any bit of a word. A block's sync header is its first two bits (01 or 10). Its sync bit is the second bit received, so a header received as 0 then 1 carries a 1. The 64-bit payload is scrambled with 1 + x^39 + x^58, payload bit 0 first.
 
-A multiblock is 32 blocks. Its sync bits b0 to b31 have b3, b7, b11, b15, b19 and b23 at 1 and end with the pilot b27 to b31 = 0, 0, 0, 0, 1. Other sync bits are not checked. The first block after the pilot's last block is the first block of the next multiblock.
+A multiblock is 32 blocks. Its sync bits b0 to b31 have b3, b7, b11, b15, b19 and b23 at 1 and end with the pilot b27 to b31 = 0, 0, 0, 0, 1. Only the pilot is checked. The first block after the pilot's last block is the first block of the next multiblock.
 
 The descrambled payload holds two complex samples, Q1.15 in two's complement. Bits [31:0] are sample 0 and bits [63:32] sample 1, each as {Q[15:0], I[15:0]}.
 
@@ -169,7 +169,7 @@ SYSREF and release
 ``sysref`` is sampled by a port register on every core edge. E0 is the first edge at which the register shows 1 after a 0, while the block waits for release (LINK_EN set, link down, no countdown running). The release instant is the edge R = E0 + 1 + RBD, with RBD as written when the countdown starts.
 
 * If every lane is in block and multiblock lock and holds a multiblock's first block at R, the link comes up. LINK_UP is raised in IRQ_STATUS and set in STATUS.
-* Otherwise RELEASE_FAIL is raised, and the next rising edge of ``sysref`` starts a new countdown.
+* Otherwise RELEASE_FAIL is raised, and the next rising edge of ``sysref`` starts a new countdown. An edge shown first at the R of a failed release starts the next countdown.
 
 Before release a lane holds only a first block that its receiver has confirmed: the pilot check at the end of the previous multiblock passed, and a pilot check has passed since the lane gained multiblock lock. The first multiblock after the lock is therefore never released, and a lane becomes ready from its second multiblock boundary after the lock. A lane whose clock has stopped gives up the block it holds, and it also gives up the first confirmed block that it writes after the stop. Its next one can be released.
 
@@ -181,6 +181,8 @@ ID[7:4]    ``core_clk``    ID (1.1 function, releases 1.3, 1.4)    RBD
 0          941.18 ps       0x524C4D02, 0x524C4D03, 0x524C4D04      floor(D / 941.18 ps) + 18
 1          800 ps          0x524C4D12, 0x524C4D13, 0x524C4D14      floor(D / 800 ps) + 21
 =========  ==============  ======================================  ===============================
+
+The link delay D is the time from E0 to t\ :sub:`0`. Here t\ :sub:`0` is four lane clock periods after the ``lane_clkN`` edge that registers the word holding the tagged block's first bit, at the earliest lane. The tagged block is the multiblock's first block that is read at R.
 
 
 DPD stream
@@ -226,7 +228,7 @@ Access right after another (bridge returning to idle)        up to 3 more
 Access with the wrong size or alignment                      0 (then ERROR)
 ===========================================================  ===============
 
-No access takes more than 15 wait states. At 1.25 GHz the core part of an access is shorter, so an access can take fewer wait states than the table gives, never more. Firmware must not depend on an exact count.
+An access whose address phase starts at least one ``hclk`` cycle after the previous data phase ended finds the bridge idle. No access takes more than 15 wait states. At 1.25 GHz the core part of an access is shorter, so an access can take fewer wait states than the table gives, never more. Firmware must not depend on an exact count.
 
 ERROR responses
 ---------------
@@ -251,7 +253,7 @@ An access whose request reaches the core while it is in reset ends with ERROR. A
 Interrupt
 ---------
 
-``irq`` is the OR of (IRQ_STATUS AND IRQ_ENABLE), computed on ``core_clk`` and passed to ``hclk`` through a synchronizer and an output register. It follows a change of IRQ_STATUS or IRQ_ENABLE after one core cycle and three to four ``hclk`` cycles. It can therefore still be high for up to two ``hclk`` cycles after the response of the write that cleared the last enabled bit. A read of IRQ_STATUS at the end of the handler returns after ``irq`` has settled. ``irq`` is 0 while ``hresetn`` is low and falls after a core reset.
+``irq`` is the OR of (IRQ_STATUS AND IRQ_ENABLE), computed on ``core_clk`` and passed to ``hclk`` through a synchronizer and an output register. ``irq`` changes at the third or fourth ``hclk`` edge after the core edge that follows the change of IRQ_STATUS or IRQ_ENABLE. It can therefore still be high for up to two ``hclk`` cycles after the response of the write that cleared the last enabled bit. A read of IRQ_STATUS at the end of the handler returns after ``irq`` has settled. A release at R sets IRQ_STATUS.LINK_UP at R + 1. ``irq`` is 0 while ``hresetn`` is low and falls after a core reset.
 
 
 Register map
@@ -399,7 +401,7 @@ Sequences
 
 A write of 1 to START.[0] while BUSY is 0 begins a sequence of S snapshots of N samples per stream, with S and N sampled at that moment. BUSY rises, DONE and ABORTED clear, and the power sums clear. Each snapshot waits for the next beat 0 while the link is up, captures N / 4 words per stream, and is correlated into the accumulators. After the last snapshot the peak pass runs, then DONE is set in STATUS and raised in IRQ_STATUS, and BUSY falls. BUSY stays 1 until DONE or ABORTED reads as 1, so a poll never sees a sequence that is neither busy nor ended. In the one core cycle before DONE or ABORTED is set, STATUS reads BUSY = 1 with phase 0, which firmware takes as the end of the sequence.
 
-If the link drops during a capture (also while waiting for its first beat 0), the sequence aborts. BUSY falls, ABORTED is set, ABORT is raised, DONE is not raised and the results are invalid. A link drop during correlation or the peak pass does not abort, and the next capture waits for the link to come up again.
+If the link drops during a capture (also while waiting for its first beat 0), the sequence aborts. BUSY falls, ABORTED is set, ABORT is raised, DONE is not raised and the results are invalid. A link drop during correlation or the peak pass does not abort, and the next capture waits for the link to come up again. A START while the link is down waits for the next release.
 
 A sequence with N = 4,096 and S = 1 takes at most 530,000 core cycles from the START write to ``irq`` (with DONE enabled), at full stream rate.
 
@@ -524,7 +526,7 @@ Every reset pin may fall at any time. Its reset synchronizer passes the assertio
      - Not affected
    * - ``lane_rst_nN``
      - ``dpd_valid``, ``dpd_mb_start``
-     - The request reaches the core through a synchronizer and the link drops at ``core_clk`` edge 4 or 5. Words read before the drop leave whole, the last of them by edge 8, and then ``dpd_valid`` stays 0 until the next release
+     - The lane's lock bits and its buffer reset request reach the core through synchronizers, and the link drops at ``core_clk`` edge 3, 4 or 5 (edge 3 when ``lane_clkN`` rises before edge 1). Words read before the drop leave whole, the last of them by edge 8, and then ``dpd_valid`` stays 0 until the next release
 
 Rules for the top level
 -----------------------
@@ -533,6 +535,7 @@ The block behaves as above only if the top keeps these rules.
 
 * Each reset pin stays low for at least its minimum length, which is a whole number of cycles of its own clock. The table gives the same length in the other clocks, which run the reset's handshakes, and gives both grades' figures where they differ. The derivation is in the specification, section "Minimum lengths".
 * All six clocks run at their stated periods for the whole of every assertion, and each lane clock also for three of its cycles after ``core_rst_n`` rises. A clock that stops leaves the buffer handshake, the bridge or the interrupt crossing unfinished, and a lane clock that stops before the lane's first write after a buffer reset is not seen. At other times a lane clock may stop for any length (release 1.3), and the link drops or fails its release as above.
+* ``core_clk`` runs at its stated period while the link is up. A stop can send words that the writer overwrote with ``dpd_valid`` high, and can set DROP_CAUSE[16] alone.
 * ``hresetn`` rises just after an ``hclk`` edge, within its input delay, because the address-phase register takes it as a synchronous reset. ``core_rst_n`` and ``lane_rst_nN`` may rise at any time.
 * ``test_mode`` stays 0 in functional use, because while it is 1 each reset bypasses its synchronizer.
 * The DPD block takes ``dpd_mb_start`` only together with ``dpd_valid``, and takes a word whose beat 1 does not follow as the end of the stream.

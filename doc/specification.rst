@@ -63,11 +63,11 @@ Each lane carries 64 payload bits per lane clock, so the four lanes bring 256 bi
 Lane receiver
 =============
 
-Each lane registers its 66-bit word on every lane clock and keeps the previous word beside it. The aligner takes the 66-bit window at bit offset *s* (0 to 65) of the 132-bit pair. The receiver locks after 64 consecutive valid sync headers, drops lock after 16 invalid headers within 64, and slips *s* by one on an invalid header while unlocked.
+Each lane registers its 66-bit word on every lane clock and keeps the previous word beside it. The aligner takes the 66-bit window at bit offset *s* (0 to 65) of the 132-bit pair. The receiver locks after 64 consecutive valid sync headers, drops lock after 16 invalid headers in one of the consecutive windows of 64 that start at the lock, and slips *s* by one on an invalid header while unlocked.
 
-The descrambler is self-synchronizing (1 + x^39 + x^58) over the payload stream, bit 0 first, so it needs no reset. A multiblock is 32 blocks. Multiblock lock comes after the pilot (sync bits 0, 0, 0, 0, 1 ending the multiblock) is seen twice 32 blocks apart, and it is lost after two missed pilots in a row or with block lock. CRC bits in the sync-bit stream are not checked.
+The descrambler is self-synchronizing (1 + x^39 + x^58) over the payload stream, bit 0 first, so it needs no reset. A multiblock is 32 blocks. Multiblock lock comes after the pilot (sync bits 0, 0, 0, 0, 1 ending the multiblock) is seen twice 32 blocks apart, and it is lost after two missed pilots in a row or with block lock. Only the pilot is checked in the sync-bit stream.
 
-While in multiblock lock every block is written into the buffer, and the first block of each multiblock carries the tag. The path from the pins to the buffer write has a fixed number of lane cycles for every *s*, counted from the lane word that holds the first bit of the block.
+While in multiblock lock every block is written into the buffer, and the first block of each multiblock carries the tag. For every *s* the block is written into the buffer four lane cycles after the edge that registers the lane word holding its first bit.
 
 From release 1.3 the tag marks only a confirmed boundary until the lane side sees the link up. The first block of a multiblock is confirmed when the pilot check just before it passed and at least one pilot check has passed since the lane gained multiblock lock. The boundary right after the lock is therefore never tagged before release. Once the lane side sees the link up, every first block carries the tag as before, so one missed pilot still keeps a running link up. Section `Release 1.3, a lane clock that stops`_ gives the reasons.
 
@@ -81,7 +81,7 @@ The writer never stops on a full flag of its own. Its copy of the read pointer i
 
 The lane side keeps a sticky overflow status, counted only while the link is up. Its copy of the read pointer runs up to three words behind the reader, so a threshold of eight would read high whenever the true fill of an early lane reaches 6 or 7, which is normal at the chosen release delay. We set the bit only when the write pointer less the synchronized read pointer is eleven or more, which is certainly an overwrite of an unread word. It is a diagnostic and never drops the link. The core-side overflow bit in DROP_CAUSE is the one that counts.
 
-The core side cannot see an overflow that happens while core_clk is stopped. A stop longer than about 16 words less a lane's fill wraps the 4-bit core-side fill, and the link may then stay up and stream words from 16 words later. Only the lane-side overflow status shows this case. The core clock is not expected to stop while the link is up, and we list the case as a known weakness.
+The core side cannot see an overflow that happens while ``core_clk`` is stopped. After a stop that lets a lane's fill reach 9 to 13 without wrapping, the full flag rises only once the synchronized write pointer has caught up after the restart. The first word read after the restart can then carry the block eight words later than due with ``dpd_valid`` high before the link drops on the core-side overflow, and DROP_CAUSE can show the tag mismatch bit beside the overflow bits or alone (0x10000). A stop longer than about 16 words less a lane's fill wraps the 4-bit core-side fill, and the link may then stay up and stream words from 16 words later. Only the lane-side overflow status shows this case. The interface specification requires ``core_clk`` to run while the link is up (section "Rules for the top level"), and we list both cases as known weaknesses.
 
 Releases 1.0, 1.1 and 1.2 have a weakness with a lane clock that stops for about a multiple of 32 words, give or take two. The lane stays in block lock and in multiblock lock with its block count shifted, because no header is seen while the clock is stopped. The link drops on the underflow, but a release that comes before the lane has missed its second pilot pairs that lane's words with the others at a wrong block, and the stream then carries wrong data with ``dpd_valid`` high. Release 1.3 removes the weakness (section `Release 1.3, a lane clock that stops`_). The stopped-clock case of ``link_errors`` holds a lane clock for 100 core cycles, which is about 29.5 words at 800 ps, and at that grade it failed this way with seeds 3, 4, 9, 14 and 16, which are not among the twelve runs. Seeds 1 and 2 and every seed tried at 941 ps passed.
 
@@ -119,7 +119,7 @@ The release works after every reset only if R always falls after the latest lane
    * - Lag of a pacer strobe behind the ideal word time
      - 0 to 1 core cycle
 
-Here d is the time from a lane clock edge at its pin to the arrival of the Gray pointer at the first stage, less the insertion delay of ``core_clk`` at that stage. Its constant part folds into the link delay, so only its spread Δd costs window. We budget 400 ps because the source registers sit beside the first stages and the lane and core trees scale alike between corners. The Gray bus script measures d at SS and FF, and the measured spread replaces this budget (see `Measured figures`_).
+Here d is the time from a lane clock edge at its pin to the arrival of the Gray pointer at the first stage, less the insertion delay of ``core_clk`` at that stage. Its constant part folds into the link delay, so only its spread Δd costs window. We budget 400 ps because the source registers sit beside the first stages and the lane and core trees scale alike between corners. The Gray bus script measures d at SS, and the measured spread replaces this budget (see `Measured figures`_).
 
 Let t\ :sub:`0` be the earliest write of the tagged block into any buffer, with d at its smallest. The latest lane writes by t\ :sub:`0` + σ, and its word is held at most Δd + T\ :sub:`c` + 3 T\ :sub:`c` later, so
 
@@ -146,7 +146,7 @@ With the 400 ps budget the window is 4,914 ps at 1.0625 GHz, so at least five co
 Choosing RBD
 ------------
 
-The link delay D is the time from E0 to t\ :sub:`0`. It is fixed for a board, because the transmitter aligns its multiblocks to SYSREF, and the testbench takes it from its lane model plus the receiver's fixed pipeline. Since R = E0 + (1 + RBD) T\ :sub:`c`, the window above becomes a range of RBD, and we choose RBD near its middle. RBD counts core cycles, so each grade has a rule of its own, and firmware picks the rule by the ID register (interface specification, section "SYSREF and release").
+The link delay D is the time from E0 to t\ :sub:`0`, and the interface specification gives t\ :sub:`0` at the pins (section "SYSREF and release"). It is fixed for a board, because the transmitter aligns its multiblocks to SYSREF, and the testbench takes it from its lane model plus the receiver's fixed pipeline. Since R = E0 + (1 + RBD) T\ :sub:`c`, the window above becomes a range of RBD, and we choose RBD near its middle. RBD counts core cycles, so each grade has a rule of its own, and firmware picks the rule by the ID register (interface specification, section "SYSREF and release").
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ A buffer reset request on any lane drops the link at once, without waiting for a
 
 Words between a line error and the loss of block lock are passed on as received, because the link has no error correction.
 
-The tag comparison is a guard that no input at the pins raises alone. Each receiver writes one word into its buffer for every step of its multiblock count and tags the word at count 0, and the count runs on unchanged for as long as the multiblock lock holds. The buffers keep each lane's words in order, so four lanes released on tagged words and read in lockstep carry equal tags at every strobe until a lane loses lock or a word is lost. A lane whose multiblock boundary moves keeps its count, misses two pilots and drops the link for its multiblock lock alone. A writer that laps its reader is seen as a core-side overflow at that strobe or an earlier one, and a stop of ``core_clk`` long enough to wrap a fill wraps every lane alike or shows a full lane. What the comparison catches alone is a count or a buffer entry disturbed inside the block, for example by an upset flop, which the pilot check would see only up to two multiblocks later. No run sets DROP_CAUSE[16]. The link error run moves one lane's boundary and checks that DROP_CAUSE shows that lane's multiblock lock alone.
+While ``core_clk`` runs at its stated period, the tag comparison is a guard that no input at the pins raises alone. Each receiver writes one word into its buffer for every step of its multiblock count and tags the word at count 0, and the count runs on unchanged for as long as the multiblock lock holds. The buffers keep each lane's words in order, so four lanes released on tagged words and read in lockstep carry equal tags at every strobe until a lane loses lock or a word is lost. A lane whose multiblock boundary moves keeps its count, misses two pilots and drops the link for its multiblock lock alone. A writer that laps its reader is seen as a core-side overflow at that strobe or an earlier one. What the comparison catches alone is a count or a buffer entry disturbed inside the block, for example by an upset flop, which the pilot check would see only up to two multiblocks later. A stop of ``core_clk`` with the link up can also raise it alone (section `Elastic buffer`_). No run sets DROP_CAUSE[16]. The link error run moves one lane's boundary and checks that DROP_CAUSE shows that lane's multiblock lock alone.
 
 A link drop while a snapshot is being captured, including the wait for its first beat, aborts the whole sequence. DONE is not raised. ABORTED and the ABORT interrupt are raised, the results are invalid, and the next START begins afresh at the first beat 0 after it. A drop during correlation or the peak pass does not abort, because the samples are already in the capture memories, and the next capture waits for the link to come up again.
 
@@ -434,7 +434,7 @@ Every domain has its own active-low reset input, asserted asynchronously and rel
 What each reset does alone
 --------------------------
 
-* ``lane_rst_nN`` stops that lane's writer at once and clears its block and multiblock lock. If the link is up it drops, because the lane's buffer reset request reaches the core. The other lanes and every register keep running. A running capture aborts. The lane relocks after the reset and the next SYSREF edge releases again.
+* ``lane_rst_nN`` stops that lane's writer at once and clears its block and multiblock lock. If the link is up it drops when the lane's lost lock fails a strobe or its buffer reset request reaches the core. The other lanes and every register keep running. A running capture aborts. The lane relocks after the reset and the next SYSREF edge releases again.
 * ``core_rst_n`` returns every core register to its reset value (LINK_EN cleared), stops any sequence without an interrupt, drops the link and holds all four buffers in reset. The lanes keep their lock and keep receiving. AHB accesses end with ERROR while the core is in reset. The memories keep their contents, which are then invalid.
 * ``hresetn`` resets the AHB slave and the host side of the bridge. The core domain keeps running, including a sequence, and no register access is invented or repeated in it. The held address and write data of the bridge have no reset, so a core-side capture in flight is unaffected.
 
