@@ -1,15 +1,15 @@
-# RELEASE 1.4 RESPIN
+# RESPIN LAYOUTS
 # The 1.3 function laid out afresh at both grades, with spare cell clusters and tie cells for the ID's grade and
-# revision bits. Each layout takes the 1.3 sources with respin/id.patch on top and runs the release flow from
-# synthesis in its own build folder, with a spare cell stage between the first and the detailed placement. The
-# 941 ps layout has the release constraints and settings, the 800 ps layout those of the grade. Both take the
-# signal pins of release 1.1 from a table written once from its final DEF (flow/pins_release_1_1.def), so
-# neither needs the 1.0 or the 1.1 layout.
+# revision bits. Each layout takes the 1.3 sources with respin/id.patch and respin/reset_edges.patch on top and
+# runs the release flow from synthesis in its own build folder, with a spare cell stage between the first and the
+# detailed placement. The 941 ps layout has the release constraints and settings, the 800 ps layout those of the
+# grade. Both take the signal pins of release 1.1 from a table written once from its final DEF
+# (flow/pins_release_1_1.def), so neither needs the 1.0 or the 1.1 layout for its pins.
 RESPIN := $(TOP)_respin
 RESPIN_DIR := $(BUILD)/respin
 G1250_RESPIN := $(TOP)_g1250_respin
 G1250_RESPIN_DIR := $(BUILD)/g1250_respin
-RESPIN_PATCHES := $(LANE_STOP_PATCHES) respin/id.patch
+RESPIN_PATCHES := $(LANE_STOP_PATCHES) respin/id.patch respin/reset_edges.patch
 RESPIN_PINS := flow/pins_release_1_1.def
 
 RESPIN_SOURCE_VARS = ECO_DIR=$(RESPIN_DIR) ECO_PATCHES="$(RESPIN_PATCHES)" FLOW_SETTINGS=flow/settings_respin.tcl
@@ -125,7 +125,7 @@ respin-pin-table:
 	python3 flow/pin_table.py $(ECO_FLOW)/final.def $(RESPIN_PINS)
 
 # SIGN-OFF OF THE CURRENT RELEASE
-# Release 1.4: the 1.0 layout and the 1.1 ECO only as far as the respin's frozen start needs them, with both final
+# Release 1.5: the 1.0 layout and the 1.1 ECO only as far as the respin's frozen start needs them, with both final
 # DEFs compared with the released ones, then each respin layout from synthesis with its views, its sign-off with
 # --record, and every project check on it. Every step runs even after a failure, and any failure fails the target.
 RELEASED_LAYOUTS := signoff/released_layouts.sha256
