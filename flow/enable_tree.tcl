@@ -48,7 +48,15 @@ proc enable_tree_slews {port nets} {
     list $count $worst $worst_pin
 }
 
-# The nets of the tree: the port buffer's output net and every net below it through buffers and inverters.
+# Cells that belong to the tree: the masters that the settings name, all with input A and output Y
+proc enable_tree_cell {master} {
+    foreach pattern $::scan_enable_tree_cells {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    return 0
+}
+
+# The nets of the tree: the port buffer's output net and every net below it through the tree's cells.
 proc enable_tree_nets {port} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port] getNet]
@@ -62,7 +70,7 @@ proc enable_tree_nets {port} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![string match BUF* $master] && ![string match INV* $master]} continue
+            if {![enable_tree_cell $master]} continue
             set output [$inst findITerm Y]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -70,8 +78,9 @@ proc enable_tree_nets {port} {
     return $nets
 }
 
-# Buffers and inverter pairs that timing-driven placement put below the port buffer are taken out first, so
-# that every load hangs on the port buffer's net again. A load behind an odd number of inverters stops it.
+# Buffers, inverter pairs and the other cells of the tree that timing-driven placement put below the port buffer
+# are taken out first, so that every load hangs on the port buffer's net again. A load behind an odd number of
+# inverters stops it.
 proc flatten_enable_net {root_net} {
     set block [ord::get_db_block]
     set nets [list [list $root_net 0]]
@@ -84,7 +93,7 @@ proc flatten_enable_net {root_net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set output [$inst findITerm Y]
-            if {([string match BUF* $master] || [string match INV* $master]) && $output ne "NULL" && ![$inst isDoNotTouch]} {
+            if {[enable_tree_cell $master] && $output ne "NULL" && ![$inst isDoNotTouch]} {
                 lappend cells $inst
                 if {[$output getNet] ne "NULL"} {
                     lappend nets [list [$output getNet] [expr {$parity ^ [string match INV* $master]}]]

@@ -49,6 +49,7 @@ set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R
 set test_port_buffer BUFx12f_ASAP7_75t_R    ;# test_mode and scan_en reach every scan flop
 set scan_enable_tree 0                      ;# 1: the flow builds the scan_en tree of buffers itself and no repair may change it
+set scan_enable_tree_cells {BUF* INV*}      ;# cells below the port buffer that the tree builder takes out
 set place_seed 1
 
 # CLOCK TREE
