@@ -158,7 +158,8 @@ define respin_signoff
 endef
 
 respin-signoff: respin-source
-	$(call respin_signoff,$(RESPIN_MAKE),$(RESPIN),respin-seeds respin-lock-stops respin-lock-stops-bad)
+	$(call respin_signoff,$(RESPIN_MAKE),$(RESPIN),respin-seeds respin-lock-stops respin-lock-stops-bad reset-edges \
+	  reset-edges-bad)
 
 g1250-respin-signoff: g1250-respin-source
 	$(call respin_signoff,$(G1250_RESPIN_MAKE),$(G1250_RESPIN),g1250-respin-seeds g1250-lane-stop-seeds-bad \
@@ -196,10 +197,32 @@ respin-lock-stops-bad: respin-source
 g1250-respin-lock-stops-bad: g1250-respin-source
 	$(call lock_stops_without_l5,$(G1250_RESPIN_DIR))
 
+# RESET EDGES
+# The bridge and buffer benches in which each register takes a reset's fall at the first edge or the next, on the
+# current sources, and on a copy with respin/reset_edges.patch taken off, which must miss at all three places.
+.PHONY: reset-edges reset-edges-bad
+
+reset-edges: respin-source
+	tools/sim_reset_edges.sh $(RESPIN_DIR)/src $(RESPIN_DIR)/reset_edges
+
+reset-edges-bad: respin-source
+	rm -rf $(RESPIN_DIR)/reset_edges_bad
+	mkdir -p $(RESPIN_DIR)/reset_edges_bad
+	cp -r $(RESPIN_DIR)/src $(RESPIN_DIR)/reset_edges_bad/src
+	patch -R -p1 -d $(RESPIN_DIR)/reset_edges_bad/src --batch --fuzz=0 --no-backup-if-mismatch < respin/reset_edges.patch
+	! tools/sim_reset_edges.sh $(RESPIN_DIR)/reset_edges_bad/src $(RESPIN_DIR)/reset_edges_bad/out \
+	  > $(RESPIN_DIR)/reset_edges_bad/result.txt
+	cat $(RESPIN_DIR)/reset_edges_bad/result.txt
+	for place in core host lane; do \
+	  grep -q "; $$place reset: [0-9]* reset edges, [0-9]* combinations, [1-9][0-9]* misses" \
+	    $(RESPIN_DIR)/reset_edges_bad/result.txt || { echo "reset-edges-bad: no miss at the $$place reset"; exit 1; }; \
+	done
+	@echo "reset edge benches: missed at the core, host and lane resets on the sources without the change, as they must"
+
 # CONTINUOUS INTEGRATION
-# The current release: the source checks at both grades, the stopped-clock seeds and lock-search stops, and the
-# 941 ps layout through global placement with its spares and equivalence proof, the early sign-off and the
-# floorplan and scan check with its damaged cases.
+# The current release: the source checks at both grades, the stopped-clock seeds and lock-search stops, the reset
+# edge benches and their failing copy, and the 941 ps layout through global placement with its spares and
+# equivalence proof, the early sign-off and the floorplan and scan check with its damaged cases.
 .PHONY: ci ci-respin-signoff ci-g1250-respin-signoff
 
 ci-respin-signoff: respin-source
@@ -209,7 +232,7 @@ ci-g1250-respin-signoff: g1250-respin-source
 	$(SIGNOFF_TOOL) run signoff/$(G1250_RESPIN).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff_ci_g1250_respin
 
 CI_TARGETS := ci-respin-signoff ci-g1250-respin-signoff respin-seeds g1250-respin-seeds g1250-lane-stop-seeds-bad \
-	respin-lock-stops g1250-respin-lock-stops respin-lock-stops-bad g1250-respin-lock-stops-bad respin-ci-flow \
-	respin-early respin-check-floorplan respin-check-floorplan-bad respin-check-spares-bad
+	respin-lock-stops g1250-respin-lock-stops respin-lock-stops-bad g1250-respin-lock-stops-bad reset-edges \
+	reset-edges-bad respin-ci-flow respin-early respin-check-floorplan respin-check-floorplan-bad respin-check-spares-bad
 
 ci: $(CI_TARGETS)
