@@ -2,7 +2,7 @@ include = "signoff/shanxi_rlm.limits.toml"
 name = "shanxi_rlm_respin"
 design = "$source/design.json"
 
-# The 1.3 sources with the ID change, and the respin layout
+# The 1.3 sources with the ID and reset edge changes, and the respin layout
 [vars]
 source = "build/respin/src"
 patience = 3
@@ -92,7 +92,7 @@ reason = "the request fields are held from before the request level rises until 
 scheme = "qualified"
 from = ["u_bridge.core_rdata", "u_bridge.core_error"]
 to = ["u_bridge.rsp_rdata", "u_bridge.rsp_error"]
-reason = "the response is held from before the acknowledge rises until the next request, and is taken on the synchronized acknowledge"
+reason = "the response is held from the acknowledge until the next request and is taken on the synchronized acknowledge, two hclk edges after its first stage; a core reset in the cycle of the acknowledge can set the error flag one core edge later, well before that"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -103,7 +103,45 @@ reason = "a reset's assertion reaches the other domain of each elastic buffer on
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "lane_rst_n*"]
-reason = "the reset synchronizer asserts its output at once, and the domain's registers, which have synchronous resets because scan flops have none, take it at their next edges; the reset is held for at least 96 core or 32 lane cycles, so a register that misses the first edge or goes metastable there is reset many edges before the release, which is synchronous"
+to = [
+  "u_bridge.active", "u_bridge.bus_valid", "u_bridge.core_ack", "u_bridge.core_error", "u_bridge.withdrawn",
+  "u_compute.aborted", "u_compute.active", "u_compute.blocks", "u_compute.busy_ack", "u_compute.capture_go",
+  "u_compute.correlate_go", "u_compute.done", "u_compute.peak_go", "u_compute.phase_state",
+  "u_compute.snapshot_index", "u_compute.snapshot_last", "u_compute.window_ack", "u_compute.window_launch",
+  "u_compute.window_pending", "u_compute.window_stage",
+  "u_compute.u_capture.bank_enable", "u_compute.u_capture.bank_write", "u_compute.u_capture.capture_done",
+  "u_compute.u_capture.forward_written", "u_compute.u_capture.running", "u_compute.u_capture.word_valid",
+  "u_compute.u_capture_gate.u_icg.ENA",
+  "u_compute.u_correlator.acc_read_valid", "u_compute.u_correlator.correlate_done",
+  "u_compute.u_correlator.read_enable_6", "u_compute.u_correlator.read_pending_7", "u_compute.u_correlator.running",
+  "u_compute.u_correlator.valid_1", "u_compute.u_correlator.valid_2", "u_compute.u_correlator.valid_3",
+  "u_compute.u_correlator.valid_4", "u_compute.u_correlator.valid_5", "u_compute.u_correlator.valid_9",
+  "u_compute.u_correlator.valid_pipe",
+  "u_compute.u_correlator_gate.u_icg.ENA",
+  "u_compute.u_peak.entry_valid", "u_compute.u_peak.flush", "u_compute.u_peak.last_mag", "u_compute.u_peak.last_raw",
+  "u_compute.u_peak.peak_done", "u_compute.u_peak.peak_lag", "u_compute.u_peak.peak_mag", "u_compute.u_peak.rising",
+  "u_compute.u_peak.running", "u_compute.u_peak.valid_abs", "u_compute.u_peak.valid_mag",
+  "u_compute.u_peak.valid_order", "u_compute.u_peak.valid_raw", "u_compute.u_peak.valid_wait",
+  "u_compute.u_power.power_fwd", "u_compute.u_power.power_rev", "u_compute.u_power.valid_pipe",
+  "u_link.g_lane[*].u_buffer.core_req_q", "u_link.g_lane[*].u_buffer.entry",
+  "u_link.g_lane[*].u_buffer.lane_overflow", "u_link.g_lane[*].u_buffer.lane_req_q",
+  "u_link.g_lane[*].u_buffer.wr_gray", "u_link.g_lane[*].u_buffer.wr_ptr",
+  "u_link.g_lane[*].u_lane_rx.block_lock", "u_link.g_lane[*].u_lane_rx.have_first",
+  "u_link.g_lane[*].u_lane_rx.header_count", "u_link.g_lane[*].u_lane_rx.invalid_count",
+  "u_link.g_lane[*].u_lane_rx.mb_lock", "u_link.g_lane[*].u_lane_rx.missed", "u_link.g_lane[*].u_lane_rx.position",
+  "u_link.g_lane[*].u_lane_rx.shift", "u_link.g_lane[*].u_lane_rx.skip_q", "u_link.g_lane[*].u_lane_rx.wr_valid",
+  "u_link.u_release.count", "u_link.u_release.counting", "u_link.u_release.drop_cause", "u_link.u_release.due",
+  "u_link.u_release.link_drop", "u_link.u_release.link_up", "u_link.u_release.link_up_pulse",
+  "u_link.u_release.pace", "u_link.u_release.read_valid", "u_link.u_release.release_fail",
+  "u_link.u_release.strobe_due",
+  "u_link.u_stream.dpd_mb_start", "u_link.u_stream.dpd_valid", "u_link.u_stream.east_mb_start",
+  "u_link.u_stream.east_valid", "u_link.u_stream.mid_beat", "u_link.u_stream.mid_mb_start",
+  "u_link.u_stream.mid_valid", "u_link.u_stream.split_valid",
+  "u_regs.bus_done", "u_regs.caplen_q", "u_regs.drop_status", "u_regs.irq", "u_regs.irq_enable", "u_regs.irq_status",
+  "u_regs.link_en", "u_regs.mem_req", "u_regs.page_step", "u_regs.peak_local", "u_regs.peak_mode_q", "u_regs.rbd",
+  "u_regs.snapshots_q", "u_regs.start", "u_regs.status_aborted", "u_regs.status_done", "u_regs.waiting"
+]
+reason = "the reset synchronizer asserts at once, and these registers, with synchronous resets because scan flops have none, take the fall at the next edge or the one after. Every reset lasts at least 96 core or 32 lane cycles and is released synchronously, so a register with a constant reset value is reset long before the release. The bridge acknowledge and error flag end an access with its own response or ERROR whichever edge each takes, because the flag is set from answered, which has no reset. The write pointers and entries of each buffer take the request through lane_req_q, which is 0 at the first edge, so all take it at one edge. lane_req_q and core_req_q sample the request alone. The clock gate enables open both gates for the reset, and a gate that opens an edge late leaves its registers to the edges after (reset edge testbenches of the bridge and the buffer)"
 
 # COVERAGE
 [[coverage.exclude]]
