@@ -2,7 +2,7 @@
 Shanxi-RLM design review
 =========================
 
-These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). The last four sections hold the reviews of the release 1.1 change, of the 1.25 GHz grade, of release 1.3 and of the release 1.4 respin. Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named in the first two tables passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
+These are the findings of the design review, made on the plan against the requirements before design work began. Each comes with a concrete failing case. The first table holds the findings on the plan (DR1 to DR11), and the second the cases of a later review of the corrected plan (R1 to R5). The last five sections hold the reviews of the release 1.1 change, of the 1.25 GHz grade, of release 1.3, of the release 1.4 respin and of the release 1.5 reset edges. Every row has been settled in the specification and the interface specification. The last column names the testbench run or the flow or sign-off check that covers it. Every covering run and check named in the first two tables passed in the release 1.0 run of commit 4a4ec42 (``runs/release_1_0.rst``).
 
 Testbench runs: ``workload`` (sustained stream and a full snapshot), ``latency`` (50 randomized resets, skews of 0 and 4 words, random clock phases), ``resets`` (each reset alone and together, at its minimum length, from a random start state), ``reset_sweep`` (each reset at its minimum length at every step of a clock-domain transfer, and asserted mid-stream at random phases) and ``link_errors`` (lock loss, underflow, drops during capture, a moved multiblock boundary and the lane-side overflow threshold), plus short runs for single cases.
 
@@ -345,5 +345,52 @@ Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and
    * - S14
      - At 800 ps the flow builds the ``scan_en`` tree of buffers itself and keeps it from repair. In the 1.4 layout timing-driven placement had put a hold cell (``HB1xp67``) on the net below the port buffer, and the tree builder takes out only BUF and INV cells, so it stopped there. Its tree of 206 buffers drives 2,880 of the 9,524 SE pins, and the other 6,612 hang below the hold cell on buffers that placement built and repair may change, as in releases 1.0 and 1.1.
      - minor
-     - None in this release. The sign-off passed the layout, with the worst SE slew at 209 ps at SS against 320 ps, and the shift false-path proof passed on all 396 pins. The fix is to let the tree builder take out every one-input buffer cell, which needs a new 800 ps layout and its sign-off.
-     - Sign-off electrical (slews) and ``make g1250-respin-check-shift-false-paths`` on the 800 ps layout; open in ``README.md``
+     - None in release 1.4, whose sign-off passed the layout with the worst SE slew at 209 ps at SS against 320 ps and whose shift false-path proof passed on all 396 pins. In release 1.5 the cells that the tree builder takes out are a setting, and the 800 ps respin settings add the hold cells (``HB*``), so the tree takes every SE pin. The earlier configurations keep BUF and INV.
+     - The tree report of the 800 ps layout's global placement and sign-off electrical in the release 1.5 run (``runs/release_1_5.rst``)
+
+
+Review of release 1.5, reset edges
+==================================
+
+A register that takes a reset's fall one edge later than its neighbours was found to end a read OKAY with the data of the access before it, and the same question was then put to every register of the design whose reset branch holds or copies state, or whose load enable holds a reset term (B1 to B3). Reading the rows of the link drop for a lane reset found one more statement that the design does not hold (B4), and the crossing entry of the raw resets and the clock gates give the last two rows. The runs named in the last column are the reset edge benches (``make reset-edges`` and ``make reset-edges-bad``) and the two respin sign-off configurations in the release 1.5 run (``runs/release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - A read is in flight with no answer yet when ``core_rst_n`` falls, and the acknowledge takes the fall one core edge before the error flag. It copies the request at that edge, the flag then sees the acknowledge high and stays 0, and the read ends OKAY with the data of the previous access. With the read data taking the fall and the error flag not, an access answered at that edge ends OKAY with stale bits.
+     - serious
+     - The error flag in reset is set for a request that ``answered`` does not show, a register without reset that follows the answer. The read data loads with the answer alone.
+     - ``make reset-edges``, core reset: 936 edges, 0 misses. The 1.4 sources miss 3,744 times (``make reset-edges-bad``)
+   * - B2
+     - ``hresetn`` falls just before the edge at which a request leaves. The request level misses the fall and rises, while some bits of the held address and direction take it and hold the previous transfer's, so the core performs an access with the fields of no transfer, or repeats the previous write.
+     - serious
+     - The held fields are taken on ``req_take``, the slave's request condition without the synchronized reset, whose terms all come from registers that hold their value up to the edge.
+     - ``make reset-edges``, host reset: 207 edges, 0 misses. The 1.4 sources miss 4,224 times
+   * - B3
+     - A lane reset falls just before a lane edge that writes a word. The write pointer's changing bit misses it and shows the word, while entry bits take it and are not written, so the core reads a word that was never written, a mix of two words or a stale word before the link drops.
+     - medium
+     - The pointers and entries hold on ``lane_req`` and ``lane_req_q`` together, so all take the request at one edge, and the release keeps its edge.
+     - ``make reset-edges``, lane reset: 1,512 edges at fills of 0 to 7, 0 misses. The 1.4 sources miss 21,816 times
+   * - B4
+     - A lane reset can drop the link at core edge 3 on the lock bits, before the buffer reset request arrives, and the two lock bits cross in synchronizer stages of their own. DROP_CAUSE can then show one lock-lost bit of the lane, where the interface promised both.
+     - minor
+     - None in the design, whose behaviour is kept. The interface now gives one or both bits for a drop by the lock bits and both for a drop by the request.
+     - Reading of the RTL. The testbench changes both bits at one lane edge and cannot show it
+   * - B5
+     - The crossing entry of the raw resets named no destination and gave a reason that held only for registers with a constant reset value.
+     - minor
+     - The entry names the 109 registers that the search finds at both grades, and its reason covers each kind. A register left off the list fails the crossing check, which a copy of the configuration without ``u_bridge.core_error`` showed.
+     - Sign-off crossings on both layouts
+   * - B6
+     - The enables of the two clock gates take the core reset asynchronously, so the gate's latch can close on a changing enable at the first edge and give a short first pulse.
+     - minor
+     - None. Both gates stay open for the rest of the reset, every register behind them has a constant reset value and is reset at the edges after, and no output reads them before the release.
+     - Reading of the RTL; listed in the crossing entry's reason
+

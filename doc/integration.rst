@@ -2,7 +2,7 @@
 Shanxi-RLM integration notes
 =============================
 
-``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.4, a new layout of the 1.3 function at both grades with spare cells and a metal-programmable ID (section `Release 1.4: the respin base`_). Release 1.3 put the handling of a stopped lane clock on both layouts of release 1.2 (section `Release 1.3: a lane clock that stops`_). Release 1.2 holds release 1.1, the layout of commit 97bdffc at 1,062.5 MHz, whose run is recorded in ``runs/eco_local_peaks.rst``, and the 1.25 GHz grade of the same function for the same slot (section `Release 1.2: the 1.25 GHz grade`_). Release 1.1 was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure outside the grade's section comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
+``shanxi_rlm`` is one flat hard block in ASAP7. It fills the slot between the PHY on the west edge and the DPD adaptation block on the east edge, with the fabric far to the north, and it holds 14 memories. The current release is 1.5, a new layout at both grades of the 1.3 function with the reset edge mends (section `Release 1.5: reset edges`_). Release 1.4 laid the 1.3 function out afresh at both grades with spare cells and a metal-programmable ID (section `Release 1.4: the respin base`_). Release 1.3 put the handling of a stopped lane clock on both layouts of release 1.2 (section `Release 1.3: a lane clock that stops`_). Release 1.2 holds release 1.1, the layout of commit 97bdffc at 1,062.5 MHz, whose run is recorded in ``runs/eco_local_peaks.rst``, and the 1.25 GHz grade of the same function for the same slot (section `Release 1.2: the 1.25 GHz grade`_). Release 1.1 was made as a functional ECO on the layout of release 1.0 (commit 4a4ec42, ``runs/release_1_0.rst``), which chip integration already holds. Every figure outside the grade's section comes from the sign-off run and the project checks of the 1.1 layout unless another source is named, and a figure that differs from 1.0 is given with its 1.0 value.
 
 Port behaviour, the register map and the reset outcomes are in the interface specification (document "Shanxi-RLM interface"). Derivations are in the specification (document "Shanxi-RLM specification"), and the method of the ECO is in its section "Release 1.1 on the released layout".
 
@@ -72,6 +72,59 @@ AHB outputs and ``irq``                  ``hclk``        output 1,250 ps   81.4 
 Each grade's hand-off constraints name reference registers of its own netlist: 1.1's (``build/eco/views``, from ``make eco-views``) go with 1.1's netlist, SPEF and Liberty views, and the grade's (``build/g1250/views``, from ``make g1250-views``) with the grade's. The grade's functional constraints set ``core_clk`` to 800 ps; its shift constraints are those of 1.1. Neither set may be read against the other grade's netlist, where some of the named registers do not exist and the arrivals differ.
 
 In shift mode the grade's closest margins at FF are hold 5.5 ps and removal 19.6 ps at sign-off (1.1: 4.4 and 2.7 ps).
+
+
+Release 1.5: reset edges
+========================
+
+Release 1.5 is a new layout at each grade of the 1.3 function with three mends for registers that take a reset's fall at different edges (specification, release 1.5), in the respin slot with spares and ID ties as in 1.4. The top takes the 1.5 layout of its grade in place of the 1.4 one. The figures below come from the release run (``runs/release_1_5.rst``).
+
+- Ports, pin shapes, pin order, outline, supply pins and layers are those of 1.1. The frozen check held ports, pins, pin order and outline to the 1.1 final DEF at both grades, and both abstracts are the same file as 1.1's (sha256 ac12e94788d0…).
+- Nothing changes for firmware but the ID, which reads 0x524C4D05 at 1,062.5 MHz and 0x524C4D15 at 1,250 MHz. Every outcome at the pins around a reset is as the interface specification gives it, now whichever edge each register takes the fall at.
+- The netlist, SPEF, GDS, timing views and constraints are all new, and the top re-times with the 1.5 views of its grade. No 1.4 view may be read with a 1.5 netlist, nor the other way round.
+- The 800 ps timing view reads the hold slack of ``sysref`` up to 6.0 ps above the layout (6.0 at SS, 5.6 at TT, 4.4 at FF), beyond the project's 5 ps, and the views check fails there (``runs/release_1_5.rst``). The top must take 6 ps off the model's ``sysref`` hold slack at every corner at 800 ps. At 941 ps the same group reads within 5 ps.
+
+Each ID goes with one set of views:
+
+==========  ==================  ================================================================  ==============================
+ID          Grade               Views (make target)                                               Sign-off configuration
+==========  ==================  ================================================================  ==============================
+0x524C4D05  1.5 at 1,062.5 MHz  ``build/respin/views`` (``make respin-views``)                    ``shanxi_rlm_respin``
+0x524C4D15  1.5 at 1,250 MHz    ``build/g1250_respin/views`` (``make g1250-respin-views``)        ``shanxi_rlm_g1250_respin``
+==========  ==================  ================================================================  ==============================
+
+The 1.4 views of IDs 0x524C4D04 and 0x524C4D14 come from the same targets at commit 71a7b5c.
+
+Clock insertion of the 1.5 layouts, read from their Liberty views at an input transition of 20 ps (the earliest of the rising and falling arcs of the shortest path, and the latest of the longest):
+
+=============  ================================  ===============================
+Clock          1.5 at 1,062.5 MHz, SS / FF (ps)  1.5 at 1,250 MHz, SS / FF (ps)
+=============  ================================  ===============================
+``lane_clk0``  110.6 to 131.0 / 65.6 to 76.0     109.3 to 128.7 / 64.8 to 74.7
+``lane_clk1``  108.8 to 127.5 / 62.8 to 72.2     112.0 to 131.0 / 65.1 to 75.8
+``lane_clk2``  115.7 to 136.1 / 68.8 to 80.0     110.2 to 130.4 / 64.8 to 75.9
+``lane_clk3``  109.1 to 128.8 / 63.7 to 73.6     108.9 to 127.9 / 63.1 to 74.0
+``core_clk``   211.3 to 274.9 / 117.6 to 154.0   187.0 to 277.8 / 107.5 to 165.8
+``hclk``       69.0 to 82.5 / 40.7 to 46.3       68.9 to 81.9 / 40.3 to 45.6
+=============  ================================  ===============================
+
+The port budgets count from the mean arrival of all ``core_clk`` flops, 245.9 ps at SS and 133.4 ps at FF at 1,062.5 MHz and 270.1 and 146.5 ps at 1,250 MHz by the project's clock check. The 131 port registers of ``core_clk`` lie within 8.3 ps (SS) and 5.1 ps (FF) of it at 1,062.5 MHz and within 19.6 and 13.7 ps at 1,250 MHz, against the 30 ps target. The sign-off reads 4.6 and 19.0 ps at SS against its limits of 47 and 40 ps.
+
+The scan chains are new, and the same at both grades. The bridge's new register makes the core domain's flop count odd, and chain 6, which takes what the others leave, now holds 825 flops, so its output is inverted where 1.4's was plain:
+
+=============  ===============  ================  =========  ==========
+Chains         Domain           Flops per chain   Output     Flops
+=============  ===============  ================  =========  ==========
+0 to 5         ``core_clk``     830               plain      4,980
+6              ``core_clk``     825               inverted   825
+7              ``hclk``         126               plain      126
+8, 9           ``lane_clk0``    449               inverted   898
+10, 11         ``lane_clk1``    449               inverted   898
+12, 13         ``lane_clk2``    449               inverted   898
+14, 15         ``lane_clk3``    449               inverted   898
+=============  ===============  ================  =========  ==========
+
+The 86 spare flops are in no chain.
 
 
 Release 1.4: the respin base

@@ -273,8 +273,8 @@ Offsets are byte addresses in the 16-bit ``haddr``. Fields not listed read 0 and
    * - 0x000
      - ID
      - RO
-     - 0x524C4D04, 0x524C4D14 at 1.25 GHz
-     - [31:8] 0x524C4D, [7:4] grade (0 for 1.0625 GHz, 1 for 1.25 GHz), [3:0] function revision (4 for release 1.4). Release 1.0 reads 0x524C4D01, the 1.1 function 0x524C4D02 and 0x524C4D12, release 1.3 0x524C4D03 and 0x524C4D13
+     - 0x524C4D05, 0x524C4D15 at 1.25 GHz
+     - [31:8] 0x524C4D, [7:4] grade (0 for 1.0625 GHz, 1 for 1.25 GHz), [3:0] function revision (5 for release 1.5). Release 1.0 reads 0x524C4D01, the 1.1 function 0x524C4D02 and 0x524C4D12, release 1.3 0x524C4D03 and 0x524C4D13, release 1.4 0x524C4D04 and 0x524C4D14
    * - 0x004
      - CTRL
      - RW
@@ -386,7 +386,7 @@ Field notes
 
 * The snapshot index counts from 0 for the first snapshot of a sequence and keeps its last value when the sequence ends.
 * LINK_STATUS shows the lane status after its synchronizers, two to three core cycles late. The lane-side overflow bit is sticky in the lane domain until that buffer's next reset. It is set when the writer's fill against its late copy of the read pointer reaches eleven, which only a real overwrite of an unread word can give, so a working link keeps it at 0. It is a diagnostic and never drops the link.
-* DROP_CAUSE records every condition found at the read that dropped the link. A buffer reset request (a lane or core reset) drops the link at once and sets both lock-lost bits of that lane.
+* DROP_CAUSE records every condition found at the read that dropped the link. A buffer reset request (a lane or core reset) drops the link at once and sets both lock-lost bits of that lane. A lane reset whose lock bits drop the link first, at core edge 3, sets one or both of them, because each lock bit has its own synchronizer stage.
 * A lane clock that stops while the link is up drops the link at once. The pointer of a running lane moves at least every 4 core cycles at 1.0625 GHz and 5 at 1.25 GHz, and a lane whose pointer has held one cycle longer counts as stopped. The link drops within 9 core cycles of the stopped lane's last clock edge at 1.0625 GHz and within 10 at 1.25 GHz. DROP_CAUSE then records the stopped bits and the lock-lost bits only, never an underflow, overflow or tag mismatch, so a single stopped lane N shows bit 17 + N alone. The stop is seen before that lane underflows when RBD follows the rule.
 * POWER_* hold the sums over every captured sample of the sequence, Q1.11 values, I² + Q². They are cleared at START.
 * The peak pass starts by clearing the list, so PEAK_LAG, PEAK_MAG_* and PEAK_STATUS.VALID read 0 until entries are written. The list and PEAK_STATUS are the result of the last sequence while STATUS.DONE is 1. An entry whose VALID bit is 0 reads lag 0 and magnitude 0.
@@ -488,7 +488,7 @@ The minimum length of each reset is given in the specification, section "Minimum
    * - Reset
      - Outcome at the ports and registers
    * - ``lane_rst_nN``
-     - ``lane_dataN`` is ignored. The lane's block and multiblock lock bits fall. If the link is up it drops (LINK_DROP, both lock-lost bits of lane N), a running capture aborts, and ``dpd_valid`` stays low until the lane has relocked and the next SYSREF edge releases again with the same latency. The other lanes, the registers and the AHB side are unaffected
+     - ``lane_dataN`` is ignored. The lane's block and multiblock lock bits fall. If the link is up it drops (LINK_DROP, the lock-lost bits of lane N as section "Field notes" gives them), a running capture aborts, and ``dpd_valid`` stays low until the lane has relocked and the next SYSREF edge releases again with the same latency. The other lanes, the registers and the AHB side are unaffected
    * - ``core_rst_n``
      - All registers return to their reset values and ``irq`` falls. ``sysref`` is ignored, ``dpd_valid`` and ``dpd_mb_start`` are 0 from the second core edge of the reset, a running sequence stops without an interrupt, and AHB accesses end with ERROR. The lanes keep their lock, and their words are discarded until the link is released again. Memory contents are kept but are invalid
    * - ``hresetn``
@@ -497,7 +497,7 @@ The minimum length of each reset is given in the specification, section "Minimum
 Assertion at any phase
 ----------------------
 
-Every reset pin may fall at any time. Its reset synchronizer passes the assertion on at once, and the registers behind it, which have synchronous resets, take it at the next edge of their clock. A pin that falls just before that edge can be missed there and is then taken one edge later. Edges are counted from the pin, so edge 1 is the first edge of the clock after it falls.
+Every reset pin may fall at any time. Its reset synchronizer passes the assertion on at once, and the registers behind it, which have synchronous resets, take it at the next edge of their clock. A pin that falls just before that edge can be missed there and is then taken one edge later, by each register on its own, so registers of one domain can take one fall at different edges. Every outcome below holds whichever edge each register takes. Edges are counted from the pin, so edge 1 is the first edge of the clock after it falls.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
  Shanxi-RLM release notes
 ==========================
 
-``shanxi_rlm`` has had five releases, each a flat ASAP7 layout with a sign-off configuration of its own. Release 1.0 set the function at 941 ps (1.0625 GHz). Release 1.1 added the peak list of local maxima as a functional ECO on the 1.0 layout. Release 1.2 kept 1.1 as released and added a grade at 800 ps (1.25 GHz) with its own layout for the same slot. Release 1.3 made the link safe against a lane clock that stops, as one ECO on the 1.1 layout and one on the grade's layout. Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and an ID whose revision metal can set, for the next all-layer tape-out.
+``shanxi_rlm`` has had six releases, each a flat ASAP7 layout with a sign-off configuration of its own. Release 1.0 set the function at 941 ps (1.0625 GHz). Release 1.1 added the peak list of local maxima as a functional ECO on the 1.0 layout. Release 1.2 kept 1.1 as released and added a grade at 800 ps (1.25 GHz) with its own layout for the same slot. Release 1.3 made the link safe against a lane clock that stops, as one ECO on the 1.1 layout and one on the grade's layout. Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and an ID whose revision metal can set, for the next all-layer tape-out. Release 1.5 mends the registers that could take a reset's fall at different edges and lays both grades out afresh again.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,28 @@
      - 0x524C4D14
      - its own, with spares
      - ``runs/release_1_4.rst``
+   * - 1.5
+     - 2535084
+     - 941 ps
+     - ``shanxi_rlm_respin``
+     - 0x524C4D05
+     - its own, with spares
+     - ``runs/release_1_5.rst``
+   * - 1.5
+     - 2535084
+     - 800 ps
+     - ``shanxi_rlm_g1250_respin``
+     - 0x524C4D15
+     - its own, with spares
+     - ``runs/release_1_5.rst``
 
+
+Release 1.5, one outcome at every reset edge
+============================================
+
+Release 1.5 carries the 1.3 function with three mends at both grades, laid out afresh in the respin slot (``doc/specification.rst``, release 1.5). A reset pin falls at any time, and each register takes the fall at the next edge or the one after. In 1.4 a read cut by a core reset could end OKAY with the previous access's data, a request that left at an ``hresetn`` fall could carry the fields of no transfer, and a lane reset could leave a half-written word under a pointer that showed it. Every outcome and minimum length of the interface specification stays as it was, and firmware sees only the ID, which reads revision 5. The layouts are new, so the top re-times with the 1.5 views (``doc/integration.rst``). The 800 ps layout's ``scan_en`` tree now takes every SE pin (review row S14), and the 941 ps layout keeps its Gray bus nets from buffering as the grade does. The targets of both configurations are tabled in ``README.md``, and the release run is recorded in ``runs/release_1_5.rst``.
+
+``make signoff`` now signs off release 1.5, and adds the reset edge testbenches and their failing copy. The 1.4 layouts are no longer built at the current commit; they rebuild at commit 71a7b5c, whose ``make signoff`` is that of release 1.4.
 
 Release 1.4, a respin base with spare cells
 ===========================================
@@ -71,6 +92,206 @@ Release 1.4, a respin base with spare cells
 Release 1.4 carries the 1.3 function at both grades, synthesized and laid out afresh in the same slot, with 43 clusters of spare cells placed with the design and the ID's grade and revision bits driven by tie cells with twins, so a later fix can be made with metal masks only (``doc/specification.rst``, release 1.4). The ID reads revision 4, and nothing else changes for firmware. The layouts are new, so the top re-times with the 1.4 views (``doc/integration.rst``). The ECO artifacts of 1.1 and 1.3 are gone: the worst clock slew is back at the base tree's 31 ps at both grades, and the Gray read pointers spread 76 to 100 ps at 941 ps against 146 ps in 1.3. The targets of both configurations against the release run are tabled in ``README.md``, and the first pass and the release run are recorded in ``runs/respin_first_pass.rst`` and ``runs/release_1_4.rst``.
 
 ``make signoff`` now signs off release 1.4 alone. Releases 1.0 to 1.3 stay buildable from the same repository: ``make layouts-release-1-3`` rebuilds their five final DEFs and compares them with the released sha256, and ``make signoff-release-1-3`` is their five-configuration sign-off, unchanged. Their CI targets are ``make ci-release-1-3``.
+
+Targets of release 1.4
+----------------------
+
+The targets of both 1.4 configurations against the release run of commit b506c7a, with the figures of release 1.3 at the same grade in parentheses.
+
+At 1.0625 GHz (``shanxi_rlm_respin``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 38 20
+
+   * - target at 941 ps
+     - limit
+     - 1.4 (1.3)
+     - source
+
+   * - core clock at SS, 5% OCV, 30 ps uncertainty
+     - 941 ps
+     - setup +85.1 ps in the lag lanes (+58.7)
+     - sign-off slack
+
+   * - hold at FF, functional / shift
+     - 0 ps, 10 ps uncertainty
+     - +5.8 / +6.5 ps (+4.0 / +3.9); removal +3.4 ps in shift (+2.7)
+     - sign-off slack
+
+   * - worst clock slew at TT
+     - 60 ps
+     - 31.0 ps (51.0)
+     - sign-off clocks
+
+   * - insertion and skew at SS
+     - 350 ps, 80 ps
+     - core 320.3 / 59.0 ps, lanes 145.6 to 163.0 / 4.2 ps at most, hclk 90.9 / 2.2 ps
+     - ``make check-clock-targets``
+
+   * - core_clk port registers from the mean of all core_clk flops (SS / FF)
+     - 30 ps
+     - 9.0 / 5.8 ps (3.7 / 10.2); sign-off 9.0 ps at SS against 47 ps
+     - ``make check-clock-targets``
+
+   * - Gray buses: spread, delay, buffers
+     - 200 ps, 850 ps, none
+     - write pointers 65.1 to 83.5 ps, read pointers 76.0 to 99.6 ps (146.0), delay at most 463 ps, no buffers
+     - ``make check-gray-buses``
+
+   * - static IR drop at SS, memories all active
+     - 3% per rail
+     - VSS 2.56%, VDD 1.91% (estimate)
+     - sign-off ir
+
+   * - SLVT share
+     - 25%
+     - 0% (80.9% RVT, 19.1% LVT)
+     - ``make check-vt-share``
+
+   * - release latency, one snapshot
+     - 5 cycles, 530,000 cycles
+     - 4 cycles, 527,789 cycles (unchanged)
+     - bench
+
+   * - lane clock stops
+     - no misaligned word with ``dpd_valid`` high
+     - as 1.3: 640 stops in the twelve runs, 1,088 inside the lock search, the 1.2 failing seeds
+     - bench, ``make respin-lock-stops`` and its ``-bad`` twin, ``make respin-seeds``
+
+   * - coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100% of 832 lines and 347 branches, 28 of 30 and 17 of 20
+     - sign-off
+
+   * - spare clusters
+     - mix per cluster, ties of at most 16 inputs, dont_touch, no scan, no clock, every cell within 40 µm
+     - 43 clusters of 38 cells (1,634), farthest cell 31.9 µm from a cluster
+     - ``make respin-check-final-floorplan`` and its ``-bad`` case
+
+   * - ID ties
+     - one TIEHI and one TIELO a bit, kept, twins within 2 µm; a twin move flips its bit alone
+     - 0x04 from the ties, twins 0.16 µm apart; each of 8 moves flipped its own bit
+     - ``make respin-check-final-floorplan``, ``make respin-check-id-twins`` and its ``-bad`` case
+
+   * - ports, pins, pin order, outline against 1.1
+     - unchanged
+     - unchanged; abstract LEF the same file as 1.1's
+     - sign-off frozen, views manifest
+
+   * - hand-off views against the layout
+     - 5 ps a port group
+     - within 3.6 ps at SS, 2.7 at FF, 2.9 at TT
+     - ``make check-views``
+
+   * - cell area, utilization, power on the workload (SS)
+     - none
+     - 6,920 µm², 57.0% (56.6% without spares), 114.8 mW (estimate)
+     - sign-off
+
+
+At 1.25 GHz (``shanxi_rlm_g1250_respin``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 38 20
+
+   * - target at 800 ps
+     - limit
+     - 1.4 (1.3)
+     - source
+
+   * - core clock at SS, 5% OCV, 30 ps uncertainty
+     - 800 ps
+     - setup +48.8 ps in the lag lanes (+57.7)
+     - sign-off slack
+
+   * - hold at FF, functional / shift
+     - 0 ps, 10 ps uncertainty
+     - +5.0 / +5.7 ps (+5.0 / +5.0)
+     - sign-off slack
+
+   * - worst clock slew at TT
+     - 60 ps
+     - 30.6 ps (50.0)
+     - sign-off clocks
+
+   * - slew at SS
+     - 320 ps
+     - met, worst 209 ps
+     - sign-off electrical
+
+   * - insertion and skew at SS
+     - 350 ps, 80 ps
+     - core 316.8 / 66.9 ps (310.1 / 61.4), lanes 146.1 to 162.7 / 4.7 ps at most, hclk 91.8 / 1.9 ps
+     - ``make check-clock-targets``
+
+   * - core_clk port registers from the mean of all core_clk flops (SS / FF)
+     - 30 ps
+     - 22.3 / 13.2 ps (21.5 / 16.5); sign-off 20.4 ps at SS against 40 ps
+     - ``make check-clock-targets``
+
+   * - Gray buses: spread, delay, buffers
+     - 200 ps, 850 ps, none
+     - write pointers 74.2 to 94.8 ps, read pointers 75.9 to 101.5 ps (66.6 to 115.2), delay at most 442 ps, no buffers
+     - ``make check-gray-buses``
+
+   * - ``scan_en`` tree
+     - buffers only, kept
+     - the flow's tree of 206 buffers drives 2,880 of the 9,524 SE pins; the other 6,612 hang below a hold cell that placement put on the net, on buffers that the flow does not keep (open, below)
+     - ``make check-shift-false-paths`` (396 pins)
+
+   * - static IR drop, VSS / VDD
+     - 3%
+     - VSS 1.47%, VDD 1.15% (estimate)
+     - sign-off ir
+
+   * - SLVT share
+     - 25%
+     - 0% (75.0% RVT, 25.0% LVT)
+     - ``make check-vt-share``
+
+   * - release latency, one snapshot
+     - 5 cycles, 530,000 cycles
+     - 4 cycles, 528,312 cycles (unchanged)
+     - bench
+
+   * - lane clock stops
+     - as at 941 ps
+     - as 1.3; seeds 3, 4, 9, 14 and 16 pass, and fail on 1.2
+     - bench, ``make g1250-respin-lock-stops`` and its ``-bad`` twin, ``make g1250-respin-seeds``, ``make g1250-lane-stop-seeds-bad``
+
+   * - coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100% of 832 lines and 347 branches, 28 of 30 and 17 of 20
+     - sign-off
+
+   * - spare clusters
+     - as at 941 ps
+     - 43 clusters of 38 cells (1,634), farthest cell 31.3 µm from a cluster
+     - ``make g1250-respin-check-final-floorplan`` and its ``-bad`` case
+
+   * - ID ties
+     - as at 941 ps
+     - 0x14 from the ties, twins 0.16 µm apart; each of 8 moves flipped its own bit
+     - ``make g1250-respin-check-final-floorplan``, ``make g1250-respin-check-id-twins`` and its ``-bad`` case
+
+   * - ports, pins, pin order, outline against 1.1
+     - unchanged
+     - unchanged; abstract LEF the same file as 1.1's
+     - sign-off frozen, views manifest
+
+   * - hand-off views against the layout
+     - 5 ps a port group
+     - within 2.4 ps at SS, 1.8 at FF, 1.8 at TT
+     - ``make check-views``
+
+   * - cell area, utilization, power on the workload (SS)
+     - none
+     - 6,891 µm², 56.9% (56.5% without spares), 133.2 mW (estimate)
+     - sign-off
+
+
 
 Release 1.3, a lane clock that stops
 ====================================
@@ -430,7 +651,7 @@ Targets of the earlier releases
 Time of a full sign-off
 =======================
 
-From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` in the first run (commit c24aca4), the first 25 minutes of it beside a CI dry run, and 195 minutes alone in the release run (commit 9744481, ``runs/release_1_3.rst``), which also ran the lock-search stops. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included. ``make signoff`` of release 1.4, with the 1.0 and 1.1 layouts as the frozen start and both respin configurations, took 94 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit b506c7a, ``runs/release_1_4.rst``), and ``make layouts-release-1-3`` 11 minutes beside the release bar on the same build.
+From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` in the first run (commit c24aca4), the first 25 minutes of it beside a CI dry run, and 195 minutes alone in the release run (commit 9744481, ``runs/release_1_3.rst``), which also ran the lock-search stops. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included. ``make signoff`` of release 1.4, with the 1.0 and 1.1 layouts as the frozen start and both respin configurations, took 94 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit b506c7a, ``runs/release_1_4.rst``), and ``make layouts-release-1-3`` 11 minutes beside the release bar on the same build. ``make signoff`` of release 1.5 took 112 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit f449098, with a CI run beside it for 38 minutes), and ``make respin-signoff`` of the 941 ps layout alone 48 minutes (commit 2535084, ``runs/release_1_5.rst``).
 
 
 Closed
@@ -451,6 +672,8 @@ Closed
 - The 1.3 frozen tables name each new register exactly, and their generator fails when an entry names a cell that the ECO kept, so the frozen check holds the released bits of the four registers that gained bits. The patterns of the first tables had left 68 released flops unheld (17 each in ``drop_cause``, ``drop_status``, ``host_wdata`` and ``bus_wdata``). The 1.1 table was written the same way and holds the same cells as before, since its patterns named no kept cell.
 - One clean ``make signoff`` of all five configurations from an empty build folder: commit 9744481, SIGNOFF PASS for each, exit 0 (``runs/release_1_3.rst``).
 - Release 1.4, the respin base, at both grades (``respin/``, ``flow/spares.tcl`` with its settings, ``flow/pins_release_1_1.def`` with its generator, ``signoff/shanxi_rlm_respin.toml``, ``signoff/shanxi_rlm_g1250_respin.toml``): the ID change with its tie cell wrapper, models and testbench expectation (``respin/id.patch``), both layouts from synthesis in the slot of 1.1 with 43 spare clusters and the ID tie row, the port buffer that timing-driven placement can leave out (review row S13), the spare and ID tie rules of the floorplan and scan check on the placed and both final databases with their damaged case, the ID twin move with its damaged case, the views check passing the spare flops' tied clocks by name, the spare mapping of the 1.1 and 1.3 changes, the specification, interface, integration notes and review rows S1 to S13, the first pass (``runs/respin_first_pass.rst``) and the release run with the release bar of both configurations and ``make layouts-release-1-3`` on the same commit (``runs/release_1_4.rst``). ``make signoff`` signs off release 1.4 alone, ``make signoff-release-1-3`` keeps the five-configuration sign-off, and CI checks release 1.4.
+- Release 1.5, the reset edge mends, at both grades (``respin/reset_edges.patch``, ``tb/rlm_bridge_reset_tb.sv``, ``tb/rlm_buffer_reset_tb.sv``): the bridge's error flag set from a register without reset and its read data loaded with the answer alone, the request fields taken without the reset term, each buffer's write side holding through its registered request, ID revision 5, module testbenches that give every register of a reset's set the value of either edge in every combination of the control registers and miss on the 1.4 sources (``make reset-edges``, ``make reset-edges-bad``, in ``make signoff`` and CI), the crossing entry of the raw resets with its 109 destinations and a reason that holds after the mend, the ``scan_en`` tree that takes hold cells at 800 ps (review row S14), the Gray bus nets kept from buffering at 941 ps, the specification, interface and integration notes and review rows B1 to B6, and the release run with both sign-offs (``runs/release_1_5.rst``).
+- The twelve statements of the interface specification, the specification and the integration notes that were false or left the outcome open at the ports: the lane reset's drop at core edge 3, the sync bit's order, the link delay D at the pins, a stop of ``core_clk`` with the link up, the pilot check, the lock-loss windows, a START with the link down, the bridge's idle bound, the unread ``hwdata`` bits, the interrupt's timing, an edge at a failed release's R and the Gray bus script's corner.
 
 Open and known weaknesses
 =========================
@@ -458,9 +681,13 @@ Open and known weaknesses
 - Nothing is pending: there is no ``signoff/pending``.
 - Release 1.4's spares take 1,634 cells (3.4% of the placed cells) where the plan estimated about 900 (2%), because each cluster holds 25 gates and five ties and the capture pin channels add eight clusters to the grid's 35. They cost 0.4 points of utilization and about 1% of the standard cells' leakage (``doc/specification.rst``, release 1.4).
 - The spare flops carry no dont_touch, because the tree builder stops at such a flop, and are kept from repair only by having no timed path. The floorplan check confirms on each final database that they kept their cell, their ties and their open outputs.
-- The spare clusters' clock buffer and hold cell (review row S6) serve the metal-only fix of release 1.5, whose timing is not planned yet. The ID twin move reads ID with the lane clocks held, so it does not exercise the lane domains.
-- In the 1.4 layout at 800 ps the flow's ``scan_en`` tree of 206 kept buffers drives 2,880 of the 9,524 SE pins. Timing-driven placement had put a hold cell (``HB1xp67``) on the net below the port buffer, where the tree builder, which takes out only BUF and INV cells, stopped, so 6,612 SE pins hang below it on buffers that placement built and repair may change (review row S14). The sign-off passed with the worst SE slew at 209 ps against 320 ps, and the shift false-path proof passed. The fix, a tree builder that takes out every one-input buffer cell, needs a new 800 ps layout.
-- The five-configuration sign-off of releases 1.0 to 1.3 did not run on the 1.4 release commit. ``make layouts-release-1-3`` rebuilt their five final DEFs bit for bit there instead (review row S8), and the last full run is that of commit 9744481.
+- The spare clusters' clock buffer and hold cell (review row S6) serve a later metal-only fix, whose timing is not planned yet. Release 1.5 was laid out afresh instead, because the project has no flow yet for a change in metal alone (``doc/specification.rst``, release 1.5). The ID twin move reads ID with the lane clocks held, so it does not exercise the lane domains.
+- The views check fails on the 800 ps layout of release 1.5: the model reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. The model carries both derates on that check, and the cause was not found (``runs/release_1_5.rst``). The integration notes tell the top to take 6 ps off the model's ``sysref`` hold slack at 800 ps.
+- The reset edge testbenches model the register block with a bench model, not ``rlm_regs``, sweep one reset's fall at a time at the 941 ps core period, and give data registers four patterns rather than every bit mix. ``withdrawn``, ``irq`` and ``lane_overflow`` never differ at the first edge in their sweeps, and metastable values other than the two edges' are not covered.
+- The clock gate enables take the core reset asynchronously, so a gate's latch can close on a changing enable at the first edge (review row B6). The gates stay open for the rest of the reset and every register behind them has a constant reset value.
+- A lane reset that drops the link at core edge 3 on the lock bits can show one lock-lost bit of the lane in DROP_CAUSE, since each bit has its own synchronizer stage (review row B4). The testbench changes both at one lane edge and cannot show it.
+- Chain 6 of the 1.5 layouts holds 825 flops, so its scan output is inverted where that of 1.4 was plain (``doc/integration.rst``).
+- The five-configuration sign-off of releases 1.0 to 1.3 did not run on the 1.4 or the 1.5 release commits. ``make layouts-release-1-3`` rebuilt their five final DEFs bit for bit on commit b506c7a (review row S8) and did not run on the 1.5 commits, and the last full sign-off of them is that of commit 9744481. The 1.5 release run rebuilt the 1.0 and 1.1 final DEFs bit for bit as the frozen start.
 - Release 1.3 changes one behaviour without a stop: the multiblock boundary right after a lane gains lock is never released, because the lock decision can rest on pilots received before a stop that the core cannot see (review row L5). Firmware that leaves LINK_EN set across a relock can see one more RELEASE_FAIL, and after a long stop the link came back within 13 SYSREF edges at 941 ps and 12 at 800 ps in the testbench.
 - One mutant of the new logic survives at both grades (a stop-count bit stuck at 1 in the stall compare), and no input that the interface allows shows it (``doc/specification.rst``, verification of the change).
 - The 1.3 ECOs copy the read pointer cones, so the Gray read pointer buses spread more than in the base layouts (146.0 ps at 1.0625 GHz against 94, within 200). The write pointer buses, which the stop watch reads, stay at 53 to 98 ps. The grade's worst clock slew at TT rose from 30.2 to 50.0 ps at a new flop, within 60. The ECO groups the new flops of a clock by count alone (at most 30, as the base tree's clusters) and gives each group a copy of the nearest base leaf, a BUFx8 here, which drives 22 flops of all four lanes spread over 53.8 by 44.3 µm on 146.5 µm of wire, where the base tree holds a cluster to 30 µm. With the same wires a BUFx12f would give 38.4 ps and a BUFx24 33.1 ps (``make g1250-lane-stop-leaf-slew`` on the flow's extraction, which reads 49.7 ps for the sign-off's 50.0), so no leaf size holds the base figure. The 1.1 ECO's leaves have the same cause (50.9 ps). A diameter bound on the groups would need new 1.3 layouts, and the figure is within its limit.

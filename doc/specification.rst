@@ -6,7 +6,7 @@ Shanxi-RLM is the antenna-line reflection monitor of the radio unit's digital fr
 
 The block is hardened as one flat level, ``shanxi_rlm``, in ASAP7 at SS, 0.63 V and 100 C. At about 48,000 instances one level lays out quickly and signs off within the machine's memory, so a partition would add abstracts and shared budgets for no gain.
 
-The block comes in two grades of ``core_clk``, with the same lane and fabric clocks. The 1.0625 GHz grade (941 ps) is the released layout of release 1.1. The 1.25 GHz grade (800 ps) is a new layout of the 1.1 function for the same slot, and both grades ship together as release 1.2 (commit 914ac54, run record ``runs/release_1_2.rst``). Figures that differ between the grades are given for each where they are derived, and section `The 1.25 GHz grade`_ describes how the faster grade is built. Release 1.3 makes the link safe against a lane clock that stops, as a functional ECO on the layouts of both grades (section `Release 1.3, a lane clock that stops`_).
+The block comes in two grades of ``core_clk``, with the same lane and fabric clocks. The 1.0625 GHz grade (941 ps) is the released layout of release 1.1. The 1.25 GHz grade (800 ps) is a new layout of the 1.1 function for the same slot, and both grades ship together as release 1.2 (commit 914ac54, run record ``runs/release_1_2.rst``). Figures that differ between the grades are given for each where they are derived, and section `The 1.25 GHz grade`_ describes how the faster grade is built. Release 1.3 makes the link safe against a lane clock that stops, as a functional ECO on the layouts of both grades (section `Release 1.3, a lane clock that stops`_). Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and a metal-programmable ID (section `Release 1.4, a respin base with spare cells`_), and release 1.5 mends the registers that could take a reset's fall at different edges and lays both grades out afresh again (section `Release 1.5, one outcome at every reset edge`_).
 
 What is seen at the ports and registers is given in the interface specification (document "Shanxi-RLM interface"). This document gives the structure, the derivations behind the main sizes and margins, the clocking and the floorplan.
 
@@ -434,7 +434,7 @@ Every domain has its own active-low reset input, asserted asynchronously and rel
 What each reset does alone
 --------------------------
 
-* ``lane_rst_nN`` stops that lane's writer at once and clears its block and multiblock lock. If the link is up it drops when the lane's lost lock fails a strobe or its buffer reset request reaches the core. The other lanes and every register keep running. A running capture aborts. The lane relocks after the reset and the next SYSREF edge releases again.
+* ``lane_rst_nN`` stops that lane's writer within two lane edges and clears its block and multiblock lock. If the link is up it drops when the lane's lost lock fails a strobe or its buffer reset request reaches the core. The other lanes and every register keep running. A running capture aborts. The lane relocks after the reset and the next SYSREF edge releases again.
 * ``core_rst_n`` returns every core register to its reset value (LINK_EN cleared), stops any sequence without an interrupt, drops the link and holds all four buffers in reset. The lanes keep their lock and keep receiving. AHB accesses end with ERROR while the core is in reset. The memories keep their contents, which are then invalid.
 * ``hresetn`` resets the AHB slave and the host side of the bridge. The core domain keeps running, including a sequence, and no register access is invented or repeated in it. The held address and write data of the bridge have no reset, so a core-side capture in flight is unaffected.
 
@@ -446,9 +446,20 @@ A lane reset must not reach running core logic asynchronously. Each buffer there
 * The core side request is the synchronized core reset or ``lane_rst_nN`` synchronized into ``core_clk``.
 * The lane side request is the lane's own synchronized reset or ``core_rst_n`` synchronized into ``lane_clkN``.
 
-A side stops at once when its request is asserted. The writer stops writing, and the reader stops reading and drops the link. It keeps its Gray pointer frozen until it sees the other side's request, synchronized back, and only then clears the pointer. So a pointer never jumps while the other side is still reading it. After both requests fall, both pointers are 0 and the buffer is empty.
+A side stops when its request is asserted. The writer stops writing at the lane edge after its registered copy of the request has risen, and the reader stops reading and drops the link at once. It keeps its Gray pointer frozen until it sees the other side's request, synchronized back, and only then clears the pointer. So a pointer never jumps while the other side is still reading it. After both requests fall, both pointers are 0 and the buffer is empty.
 
 The bridge handshake returns to zero after a reset of either side. A side in reset makes its own level follow the other side wherever that cannot start an access. An access whose request reaches the core while it is in reset ends with ERROR, and one withdrawn by ``hresetn`` finishes in the core without a response. Each gated unit sees its reset because both clock gates are open while the core reset is asserted.
+
+The first edge
+--------------
+
+A reset pin falls at any time, and its synchronizer passes the fall on at once over a net with thousands of loads. Each register takes it at the next edge of its clock or, if the fall reaches its D logic late or it goes metastable there, at the edge after. Registers of one domain can therefore take the same fall at different edges. A register whose reset value is a constant is reset from the second edge on whichever edge it took, long before the release. Where a reset branch holds a value or copies another register, a mix of edges must not change the outcome, and three places are built for it.
+
+* The bridge's core side. The acknowledge copies the request in reset, and the error flag is set for a request that the core has not answered. That is told by ``answered``, a register without reset that follows the answer, and not by the acknowledge, which may already have copied the request. The read data is loaded with the answer alone and has no reset term. An access therefore ends with its own response or with ERROR whichever edge each of these registers takes, and an answer taken one edge into the reset, from register bits that are partly reset, always ends with ERROR because the error flag is then in reset for certain.
+* The bridge's host side. The held request fields are taken on ``req_take``, the slave's condition for a new request without the reset term, so a request that leaves at the edge of an ``hresetn`` fall carries the fields of one access.
+* The write side of each elastic buffer. The pointers and entries hold on ``lane_req`` and ``lane_req_q`` together. ``lane_req_q`` is 0 at the first lane edge after the fall, so all of them take the request at one edge, the second or, if ``lane_req_q`` misses the first, the third. A word written at those edges is a whole word of the lane's, taken from registers before they were reset. The release is synchronous and is taken at once, so the first write after a buffer reset keeps its edge.
+
+The ``lane_req_q`` and ``core_req_q`` registers sample a request alone and settle within their cycle before any register reads them. The enables of both clock gates take the core reset asynchronously, and a gate that opens one edge late leaves its registers to be reset at the edges after. The module benches ``tb/rlm_bridge_reset_tb.sv`` and ``tb/rlm_buffer_reset_tb.sv`` deposit, after the first edge, the value of each register either as if it had taken the fall there or as if it had missed it, in every combination of the control registers (``make reset-edges``), because the top-level testbench takes every reset at one edge in every register. The same benches fail on the release 1.4 sources (``make reset-edges-bad``).
 
 Minimum lengths
 ---------------
@@ -943,7 +954,7 @@ Every input of a spare is tied low by one of its cluster's five tie cells, the c
 Use in a metal-only fix
 -----------------------
 
-A fix is made on the routed 1.4 database with every cell and fill in its place, and signs off with a frozen table that keeps ``base_layers``. It takes spares from the clusters nearest to the logic it changes, moves each used input from its tie to the fix's net, and wires the outputs to their loads. A fix flop takes its clock from its cluster's clock buffer, whose input joins the nearest leaf net of its clock, so a released leaf gains one buffer input rather than the flops. The hold cell of the cluster is there for the new paths, because the worst hold slack of the released leaves is about 4 to 7 ps. Fix flops are scan flops, and they join a chain of their domain in metal two at a time, after a flop of that chain, so each chain keeps an even length and its polarity. The ID's revision then moves to 5 through the ties.
+A fix is made on the routed database of the release it mends, with every cell and fill in its place, and signs off with a frozen table that keeps ``base_layers``. It takes spares from the clusters nearest to the logic it changes, moves each used input from its tie to the fix's net, and wires the outputs to their loads. A fix flop takes its clock from its cluster's clock buffer, whose input joins the nearest leaf net of its clock, so a released leaf gains one buffer input rather than the flops. The hold cell of the cluster is there for the new paths, because the worst hold slack of the released leaves is about 4 to 7 ps. Fix flops are scan flops, and they join a chain of their domain in metal two at a time, after a flop of that chain, so each chain keeps an even length and its polarity. The ID's revision then moves on through the ties.
 
 Metal-programmable ID
 ---------------------
@@ -976,6 +987,40 @@ Checks
 The floorplan and scan check holds the spares and the ID ties as well as the floorplan targets. For every cluster it checks the count and cell of each kind, the ties on every input (clocks and scan pins by name), open outputs, a tie fanout of at most 16 and dont_touch on gates, ties and tie nets but not on flops. It checks two clusters in each capture pin channel and the 40 um reach of every cell but taps and fill, and for the ID that each bit has one TIEHI and one TIELO within 2 um, both kept, with the loaded cell giving the bit's value of the settings (``id_tie_value``). Spare flops are left out of the chain count, and the chain trace shows that none is in a chain. The check runs in CI on the placed 941 ps layout and in ``make signoff`` on the final database of both layouts, after the clock tree, repair and the timing ECO have added and moved cells. Its damaged case (``tests/cases/spares_damage.tcl``) plants a fault for each rule and must fail with every fault reported.
 
 Every other project check runs on both layouts as on the earlier releases: Gray buses, clock targets, Vt share, scan shift, the shift false-path proof, four-state and random-start simulations, views, worst paths, and the stopped-clock seeds and lock-search stops of release 1.3 with their failing copies.
+
+
+Release 1.5, one outcome at every reset edge
+============================================
+
+A reset pin falls at any time, and each register takes the fall at the next edge of its clock or the one after (section `The first edge`_). In release 1.4 three places let registers of one domain that take the fall at different edges end an access or a word in a state that the interface forbids. A read cut by a core reset could end OKAY with the data of the access before it, a request that left at the edge of an ``hresetn`` fall could carry the address of one transfer and the direction of the next, and a lane reset could leave a word half written under a write pointer that already showed it. Release 1.5 mends all three and keeps every outcome and minimum length of the interface specification. The sources are the 1.4 copies with ``respin/reset_edges.patch`` applied after ``respin/id.patch``, and the ID reads revision 5 (0x524C4D05 at 1.0625 GHz and 0x524C4D15 at 1.25 GHz).
+
+Change
+------
+
+=====================  ==================================================================  ========================
+Place                  Change                                                               Registers
+=====================  ==================================================================  ========================
+Bridge, core side      error flag in reset set from ``answered`` instead of the             1 new (``answered``)
+                       acknowledge, read data loaded with the answer alone
+Bridge, host side      request fields taken on ``req_take``, without the reset term         none
+Elastic buffer (x4)    write pointers and entries hold on ``lane_req`` and ``lane_req_q``   none
+=====================  ==================================================================  ========================
+
+The acknowledge keeps its edges, so the ERROR of an access that reaches the core in reset comes at the same core edge as in 1.4, and the 5 ns rule of the interface specification around the end of a core reset holds as before. The error flag can now be set one core edge after the acknowledge rises, when the acknowledge has taken the reset first. The host takes the flag two ``hclk`` edges after the acknowledge reaches its first synchronizer stage, so the flag has settled by then, and the crossing entry of the response says so. The writer of a reset lane stops one lane edge later than before, and the words it writes at the first edge or two were computed before any register of the lane was reset, so they are whole words of the lane.
+
+Layout
+------
+
+Each grade is synthesized and laid out afresh with the 1.4 flow and settings, spare stage included, in the same slot with the pins and outline of release 1.1, as in release 1.4. A metal-only change on the 1.4 layouts was weighed first. The change would take one spare flop with its clock buffer and a chain connection, a new gate for the host fields and one for each lane, and the rewiring of each place's enable and hold terms, which fits the clusters near the bridge and the west band. But the project has no flow yet for a change in metal alone: the mapping of new logic onto spare cells, the clock and chain hookup of a spare flop, the routing of the changed nets alone and a sign-off that keeps the base layers. Writing and proving that flow would have taken longer than a new layout of each grade, which the respin slot takes without a change at the pins, so 1.5 is again an all-layer tape-out. The spares and the ID tie row are placed anew with the design and serve the next fix.
+
+The 800 ps layout's ``scan_en`` tree now takes all 9,525 loads. With the 1.5 netlist, timing-driven placement put a hold cell behind an inverter below the port buffer, and the tree builder, which walked only BUF and INV cells, stopped the placement. The cells that it takes are now a setting (``scan_enable_tree_cells``), which adds the hold cells in the 800 ps respin settings and leaves every earlier configuration as it was (review row S14).
+
+At 941 ps the first layout of the 1.5 netlist had a delay cell of timing repair on one bit each of the write pointer buses of lanes 1 and 2, which the Gray bus check refuses. The 941 ps respin settings therefore keep the nets into the synchronizers' first stages from buffering, as the 800 ps grade has done since release 1.2.
+
+Verification
+------------
+
+The top-level testbench takes every reset at one edge in every register and cannot show any of the three faults. The module benches of section `The first edge`_ can, and they miss 3,744, 4,224 and 21,816 times at the core, host and lane resets on the 1.4 sources and never on the 1.5 sources. The twelve runs of the testbench, the lock-search stops and the stopped-clock seeds pass unchanged at both grades. The sign-off's crossing entry for the raw resets now names its 109 destinations, which the search finds alike at both grades, so a register that a raw reset reaches without being listed fails the crossing check.
 
 
 Verification
