@@ -285,3 +285,21 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,891
+   * - ``release_1_5`` release run at 1.0625 GHz (``make signoff``, then ``make respin-signoff`` after the Gray bus settings)
+     - 2535084
+     - sign-off SIGNOFF PASS, every project check passed
+     - +46.6
+     - 0
+     - +3.1 (FF, shift)
+     - 0
+     - 0
+     - 6,870
+   * - ``release_1_5`` release run at 1.25 GHz
+     - f449098
+     - sign-off SIGNOFF PASS; views check failed (``sysref`` hold, model 6.0 ps above the layout at SS)
+     - +51.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 6,932
