@@ -82,7 +82,7 @@ Release 1.5 is a new layout at each grade of the 1.3 function with three mends f
 - Ports, pin shapes, pin order, outline, supply pins and layers are those of 1.1. The frozen check held ports, pins, pin order and outline to the 1.1 final DEF at both grades, and both abstracts are the same file as 1.1's (sha256 ac12e94788d0…).
 - Nothing changes for firmware but the ID, which reads 0x524C4D05 at 1,062.5 MHz and 0x524C4D15 at 1,250 MHz. Every outcome at the pins around a reset is as the interface specification gives it, now whichever edge each register takes the fall at.
 - The netlist, SPEF, GDS, timing views and constraints are all new, and the top re-times with the 1.5 views of its grade. No 1.4 view may be read with a 1.5 netlist, nor the other way round.
-- The 800 ps timing view reads the hold slack of ``sysref`` up to 6.0 ps above the layout (6.0 at SS, 5.6 at TT, 4.4 at FF), beyond the project's 5 ps, and the views check fails there (``runs/release_1_5.rst``). The top must take 6 ps off the model's ``sysref`` hold slack at every corner at 800 ps. At 941 ps the same group reads within 5 ps.
+- The 800 ps timing view reads the hold slack of ``sysref`` up to 6.0 ps above the layout (6.0 at SS, 5.6 at TT, 4.4 at FF), beyond the project's 5 ps, and the views check fails there (``runs/release_1_5.rst``). The model lumps the capacitance of the pin's net, which runs 118 um inside the block to its first buffer, so the top's driver reads later into the model than into the routed net. The top must take 6 ps off the model's ``sysref`` hold slack at every corner at 800 ps. At 941 ps the same group reads within 5 ps.
 
 Each ID goes with one set of views:
 

@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 mends the three places where registers of one domain could take a reset's fall at different edges and end an access or a word in a state that the interface forbids, and lays both grades out afresh in the respin slot (``doc/specification.rst``, release 1.5): ``shanxi_rlm_respin`` at 941 ps and ``shanxi_rlm_g1250_respin`` at 800 ps, ID 0x524C4D05 and 0x524C4D15. The review rows are B1 to B6 (``doc/design_review.rst``).
+Release 1.5 mends the three places where registers of one domain could take a reset's fall at different edges and end an access or a word in a state that the interface forbids, and lays both grades out afresh in the respin slot (``doc/specification.rst``, release 1.5): ``shanxi_rlm_respin`` at 941 ps and ``shanxi_rlm_g1250_respin`` at 800 ps, ID 0x524C4D05 and 0x524C4D15. The review rows are B1 to B7 (``doc/design_review.rst``).
 
 The release run
 ---------------
@@ -33,7 +33,7 @@ Every project check passed on the new 941 ps layout, and every failing copy fail
 The views check at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off Liberty of the 800 ps layout reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. Every other group and check lies within 3.5 ps, the setup of the same group included. The path from the pin to ``u_link.u_release.sysref_q`` holds a BUFx3 that placement's repair put on the port, a long wire and an ``HB2xp67`` hold cell, which shift-mode hold needs, 134.5 ps at SS inside the block (19.7 + 63.1 + 51.7 ps), where the other inputs reach their registers in about 20 ps. At 941 ps, where the path is shorter, the same group differs by 3.6 ps, and in the 1.4 layouts every group lay within 3.6 ps. We wrote the slow model of the 800 ps layout three times in one session, with the derates, without them and with the early derate alone. Its hold table for ``sysref`` at 20 ps of input and clock transition reads 142.8, 125.7 and 130.8 ps, so the model carries both derates on this check, and a missing derate is not the cause. The cause was not found. The check stays failed on this layout, and the integration notes give the top the figure to take off the model's ``sysref`` hold slack. A mend needs a cause and a new view, or a layout whose ``sysref`` path is short, and a new sign-off.
+The hand-off Liberty of the 800 ps layout reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. Every other group and check lies within 3.5 ps, the setup of the same group included. The path from the pin to ``u_link.u_release.sysref_q`` holds a BUFx3 that placement's repair put on the port, a long wire and an ``HB2xp67`` hold cell, which shift-mode hold needs, 134.5 ps at SS inside the block (19.7 + 63.1 + 51.7 ps), where the other inputs reach their registers in about 20 ps. In the 1.4 layouts every group lay within 3.6 ps. We wrote the slow model of the 800 ps layout three times in one session, with the derates, without them and with the early derate alone. Its hold table for ``sysref`` at 20 ps of input and clock transition reads 142.8, 125.7 and 130.8 ps, so the model carries both derates on this check. We then timed the path in both of the check's sessions. The model's hold constraint is 152.6 ps where the layout's clock, hold time and internal path give 151.6 ps, so the model itself is within 1.0 ps. The difference lies at the pin: the input's driving cell (BUFx4, from the constraints) takes 27.1 ps into the model's lumped pin capacitance of 17.0 fF and 19.8 ps into the routed net, which runs 118 um from the west-edge pin to the repair buffer, so that its resistance hides part of its capacitance from the driver. At 941 ps the same net runs 99 um to a repair buffer and the group differs by 3.6 ps. Many port buffers of both layouts lie 50 to 80 um from their pins, where placement pulled them toward their loads, and ``sysref`` is the farthest at both grades. The check stays failed on this layout, and the integration notes give the top the figure to take off the model's ``sysref`` hold slack. A mend needs a layout whose port buffers stay near their pins, and a new sign-off, which did not fit this release run.
 
 Results against release 1.4
 ---------------------------

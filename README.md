@@ -64,7 +64,7 @@ Closed are the three reset edge mends with their testbenches and the crossing en
 
 Open:
 
-- **The views check fails on the 800 ps layout.** The hand-off Liberty reads the hold slack of `sysref` 6.0 ps above the layout at SS and 5.6 ps at TT, over the project's 5 ps, and 4.4 ps at FF. The path from the pin holds a repair buffer, a long wire and a hold cell that shift-mode hold needs, 134.5 ps inside the block, and the model was shown to carry both derates on that check, so the cause is not a missing derate. It was not found. The integration notes tell the top to take 6 ps off the model's `sysref` hold slack at 800 ps. Because of this, `make signoff` has not exited 0 on one commit for release 1.5.
+- **The views check fails on the 800 ps layout.** The hand-off Liberty reads the hold slack of `sysref` 6.0 ps above the layout at SS and 5.6 ps at TT, over the project's 5 ps, and 4.4 ps at FF. The model's own constraint is within 1.0 ps. The difference is the input's driving cell, which takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, a 118 µm run from the west-edge pin to the buffer that placement's repair put on the port. A mend needs port buffers that stay near their pins, a new 800 ps layout and its sign-off. The integration notes tell the top to take 6 ps off the model's `sysref` hold slack at 800 ps. Because of this, `make signoff` has not exited 0 on one commit for release 1.5.
 - A single `make signoff` of commit 2535084 from an empty build folder did not run; the 941 ps layout was signed off in a second invocation on the same build.
 - Release 1.5 was laid out afresh rather than made in metal with the spares, because the project has no flow yet for a change in metal alone (specification, release 1.5). The spares and the ID tie row are in the new layouts for a later fix.
 - The spares take 1,634 cells (3.4% of the placed cells) where the plan estimated about 900 (2%).
