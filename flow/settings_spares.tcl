@@ -36,7 +36,3 @@ set spare_tie_fanout 16                     ;# inputs on one tie cell
 set id_tie_cells {u_regs.u_id_ties.g_bit*}
 set id_tie_bits 8
 set id_tie_twin_distance 2.0                ;# um, between a bit's two cells
-
-# PORT BUFFERS
-set port_buffer_reach 0                     ;# um from an input's pin to its one buffer, 0 for no limit
-set test_ports {scan_en scan_in* test_mode}  ;# held or bounded by a max delay in the functional mode, left alone

@@ -272,39 +272,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "spares: [llength $added] port buffers added[expr {[llength $added] ? ": [join $added {, }]" : ""}]"
 
-# An input whose one buffer lies beyond the reach of its pin also gets a kept buffer at the pin, where the
-# settings give a reach. A timing view lumps the pin's net at the pin, so the top's driver reads later into
-# the view than into a long routed net.
-set moved_in {}
-if {$port_buffer_reach > 0} {
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-        set port [$bterm getName]
-        if {[sta::is_clock_src [sta::get_port_pin [get_ports $port]]]} continue
-        set test_port 0
-        foreach pattern $test_ports { if {[string match $pattern $port]} { set test_port 1 } }
-        if {$test_port} continue
-        set iterms [[$bterm getNet] getITerms]
-        if {[llength $iterms] != 1} continue
-        set pin_box [$bterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set load_box [[lindex $iterms 0] getBBox]
-        set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
-        set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
-        set distance [microns [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]]
-        if {$distance <= $port_buffer_reach} continue
-        set name [regsub -all {\W} $port _]_pin
-        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_name $name -net_name $name
-        set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-        $buffer setLocation $pin_x $pin_y
-        $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
-        lappend moved_in [format "%s (%.0f um)" $port $distance]
-    }
-}
-puts "spares: [llength $moved_in] pin buffers added[expr {[llength $moved_in] ? ": [join $moved_in {, }]" : ""}]"
-
 # SAVE
 write_db $::env(FLOW_OUT)/3_1_spares.odb
 write_def $::env(FLOW_OUT)/3_1_spares.def
