@@ -682,7 +682,7 @@ Open and known weaknesses
 - Release 1.4's spares take 1,634 cells (3.4% of the placed cells) where the plan estimated about 900 (2%), because each cluster holds 25 gates and five ties and the capture pin channels add eight clusters to the grid's 35. They cost 0.4 points of utilization and about 1% of the standard cells' leakage (``doc/specification.rst``, release 1.4).
 - The spare flops carry no dont_touch, because the tree builder stops at such a flop, and are kept from repair only by having no timed path. The floorplan check confirms on each final database that they kept their cell, their ties and their open outputs.
 - The spare clusters' clock buffer and hold cell (review row S6) serve a later metal-only fix, whose timing is not planned yet. Release 1.5 was laid out afresh instead, because the project has no flow yet for a change in metal alone (``doc/specification.rst``, release 1.5). The ID twin move reads ID with the lane clocks held, so it does not exercise the lane domains.
-- The views check fails on the 800 ps layout of release 1.5: the model reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. The model's own constraint is within 1.0 ps of the layout's. The input's driving cell takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, which runs 118 um from the pin to the buffer that placement's repair put on the port, so a mend needs port buffers that stay near their pins and a new layout (``runs/release_1_5.rst``). The integration notes tell the top to take 6 ps off the model's ``sysref`` hold slack at 800 ps.
+- The views check fails on the 800 ps layout of release 1.5: the model reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. The model's own constraint is within 1.0 ps of the layout's. The input's driving cell takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, which runs 118 um from the pin to the buffer that placement's repair put on the port, so a mend needs port buffers that stay near their pins. A layout with kept buffers at four input pins (commit b46451a) passed the views check but its core clock skew read 101.0 ps at SS against 80 ps, and the rule was taken out again (``runs/release_1_5.rst``). The integration notes tell the top to take 6 ps off the model's ``sysref`` hold slack at 800 ps.
 - The reset edge testbenches model the register block with a bench model, not ``rlm_regs``, sweep one reset's fall at a time at the 941 ps core period, and give data registers four patterns rather than every bit mix. ``withdrawn``, ``irq`` and ``lane_overflow`` never differ at the first edge in their sweeps, and metastable values other than the two edges' are not covered.
 - The clock gate enables take the core reset asynchronously, so a gate's latch can close on a changing enable at the first edge (review row B6). The gates stay open for the rest of the reset and every register behind them has a constant reset value.
 - A lane reset that drops the link at core edge 3 on the lock bits can show one lock-lost bit of the lane in DROP_CAUSE, since each bit has its own synchronizer stage (review row B4). The testbench changes both at one lane edge and cannot show it.

@@ -33,7 +33,14 @@ Every project check passed on the new 941 ps layout, and every failing copy fail
 The views check at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off Liberty of the 800 ps layout reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. Every other group and check lies within 3.5 ps, the setup of the same group included. The path from the pin to ``u_link.u_release.sysref_q`` holds a BUFx3 that placement's repair put on the port, a long wire and an ``HB2xp67`` hold cell, which shift-mode hold needs, 134.5 ps at SS inside the block (19.7 + 63.1 + 51.7 ps), where the other inputs reach their registers in about 20 ps. In the 1.4 layouts every group lay within 3.6 ps. We wrote the slow model of the 800 ps layout three times in one session, with the derates, without them and with the early derate alone. Its hold table for ``sysref`` at 20 ps of input and clock transition reads 142.8, 125.7 and 130.8 ps, so the model carries both derates on this check. We then timed the path in both of the check's sessions. The model's hold constraint is 152.6 ps where the layout's clock, hold time and internal path give 151.6 ps, so the model itself is within 1.0 ps. The difference lies at the pin: the input's driving cell (BUFx4, from the constraints) takes 27.1 ps into the model's lumped pin capacitance of 17.0 fF and 19.8 ps into the routed net, which runs 118 um from the west-edge pin to the repair buffer, so that its resistance hides part of its capacitance from the driver. At 941 ps the same net runs 99 um to a repair buffer and the group differs by 3.6 ps. Many port buffers of both layouts lie 50 to 80 um from their pins, where placement pulled them toward their loads, and ``sysref`` is the farthest at both grades. The check stays failed on this layout, and the integration notes give the top the figure to take off the model's ``sysref`` hold slack. A mend needs a layout whose port buffers stay near their pins, and a new sign-off, which did not fit this release run.
+The hand-off Liberty of the 800 ps layout reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. Every other group and check lies within 3.5 ps, the setup of the same group included. The path from the pin to ``u_link.u_release.sysref_q`` holds a BUFx3 that placement's repair put on the port, a long wire and an ``HB2xp67`` hold cell, which shift-mode hold needs, 134.5 ps at SS inside the block (19.7 + 63.1 + 51.7 ps), where the other inputs reach their registers in about 20 ps. In the 1.4 layouts every group lay within 3.6 ps. We wrote the slow model of the 800 ps layout three times in one session, with the derates, without them and with the early derate alone. Its hold table for ``sysref`` at 20 ps of input and clock transition reads 142.8, 125.7 and 130.8 ps, so the model carries both derates on this check. We then timed the path in both of the check's sessions. The model's hold constraint is 152.6 ps where the layout's clock, hold time and internal path give 151.6 ps, so the model itself is within 1.0 ps. The difference lies at the pin: the input's driving cell (BUFx4, from the constraints) takes 27.1 ps into the model's lumped pin capacitance of 17.0 fF and 19.8 ps into the routed net, which runs 118 um from the west-edge pin to the repair buffer, so that its resistance hides part of its capacitance from the driver. At 941 ps the same net runs 99 um to a repair buffer and the group differs by 3.6 ps. Many port buffers of both layouts lie 50 to 80 um from their pins, where placement pulled them toward their loads, and ``sysref`` is the farthest at both grades. The check stays failed on this layout, and the integration notes give the top the figure to take off the model's ``sysref`` hold slack. A mend needs a layout whose port buffers stay near their pins.
+
+We tried that mend once. Commit b46451a gave the spare stage a rule that puts a kept buffer at the pin of every input other than the test ports whose one load lies more than 30 um from it, on at 800 ps and off at 941 ps, whose layout came out bit for bit again. At 800 ps it added four (``hwdata[17]`` to ``[19]`` at 35 to 38 um and ``sysref`` at 125 um). ``make g1250-respin-signoff SIGNOFF_THREADS=12`` on the release build gave SIGNOFF PASS, and the views check passed with ``sysref`` hold within 0.8 ps of the layout at every corner, but the clock check failed at SS::
+
+    core_clk   SS       5827         235.6         336.6    101.0  skew 101 ps
+    FAIL clock targets at SS (extract parasitics): core_clk at SS: skew 101 ps
+
+A skew over the requirement's 80 ps weighs more than one input's hold read 1 ps beyond the views check's tolerance, so commit 1b791e0 takes the rule out again and the release keeps the 800 ps layout of f449098. Why the tree came out 24 ps worse with four more buffers at the west edge was not traced.
 
 Results against release 1.4
 ---------------------------

@@ -60,11 +60,11 @@ The picture shows the 941 ps layout with its memories in blue, the spare cluster
 
 ## Status
 
-Closed are the three reset edge mends with their testbenches and the crossing entry of the raw resets, the twelve corrections of the interface, specification and integration notes, and release 1.5's layouts at both grades with SIGNOFF PASS for both configurations (`runs/release_1_5.rst`). The 941 ps layout passed every project check. The release run of commit f449098 had failed the Gray bus check at 941 ps on a delay cell that timing repair put on two write pointer bits, and commit 2535084 keeps those nets from buffering, as the grade does. The 941 ps layout was then built again and signed off on the same build, whose 800 ps inputs were unchanged. The 800 ps `scan_en` tree now takes every SE pin. Nothing is pending (there is no `signoff/pending`).
+Closed are the three reset edge mends with their testbenches and the crossing entry of the raw resets, the twelve corrections of the interface, specification and integration notes, and release 1.5's layouts at both grades with SIGNOFF PASS for both configurations (`runs/release_1_5.rst`). The 941 ps layout passed every project check. The release run of commit f449098 had failed the Gray bus check at 941 ps on a delay cell that timing repair put on two write pointer bits, and commit 2535084 keeps those nets from buffering, as the grade does. The 941 ps layout was then built again and signed off on the same build, whose 800 ps inputs were unchanged. The 800 ps `scan_en` tree now takes every SE pin. Commit 1b791e0 restores every layout input of 2535084 after a trial of pin buffers at 800 ps, so the figures above are those of the current commit's layouts. Nothing is pending (there is no `signoff/pending`).
 
 Open:
 
-- **The views check fails on the 800 ps layout.** The hand-off Liberty reads the hold slack of `sysref` 6.0 ps above the layout at SS and 5.6 ps at TT, over the project's 5 ps, and 4.4 ps at FF. The model's own constraint is within 1.0 ps. The difference is the input's driving cell, which takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, a 118 µm run from the west-edge pin to the buffer that placement's repair put on the port. A mend needs port buffers that stay near their pins, a new 800 ps layout and its sign-off. The integration notes tell the top to take 6 ps off the model's `sysref` hold slack at 800 ps. Because of this, `make signoff` has not exited 0 on one commit for release 1.5.
+- **The views check fails on the 800 ps layout.** The hand-off Liberty reads the hold slack of `sysref` 6.0 ps above the layout at SS and 5.6 ps at TT, over the project's 5 ps, and 4.4 ps at FF. The model's own constraint is within 1.0 ps. The difference is the input's driving cell, which takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, a 118 µm run from the west-edge pin to the buffer that placement's repair put on the port. A kept buffer at the pin of such inputs (commit b46451a) brought `sysref` within 0.8 ps but raised that layout's core clock skew to 101 ps against 80, so it was taken out again (1b791e0) and the release keeps the layout of f449098. The integration notes tell the top to take 6 ps off the model's `sysref` hold slack at 800 ps. Because of this, `make signoff` has not exited 0 on one commit for release 1.5.
 - A single `make signoff` of commit 2535084 from an empty build folder did not run; the 941 ps layout was signed off in a second invocation on the same build.
 - Release 1.5 was laid out afresh rather than made in metal with the spares, because the project has no flow yet for a change in metal alone (specification, release 1.5). The spares and the ID tie row are in the new layouts for a later fix.
 - The spares take 1,634 cells (3.4% of the placed cells) where the plan estimated about 900 (2%).
@@ -83,7 +83,7 @@ The test command, which CI runs, is
 
     .ci/run
 
-It first checks that every tool the targets call is installed (`make tools-present`). It then runs, for release 1.5, the sign-off command's source checks (lock, design, bench, coverage, mutants) at both grades (`make ci-respin-signoff`, `make ci-g1250-respin-signoff`), the 1.2 stopped-clock seeds on both grades' sources and their failure on the 1.2 sources, the lock-search stops at both grades and their failure without the L5 fix, the reset edge testbenches and their failure on the 1.4 sources (`make reset-edges`, `make reset-edges-bad`), and the 941 ps layout from synthesis through global placement and the spare stage with its checks in both modes and the equivalence proof of the placed netlist against the RTL (`make respin-ci-flow`), the early sign-off on the placed design (`make respin-early`), and the floorplan and scan check with the spare and ID tie rules (`make respin-check-floorplan`) together with its two damaged cases. `make ci` runs the same targets one after another. `.ci/run` makes the sources once and then runs the targets in four groups side by side on the machine's 15 job slots, and prints each target's log, a pass or fail line per target and one count line. From a clean clone of commit 2535084 with an empty HOME and a cleared environment it ended with 16 passed, 0 failed in 38 minutes (2,276 s), at low priority beside the release run and not timed alone.
+It first checks that every tool the targets call is installed (`make tools-present`). It then runs, for release 1.5, the sign-off command's source checks (lock, design, bench, coverage, mutants) at both grades (`make ci-respin-signoff`, `make ci-g1250-respin-signoff`), the 1.2 stopped-clock seeds on both grades' sources and their failure on the 1.2 sources, the lock-search stops at both grades and their failure without the L5 fix, the reset edge testbenches and their failure on the 1.4 sources (`make reset-edges`, `make reset-edges-bad`), and the 941 ps layout from synthesis through global placement and the spare stage with its checks in both modes and the equivalence proof of the placed netlist against the RTL (`make respin-ci-flow`), the early sign-off on the placed design (`make respin-early`), and the floorplan and scan check with the spare and ID tie rules (`make respin-check-floorplan`) together with its two damaged cases. `make ci` runs the same targets one after another. `.ci/run` makes the sources once and then runs the targets in four groups side by side on the machine's 15 job slots, and prints each target's log, a pass or fail line per target and one count line. From a clean clone of commit 2535084 with an empty HOME and a cleared environment it ended with 16 passed, 0 failed in 38 minutes (2,276 s), at low priority beside the release run and not timed alone, and a clean clone of b46451a, whose flow change 1b791e0 takes out again, ended with 16 passed, 0 failed in 40 minutes (2,385 s) the same way. Later commits change only documents and run records.
 
 `make signoff` signs off release 1.5. It builds release 1.0 and the 1.1 ECO as far as the respin's frozen start needs them and compares their final DEFs with the released sha256 (`make released-start`, `signoff/released_layouts.sha256`); the sign-off command's frozen check needs a layout as its start, so the 1.1 ECO stages stay in the build for that alone. Then for each grade (`make respin-signoff` in `build/respin`, `make g1250-respin-signoff` in `build/g1250_respin`) it makes the sources, synthesizes them, runs the flow with the spare stage to GDS, writes the hand-off views, runs the stopped-clock seeds, the lock-search stops, the reset edge testbenches and their failing copies, the whole sign-off with `--record`, and every project check on the final layout: Gray buses, clock insertion and skew, Vt share and utilization, scan shift through every chain, the shift false-path proof, the four-state and random-start simulations, the views check, the worst-path report, the floorplan and scan check with its spare and ID tie rules and their damaged case, and the ID twin move with its damaged case. With `SIGNOFF_THREADS=12` it took 112 minutes in the release run of commit f449098, and `make respin-signoff` 48 minutes after commit 2535084.
 
