@@ -303,3 +303,12 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,932
+   * - ``release_1_5`` trial at 1.25 GHz with kept buffers at four input pins (taken out again in 1b791e0)
+     - b46451a
+     - sign-off SIGNOFF PASS, views check passed; clock check failed (core skew 101.0 ps at SS against 80)
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0
+     - see the record
