@@ -306,9 +306,9 @@ One row for each run that decided something. Setup and hold are the worst slack 
    * - ``release_1_5`` trial at 1.25 GHz with kept buffers at four input pins (taken out again in 1b791e0)
      - b46451a
      - sign-off SIGNOFF PASS, views check passed; clock check failed (core skew 101.0 ps at SS against 80)
-     - see the record
+     - +52.0
      - 0
-     - see the record
+     - +3.3 (FF)
      - 0
      - 0
-     - see the record
+     - 6,948
