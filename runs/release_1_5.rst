@@ -82,6 +82,7 @@ What was not run or not met
 
 - The views check fails on the 800 ps layout (above), so ``make signoff`` of both layouts has not exited 0 on one commit. Both sign-offs passed, and every other project check passed on both layouts.
 - The 941 ps layout was signed off in a second invocation on the same build. A single ``make signoff`` of commit 2535084 from an empty build folder did not run.
+- The release bar (``signoff run --release``) did not run on either 1.5 configuration. The one of ``shanxi_rlm_g1250_respin`` was stopped after its first checks to make room for the pin buffer trial.
 - The five-configuration sign-off of releases 1.0 to 1.3 and ``make layouts-release-1-3`` did not run on these commits. The 1.0 and 1.1 final DEFs were rebuilt bit for bit as the frozen start.
 - A metal-only change on the 1.4 layouts was not tried, because the project has no flow for it yet (``doc/specification.rst``, release 1.5).
 - The sign-off's RTL comparison left 774 of 30,760 compare points to random cycles, and DRC ran on 76 of the die's 378 windows, as the command does at this size.

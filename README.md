@@ -65,7 +65,7 @@ Closed are the three reset edge mends with their testbenches and the crossing en
 Open:
 
 - **The views check fails on the 800 ps layout.** The hand-off Liberty reads the hold slack of `sysref` 6.0 ps above the layout at SS and 5.6 ps at TT, over the project's 5 ps, and 4.4 ps at FF. The model's own constraint is within 1.0 ps. The difference is the input's driving cell, which takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, a 118 µm run from the west-edge pin to the buffer that placement's repair put on the port. A kept buffer at the pin of such inputs (commit b46451a) brought `sysref` within 0.8 ps but raised that layout's core clock skew to 101 ps against 80, so it was taken out again (1b791e0) and the release keeps the layout of f449098. The integration notes tell the top to take 6 ps off the model's `sysref` hold slack at 800 ps. Because of this, `make signoff` has not exited 0 on one commit for release 1.5.
-- A single `make signoff` of commit 2535084 from an empty build folder did not run; the 941 ps layout was signed off in a second invocation on the same build.
+- A single `make signoff` of commit 2535084 from an empty build folder did not run; the 941 ps layout was signed off in a second invocation on the same build. The release bar did not run on either 1.5 configuration.
 - Release 1.5 was laid out afresh rather than made in metal with the spares, because the project has no flow yet for a change in metal alone (specification, release 1.5). The spares and the ID tie row are in the new layouts for a later fix.
 - The spares take 1,634 cells (3.4% of the placed cells) where the plan estimated about 900 (2%).
 - The reset edge testbenches model the register block in the bench, sweep one reset's fall at a time at 941 ps and give data registers four patterns rather than every bit mix. The clock gate enables take the core reset asynchronously (review row B6), and a lane reset that drops the link at core edge 3 can show one lock-lost bit (review row B4).
