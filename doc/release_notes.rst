@@ -700,7 +700,7 @@ Open and known weaknesses
 - The testbench measures lane skew at each block's last word, so a late lane at bit offset 0 stands a word further behind than the specification's four words of skew. The RBD sweep of the latency run then passes from RBD 25 to 28 at 941 ps and 29 to 33 at 800 ps at every seed, and the rules' 26 and 31 lie inside, with less margin below than the specification's figures.
 - The memories have typical-only views, so their timing, power and IR figures are estimates.
 - Four mutants survive in the draw of both configurations, and no input that the interface allows can show them (``doc/specification.rst``, verification): the bridge's withdrawn flag (only an ``hresetn`` shorter than its minimum or a stopped core clock reaches it), and three faults in the buffer reset handshake's wait for the lane side, whose pointer the lane side reads only for its overflow status while the link is up.
-- The tag-mismatch drop cause can't be raised alone from the pins. It guards against an upset inside the block, and no run sets it.
+- While ``core_clk`` runs at its stated period, the tag-mismatch drop cause can't be raised alone from the pins. It guards against an upset inside the block, and no run sets it.
 - The lane-side overflow status is a diagnostic. The testbench sets it by core clock stops of 5 to 7 words, and a core clock stop of over about 16 words can go unseen by the core side (``doc/specification.rst``).
 - The asynchronous assertion of the core and lane resets into registers with synchronous resets is listed in the crossing configuration on its written reason, which the sign-off command does not verify. The outputs around an assertion and the rules for the top are in ``doc/interface.rst``, and the testbench holds the outputs to them.
 - The two shift-mode false paths inside the test clock are proved by structure (``make check-shift-false-paths``): each of the 392 D pins they name belongs to a scan flop whose Liberty function is the scan mux and whose scan enable comes from ``scan_en`` through buffers only, held at 1 in shift. The proof takes the cells' Liberty functions as given, and the chains themselves rest on the scan shift simulation.

@@ -434,7 +434,7 @@ Every domain has its own active-low reset input, asserted asynchronously and rel
 What each reset does alone
 --------------------------
 
-* ``lane_rst_nN`` stops that lane's writer within two lane edges and clears its block and multiblock lock. If the link is up it drops when the lane's lost lock fails a strobe or its buffer reset request reaches the core. The other lanes and every register keep running. A running capture aborts. The lane relocks after the reset and the next SYSREF edge releases again.
+* ``lane_rst_nN`` stops that lane's writer at the second or third lane edge and clears its block and multiblock lock. If the link is up it drops when the lane's lost lock fails a strobe or its buffer reset request reaches the core. The other lanes and every register keep running. A running capture aborts. The lane relocks after the reset and the next SYSREF edge releases again.
 * ``core_rst_n`` returns every core register to its reset value (LINK_EN cleared), stops any sequence without an interrupt, drops the link and holds all four buffers in reset. The lanes keep their lock and keep receiving. AHB accesses end with ERROR while the core is in reset. The memories keep their contents, which are then invalid.
 * ``hresetn`` resets the AHB slave and the host side of the bridge. The core domain keeps running, including a sequence, and no register access is invented or repeated in it. The held address and write data of the bridge have no reset, so a core-side capture in flight is unaffected.
 
