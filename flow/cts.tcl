@@ -135,6 +135,48 @@ for {set round 0} {$round < $memory_branch_rounds} {incr round} {
     estimate_parasitics -placement
 }
 
+# PIN BUFFERS
+# A timing view lumps an input's net at its pin, while the routed net's resistance hides part of its
+# capacitance from the top's driver, so the view reads that driver late where the net runs far. Where the
+# settings give a reach, each input but the clocks and the constant test ports whose farthest load lies beyond
+# it gets a kept buffer at the pin, which then drives the run inside the block. This comes after the trees, so
+# that it moves none of their sinks, and before the timing repair, which counts the new buffers.
+set pin_buffers {}
+if {$pin_buffer_reach > 0} {
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set port [$bterm getName]
+        if {$port in $constant_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+        if {[sta::is_clock_src [sta::get_port_pin [get_ports $port]]]} continue
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set farthest 0
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            set farthest [expr {max($farthest, $reach / double($dbu))}]
+        }
+        if {$farthest <= $pin_buffer_reach} continue
+        # At the pin, moved inside the core for the legalizer
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu)}]
+        set name [regsub -all {\W} $port _]_pin
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+            -location [list $x $y] -buffer_name $name -net_name $name]
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        lappend pin_buffers [format "%s (%.1f um)" $port $farthest]
+    }
+}
+puts "tree: [llength $pin_buffers] pin buffers[expr {[llength $pin_buffers] ? ": [join $pin_buffers {, }]" : ""}]"
+if {[llength $pin_buffers]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # PORT BUDGETS
 # The port budgets count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1

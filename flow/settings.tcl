@@ -51,6 +51,8 @@ set test_port_buffer BUFx12f_ASAP7_75t_R    ;# test_mode and scan_en reach every
 set scan_enable_tree 0                      ;# 1: the flow builds the scan_en tree of buffers itself and no repair may change it
 set scan_enable_tree_cells {BUF* INV*}      ;# cells below the port buffer that the tree builder takes out
 set place_seed 1
+set pin_buffer_reach 0                      ;# um from an input's pin to its farthest load beyond which it gets a kept buffer at the pin, 0 for none
+set constant_ports {scan_en test_mode}      ;# inputs held by case analysis in every mode, left out of the pin buffers
 
 # CLOCK TREE
 set clock_wire_layer M5
