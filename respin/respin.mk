@@ -91,26 +91,26 @@ respin-step-check-id-twins-bad: check-id-twins-bad
 # The floorplan and scan check on the final database, after the tree, repair and the timing ECO have added and
 # moved cells
 respin-step-check-final-floorplan:
-	CHECK_DB=$(FLOW_DIR)/final.odb FLOW_SETTINGS=$(FLOW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | grep -v "^read\|generated-by\|ODB-0227" ; exit $${PIPESTATUS[0]}
+	CHECK_DB=$(FLOW_DIR)/final.odb CHECK_AFTER_TREE=1 CHECK_CLOCKS="$(CLOCK_PORTS)" FLOW_SETTINGS=$(FLOW_SETTINGS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | grep -v "^read\|generated-by\|ODB-0227" ; exit $${PIPESTATUS[0]}
 
-# The spare and ID tie rules on a damaged copy of a database must fail, with each planted fault reported:
-# $(call spares_bad,DATABASE,LOG)
+# The spare and ID tie rules on a damaged copy of a database must fail, with each planted fault reported, and
+# on the final database the pin buffer rule too: $(call spares_bad,DATABASE,LOG,DAMAGE,ENVIRONMENT)
 define spares_bad
-	! CHECK_DB=$(1) CHECK_DAMAGE=tests/cases/spares_damage.tcl FLOW_SETTINGS=$(FLOW_SETTINGS) \
+	! CHECK_DB=$(1) CHECK_DAMAGE=$(3) $(4) FLOW_SETTINGS=$(FLOW_SETTINGS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/check_floorplan.tcl > $(2) 2>&1
 	grep "^FAIL" $(2)
-	sed -n 's/^# expect: //p' tests/cases/spares_damage.tcl | while IFS= read -r fault; do \
+	sed -n 's/^# expect: //p' $(3) tests/cases/spares_damage.tcl | while IFS= read -r fault; do \
 	  grep -qF -- "$$fault" $(2) || { echo "not reported: $$fault"; exit 1; }; \
 	done
-	@echo "spare and ID tie rules: failed as they must, with every fault of spares_damage.tcl reported"
+	@echo "floorplan rules: failed as they must, with every fault of $(notdir $(3)) reported"
 endef
 
 respin-step-check-spares-bad: $(FLOW_DIR)/3_2_detail_place.odb
-	$(call spares_bad,$<,$(FLOW_DIR)/check_spares_bad.log)
+	$(call spares_bad,$<,$(FLOW_DIR)/check_spares_bad.log,tests/cases/spares_damage.tcl)
 
 respin-step-check-final-floorplan-bad:
-	$(call spares_bad,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/check_final_spares_bad.log)
+	$(call spares_bad,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/check_final_spares_bad.log,tests/cases/final_floorplan_damage.tcl,CHECK_AFTER_TREE=1 CHECK_CLOCKS="$(CLOCK_PORTS)")
 
 # The picture of the whole layout with its memories, spare clusters and ID ties
 $(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.gds flow/spare_picture.py

@@ -246,6 +246,38 @@ if {$stitched > 0 && ($stitched != $scan_chain_count || $chained != $scan_flops)
 }
 if {$stitched == 0} { puts "scan chains are not stitched yet" }
 
+# PIN BUFFERS
+# After the tree, where the settings give a reach, every input but the clocks and the constant test ports
+# reaches all its loads within that reach of its pin (flow/cts.tcl puts a kept buffer at the pin of any input
+# that does not). Before the tree the flow has not put them in, and the rule is not checked.
+if {$pin_buffer_reach > 0 && [info exists ::env(CHECK_AFTER_TREE)]} {
+    if {![info exists ::env(CHECK_CLOCKS)] || ![llength $::env(CHECK_CLOCKS)]} { error "check_floorplan: no clock ports given" }
+    set inputs 0
+    set widest 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set port [$bterm getName]
+        if {$port in $::env(CHECK_CLOCKS) || $port in $constant_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+        incr inputs
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set farthest 0
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set farthest [expr {max($farthest, [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)
+                + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]])}]
+        }
+        set widest [expr {max($widest, $farthest)}]
+        if {$farthest > $pin_buffer_reach} {
+            fail [format "input %s reaches a load %.1f um from its pin, limit %.1f" $port $farthest $pin_buffer_reach]
+        }
+    }
+    puts [format "pin buffers: %d inputs, farthest load %.1f um from its pin, limit %.1f" $inputs $widest $pin_buffer_reach]
+}
+
 # SPARE CELLS AND ID TIES
 # Only a layout whose settings plan spare cells has them.
 if {$spare_pattern ne ""} { source [file join [file dirname [info script]] check_spares.tcl] }
