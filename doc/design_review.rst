@@ -352,7 +352,7 @@ Release 1.4 lays the 1.3 function out afresh at both grades with spare cells and
 Review of release 1.5, reset edges
 ==================================
 
-A register that takes a reset's fall one edge later than its neighbours was found to end a read OKAY with the data of the access before it, and the same question was then put to every register of the design whose reset branch holds or copies state, or whose load enable holds a reset term (B1 to B3). Reading the rows of the link drop for a lane reset found one more statement that the design does not hold (B4), the crossing entry of the raw resets and the clock gates give two more, and the release run's views check found the last (B7). The runs named in the last column are the reset edge benches (``make reset-edges`` and ``make reset-edges-bad``) and the two respin sign-off configurations in the release 1.5 run (``runs/release_1_5.rst``).
+A register that takes a reset's fall one edge later than its neighbours was found to end a read OKAY with the data of the access before it, and the same question was then put to every register of the design whose reset branch holds or copies state, or whose load enable holds a reset term (B1 to B3). Reading the rows of the link drop for a lane reset found one more statement that the design does not hold (B4), the crossing entry of the raw resets and the clock gates give two more, and the first release run's views check found the last (B7). The runs named in the last column are the reset edge benches (``make reset-edges`` and ``make reset-edges-bad``) and the two respin sign-off configurations in the release 1.5 run (``runs/release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,7 @@ A register that takes a reset's fall one edge later than its neighbours was foun
      - None. Both gates stay open for the rest of the reset, every register behind them has a constant reset value and is reset at the edges after, and no output reads them before the release.
      - Reading of the RTL; listed in the crossing entry's reason
    * - B7
-     - The 800 ps timing view reads the hold slack of ``sysref`` 6.0 ps above the layout at SS, over the views check's 5 ps. The input's driving cell takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, which runs 118 um from the pin to a buffer that placement's repair put on the port. The spare stage's port rule passes a port whose one load is a buffer, wherever it lies.
+     - The 800 ps timing view read the hold slack of ``sysref`` 6.0 ps above the layout at SS, over the views check's 5 ps, and the 941 ps view the same group 3.6 ps off. The input's driving cell took 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, which ran 118 um from the pin to a buffer that placement's repair put on the port. The spare stage's port rule passes a port whose one load is a buffer, wherever it lies.
      - medium
-     - None in release 1.5. A kept buffer at the pin of every input whose one load lay beyond 30 um (commit b46451a) brought ``sysref`` within 0.8 ps, but that layout's core clock skew rose to 101.0 ps at SS against the 80 ps target, so it was taken out again. The integration notes give the top the figure.
-     - ``make g1250-respin-run-check-views``, which fails on the 800 ps layout, and the trial in ``runs/release_1_5.rst``
+     - The tree stage puts a kept buffer at the pin of every input but the clocks and the constant test ports whose farthest load lies beyond 30 um, after the trees are built and before timing repair (specification, release 1.5), 15 at each grade. The ``sysref`` pin now loads the top with 0.6 fF in the slow view, where it had 17.0 fF.
+     - The views check on both layouts (``sysref`` within 1.9 ps, every group within 2.4 ps), the final floorplan check with its damaged case, and the clock check (core skew 77.0 ps at 800 ps)

@@ -82,7 +82,7 @@ Release 1.5 is a new layout at each grade of the 1.3 function with three mends f
 - Ports, pin shapes, pin order, outline, supply pins and layers are those of 1.1. The frozen check held ports, pins, pin order and outline to the 1.1 final DEF at both grades, and both abstracts are the same file as 1.1's (sha256 ac12e94788d0…).
 - Nothing changes for firmware but the ID, which reads 0x524C4D05 at 1,062.5 MHz and 0x524C4D15 at 1,250 MHz. Every outcome at the pins around a reset is as the interface specification gives it, now whichever edge each register takes the fall at.
 - The netlist, SPEF, GDS, timing views and constraints are all new, and the top re-times with the 1.5 views of its grade. No 1.4 view may be read with a 1.5 netlist, nor the other way round.
-- The 800 ps timing view reads the hold slack of ``sysref`` up to 6.0 ps above the layout (6.0 at SS, 5.6 at TT, 4.4 at FF), beyond the project's 5 ps, and the views check fails there (``runs/release_1_5.rst``). The model lumps the capacitance of the pin's net, which runs 118 um inside the block to its first buffer, so the top's driver reads later into the model than into the routed net. The top must take 6 ps off the model's ``sysref`` hold slack at every corner at 800 ps. At 941 ps the same group reads within 5 ps.
+- Every input but the clocks and the constant ``scan_en`` and ``test_mode`` reaches its loads within 30 um of its pin, 15 of them through a kept buffer at the pin, so each input pin of the timing views carries a buffer's input and a short wire (``sysref`` 0.6 fF in the slow view at both grades). The views read every port group within 2.4 ps of the layout at SS, FF and TT at both grades, and the top takes their slacks as they are.
 
 Each ID goes with one set of views:
 
@@ -100,15 +100,15 @@ Clock insertion of the 1.5 layouts, read from their Liberty views at an input tr
 =============  ================================  ===============================
 Clock          1.5 at 1,062.5 MHz, SS / FF (ps)  1.5 at 1,250 MHz, SS / FF (ps)
 =============  ================================  ===============================
-``lane_clk0``  110.6 to 131.0 / 65.6 to 76.0     109.3 to 128.7 / 64.8 to 74.7
-``lane_clk1``  108.8 to 127.5 / 62.8 to 72.2     112.0 to 131.0 / 65.1 to 75.8
-``lane_clk2``  115.7 to 136.1 / 68.8 to 80.0     110.2 to 130.4 / 64.8 to 75.9
-``lane_clk3``  109.1 to 128.8 / 63.7 to 73.6     108.9 to 127.9 / 63.1 to 74.0
-``core_clk``   211.3 to 274.9 / 117.6 to 154.0   187.0 to 277.8 / 107.5 to 165.8
-``hclk``       69.0 to 82.5 / 40.7 to 46.3       68.9 to 81.9 / 40.3 to 45.6
+``lane_clk0``  110.4 to 130.9 / 65.5 to 76.0     109.4 to 128.8 / 64.9 to 74.8
+``lane_clk1``  108.5 to 127.5 / 62.8 to 72.2     111.9 to 130.8 / 65.0 to 75.7
+``lane_clk2``  115.3 to 135.6 / 68.7 to 79.1     110.3 to 130.6 / 64.9 to 76.0
+``lane_clk3``  109.3 to 128.2 / 63.8 to 73.1     109.0 to 128.2 / 63.1 to 74.0
+``core_clk``   212.1 to 273.8 / 117.4 to 153.3   187.4 to 278.1 / 107.7 to 166.2
+``hclk``       69.0 to 82.5 / 40.8 to 46.3       68.8 to 82.0 / 40.3 to 45.6
 =============  ================================  ===============================
 
-The port budgets count from the mean arrival of all ``core_clk`` flops, 245.9 ps at SS and 133.4 ps at FF at 1,062.5 MHz and 270.1 and 146.5 ps at 1,250 MHz by the project's clock check. The 131 port registers of ``core_clk`` lie within 8.3 ps (SS) and 5.1 ps (FF) of it at 1,062.5 MHz and within 19.6 and 13.7 ps at 1,250 MHz, against the 30 ps target. The sign-off reads 4.6 and 19.0 ps at SS against its limits of 47 and 40 ps.
+The port budgets count from the mean arrival of all ``core_clk`` flops, 244.8 ps at SS and 132.8 ps at FF at 1,062.5 MHz and 270.2 and 146.6 ps at 1,250 MHz by the project's clock check. The 131 port registers of ``core_clk`` lie within 9.1 ps (SS) and 4.9 ps (FF) of it at 1,062.5 MHz and within 20.0 and 13.8 ps at 1,250 MHz, against the 30 ps target. The sign-off reads 6.1 and 18.7 ps at SS against its limits of 47 and 40 ps.
 
 The scan chains are new, and the same at both grades. The bridge's new register makes the core domain's flop count odd, and chain 6, which takes what the others leave, now holds 825 flops, so its output is inverted where 1.4's was plain:
 

@@ -64,14 +64,14 @@
      - its own, with spares
      - ``runs/release_1_4.rst``
    * - 1.5
-     - 2535084
+     - 9e6b4f5
      - 941 ps
      - ``shanxi_rlm_respin``
      - 0x524C4D05
      - its own, with spares
      - ``runs/release_1_5.rst``
    * - 1.5
-     - 2535084
+     - 9e6b4f5
      - 800 ps
      - ``shanxi_rlm_g1250_respin``
      - 0x524C4D15
@@ -82,7 +82,7 @@
 Release 1.5, one outcome at every reset edge
 ============================================
 
-Release 1.5 carries the 1.3 function with three mends at both grades, laid out afresh in the respin slot (``doc/specification.rst``, release 1.5). A reset pin falls at any time, and each register takes the fall at the next edge or the one after. In 1.4 a read cut by a core reset could end OKAY with the previous access's data, a request that left at an ``hresetn`` fall could carry the fields of no transfer, and a lane reset could leave a half-written word under a pointer that showed it. Every outcome and minimum length of the interface specification stays as it was, and firmware sees only the ID, which reads revision 5. The layouts are new, so the top re-times with the 1.5 views (``doc/integration.rst``). The 800 ps layout's ``scan_en`` tree now takes every SE pin (review row S14), and the 941 ps layout keeps its Gray bus nets from buffering as the grade does. The targets of both configurations are tabled in ``README.md``, and the release run is recorded in ``runs/release_1_5.rst``.
+Release 1.5 carries the 1.3 function with three mends at both grades, laid out afresh in the respin slot (``doc/specification.rst``, release 1.5). A reset pin falls at any time, and each register takes the fall at the next edge or the one after. In 1.4 a read cut by a core reset could end OKAY with the previous access's data, a request that left at an ``hresetn`` fall could carry the fields of no transfer, and a lane reset could leave a half-written word under a pointer that showed it. Every outcome and minimum length of the interface specification stays as it was, and firmware sees only the ID, which reads revision 5. The layouts are new, so the top re-times with the 1.5 views (``doc/integration.rst``). The 800 ps layout's ``scan_en`` tree now takes every SE pin (review row S14), the 941 ps layout keeps its Gray bus nets from buffering as the grade does, and both put a kept buffer at the pin of each input whose loads lie beyond 30 um of it, so the timing views read every port group within 2.4 ps of the layout (review row B7). The targets of both configurations are tabled in ``README.md``, and the release run is recorded in ``runs/release_1_5.rst``.
 
 ``make signoff`` now signs off release 1.5, and adds the reset edge testbenches and their failing copy. The 1.4 layouts are no longer built at the current commit; they rebuild at commit 71a7b5c, whose ``make signoff`` is that of release 1.4.
 
@@ -651,7 +651,7 @@ Targets of the earlier releases
 Time of a full sign-off
 =======================
 
-From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` in the first run (commit c24aca4), the first 25 minutes of it beside a CI dry run, and 195 minutes alone in the release run (commit 9744481, ``runs/release_1_3.rst``), which also ran the lock-search stops. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included. ``make signoff`` of release 1.4, with the 1.0 and 1.1 layouts as the frozen start and both respin configurations, took 94 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit b506c7a, ``runs/release_1_4.rst``), and ``make layouts-release-1-3`` 11 minutes beside the release bar on the same build. ``make signoff`` of release 1.5 took 112 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit f449098, with a CI run beside it for 38 minutes), and ``make respin-signoff`` of the 941 ps layout alone 48 minutes (commit 2535084, ``runs/release_1_5.rst``).
+From an empty build folder, ``make signoff`` of the three configurations of release 1.2 took 206 minutes at the Makefile's default of four sign-off jobs (commit 6c02734) and 89 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 914ac54, ``runs/release_1_2.rst``). With the five configurations of release 1.3 it took 179 minutes as ``make signoff SIGNOFF_THREADS=12`` in the first run (commit c24aca4), the first 25 minutes of it beside a CI dry run, and 195 minutes alone in the release run (commit 9744481, ``runs/release_1_3.rst``), which also ran the lock-search stops. The setting passes its number of jobs to the sign-off of every configuration, the grade's sub-make included. ``make signoff`` of release 1.4, with the 1.0 and 1.1 layouts as the frozen start and both respin configurations, took 94 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit b506c7a, ``runs/release_1_4.rst``), and ``make layouts-release-1-3`` 11 minutes beside the release bar on the same build. ``make signoff`` of release 1.5 took 103 minutes as ``make signoff SIGNOFF_THREADS=12`` (commit 9e6b4f5, with a CI run beside it for its first 23 minutes, ``runs/release_1_5.rst``).
 
 
 Closed
@@ -672,7 +672,7 @@ Closed
 - The 1.3 frozen tables name each new register exactly, and their generator fails when an entry names a cell that the ECO kept, so the frozen check holds the released bits of the four registers that gained bits. The patterns of the first tables had left 68 released flops unheld (17 each in ``drop_cause``, ``drop_status``, ``host_wdata`` and ``bus_wdata``). The 1.1 table was written the same way and holds the same cells as before, since its patterns named no kept cell.
 - One clean ``make signoff`` of all five configurations from an empty build folder: commit 9744481, SIGNOFF PASS for each, exit 0 (``runs/release_1_3.rst``).
 - Release 1.4, the respin base, at both grades (``respin/``, ``flow/spares.tcl`` with its settings, ``flow/pins_release_1_1.def`` with its generator, ``signoff/shanxi_rlm_respin.toml``, ``signoff/shanxi_rlm_g1250_respin.toml``): the ID change with its tie cell wrapper, models and testbench expectation (``respin/id.patch``), both layouts from synthesis in the slot of 1.1 with 43 spare clusters and the ID tie row, the port buffer that timing-driven placement can leave out (review row S13), the spare and ID tie rules of the floorplan and scan check on the placed and both final databases with their damaged case, the ID twin move with its damaged case, the views check passing the spare flops' tied clocks by name, the spare mapping of the 1.1 and 1.3 changes, the specification, interface, integration notes and review rows S1 to S13, the first pass (``runs/respin_first_pass.rst``) and the release run with the release bar of both configurations and ``make layouts-release-1-3`` on the same commit (``runs/release_1_4.rst``). ``make signoff`` signs off release 1.4 alone, ``make signoff-release-1-3`` keeps the five-configuration sign-off, and CI checks release 1.4.
-- Release 1.5, the reset edge mends, at both grades (``respin/reset_edges.patch``, ``tb/rlm_bridge_reset_tb.sv``, ``tb/rlm_buffer_reset_tb.sv``): the bridge's error flag set from a register without reset and its read data loaded with the answer alone, the request fields taken without the reset term, each buffer's write side holding through its registered request, ID revision 5, module testbenches that give every register of a reset's set the value of either edge in every combination of the control registers and miss on the 1.4 sources (``make reset-edges``, ``make reset-edges-bad``, in ``make signoff`` and CI), the crossing entry of the raw resets with its 109 destinations and a reason that holds after the mend, the ``scan_en`` tree that takes hold cells at 800 ps (review row S14), the Gray bus nets kept from buffering at 941 ps, the specification, interface and integration notes and review rows B1 to B7, and the release run with both sign-offs (``runs/release_1_5.rst``).
+- Release 1.5, the reset edge mends, at both grades (``respin/reset_edges.patch``, ``tb/rlm_bridge_reset_tb.sv``, ``tb/rlm_buffer_reset_tb.sv``): the bridge's error flag set from a register without reset and its read data loaded with the answer alone, the request fields taken without the reset term, each buffer's write side holding through its registered request, ID revision 5, module testbenches that give every register of a reset's set the value of either edge in every combination of the control registers and miss on the 1.4 sources (``make reset-edges``, ``make reset-edges-bad``, in ``make signoff`` and CI), the crossing entry of the raw resets with its 109 destinations and a reason that holds after the mend, the ``scan_en`` tree that takes hold cells at 800 ps (review row S14), the Gray bus nets kept from buffering at 941 ps, a kept buffer at the pin of each input whose loads lie beyond 30 um, put in after the clock trees, with its rule in the final floorplan check and a damaged case (review row B7), the specification, interface and integration notes and review rows B1 to B7, and one ``make signoff`` of commit 9e6b4f5 from an empty build folder with SIGNOFF PASS for both configurations and every project check passed, and the release bar of both on the same build (``runs/release_1_5.rst``).
 - The twelve statements of the interface specification, the specification and the integration notes that were false or left the outcome open at the ports: the lane reset's drop at core edge 3, the sync bit's order, the link delay D at the pins, a stop of ``core_clk`` with the link up, the pilot check, the lock-loss windows, a START with the link down, the bridge's idle bound, the unread ``hwdata`` bits, the interrupt's timing, an edge at a failed release's R and the Gray bus script's corner.
 
 Open and known weaknesses
@@ -682,7 +682,7 @@ Open and known weaknesses
 - Release 1.4's spares take 1,634 cells (3.4% of the placed cells) where the plan estimated about 900 (2%), because each cluster holds 25 gates and five ties and the capture pin channels add eight clusters to the grid's 35. They cost 0.4 points of utilization and about 1% of the standard cells' leakage (``doc/specification.rst``, release 1.4).
 - The spare flops carry no dont_touch, because the tree builder stops at such a flop, and are kept from repair only by having no timed path. The floorplan check confirms on each final database that they kept their cell, their ties and their open outputs.
 - The spare clusters' clock buffer and hold cell (review row S6) serve a later metal-only fix, whose timing is not planned yet. Release 1.5 was laid out afresh instead, because the project has no flow yet for a change in metal alone (``doc/specification.rst``, release 1.5). The ID twin move reads ID with the lane clocks held, so it does not exercise the lane domains.
-- The views check fails on the 800 ps layout of release 1.5: the model reads the hold slack of ``sysref`` 6.0 ps above the layout at SS and 5.6 ps at TT, over the check's 5 ps, and 4.4 ps at FF. The model's own constraint is within 1.0 ps of the layout's. The input's driving cell takes 27.1 ps into the model's lumped pin capacitance and 19.8 ps into the routed net, which runs 118 um from the pin to the buffer that placement's repair put on the port, so a mend needs port buffers that stay near their pins. A layout with kept buffers at four input pins (commit b46451a) passed the views check but its core clock skew read 101.0 ps at SS against 80 ps, and the rule was taken out again (``runs/release_1_5.rst``). The integration notes tell the top to take 6 ps off the model's ``sysref`` hold slack at 800 ps.
+- The damaged case of the final floorplan check moves the kept buffer at the ``sysref`` pin into the halo of a capture memory, so the check reports that halo fault beside the planted one.
 - The reset edge testbenches model the register block with a bench model, not ``rlm_regs``, sweep one reset's fall at a time at the 941 ps core period, and give data registers four patterns rather than every bit mix. ``withdrawn``, ``irq`` and ``lane_overflow`` never differ at the first edge in their sweeps, and metastable values other than the two edges' are not covered.
 - The clock gate enables take the core reset asynchronously, so a gate's latch can close on a changing enable at the first edge (review row B6). The gates stay open for the rest of the reset and every register behind them has a constant reset value.
 - A lane reset that drops the link at core edge 3 on the lock bits can show one lock-lost bit of the lane in DROP_CAUSE, since each bit has its own synchronizer stage (review row B4). The testbench changes both at one lane edge and cannot show it.

@@ -1017,6 +1017,8 @@ The 800 ps layout's ``scan_en`` tree now takes all 9,525 loads. With the 1.5 net
 
 At 941 ps the first layout of the 1.5 netlist had a delay cell of timing repair on one bit each of the write pointer buses of lanes 1 and 2, which the Gray bus check refuses. The 941 ps respin settings therefore keep the nets into the synchronizers' first stages from buffering, as the 800 ps grade has done since release 1.2.
 
+Both layouts put a kept buffer at the pin of every input whose farthest load lies more than 30 um from it, the clocks and the constant ``scan_en`` and ``test_mode`` aside (``pin_buffer_reach`` in the respin settings). A timing view lumps an input's net at its pin, while in the layout the net's resistance hides part of its capacitance from the top's driver, so a long run from the pin makes the view read that driver late. The buffers go in at the tree stage, after the trees are built and before timing repair, so placement and the trees stay as they are. Each layout has 15 of them: on ``sysref``, ``hwdata[17]`` to ``[20]`` and ten scan inputs at 800 ps, and on ``sysref``, ``hwdata[17]`` to ``[20]``, ``lane_rst_n2`` and nine scan inputs at 941 ps. The final floorplan check holds every input but those to the reach (review B7).
+
 Verification
 ------------
 
