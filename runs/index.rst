@@ -285,7 +285,7 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,891
-   * - ``release_1_5`` release run at 1.0625 GHz (``make signoff``, then ``make respin-signoff`` after the Gray bus settings)
+   * - ``release_1_5`` first release run at 1.0625 GHz (``make signoff``, then ``make respin-signoff`` after the Gray bus settings)
      - 2535084
      - sign-off SIGNOFF PASS, every project check passed
      - +46.6
@@ -294,7 +294,7 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,870
-   * - ``release_1_5`` release run at 1.25 GHz
+   * - ``release_1_5`` first release run at 1.25 GHz
      - f449098
      - sign-off SIGNOFF PASS; views check failed (``sysref`` hold, model 6.0 ps above the layout at SS)
      - +51.7
@@ -312,3 +312,21 @@ One row for each run that decided something. Setup and hold are the worst slack 
      - 0
      - 0
      - 6,948
+   * - ``release_1_5`` release run at 1.0625 GHz, pin buffers after the trees (``make signoff``)
+     - 9e6b4f5
+     - sign-off SIGNOFF PASS, every project check passed
+     - +44.2
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 6,891
+   * - ``release_1_5`` release run at 1.25 GHz, pin buffers after the trees (``make signoff``)
+     - 9e6b4f5
+     - sign-off SIGNOFF PASS, every project check passed (views within 2.1 ps, core skew 77.0 ps)
+     - +58.8
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 6,928

@@ -61,19 +61,19 @@ shanxi_rlm_g1250_lane_stop,timed_endpoints,41235
 shanxi_rlm_g1250_lane_stop,wire_length_um,375966
 shanxi_rlm_g1250_respin,bench_release_latency_cycles,4
 shanxi_rlm_g1250_respin,bench_snapshot_cycles,528312
-shanxi_rlm_g1250_respin,cell_area_um2,6932.06
+shanxi_rlm_g1250_respin,cell_area_um2,6927.69
 shanxi_rlm_g1250_respin,core_area_um2,35149.5
 shanxi_rlm_g1250_respin,die_area_um2,36013.8
 shanxi_rlm_g1250_respin,excepted_endpoints,6882
 shanxi_rlm_g1250_respin,exceptions,22
-shanxi_rlm_g1250_respin,hold_slack_ns,0.005937
+shanxi_rlm_g1250_respin,hold_slack_ns,0.00602
 shanxi_rlm_g1250_respin,max_delays_ns,0.85
 shanxi_rlm_g1250_respin,period_ns,0.8
-shanxi_rlm_g1250_respin,power_mw,133.316
-shanxi_rlm_g1250_respin,setup_slack_ns,0.051658
+shanxi_rlm_g1250_respin,power_mw,133.279
+shanxi_rlm_g1250_respin,setup_slack_ns,0.058818
 shanxi_rlm_g1250_respin,synth_cells,40526
 shanxi_rlm_g1250_respin,timed_endpoints,41237
-shanxi_rlm_g1250_respin,wire_length_um,367847
+shanxi_rlm_g1250_respin,wire_length_um,367638
 shanxi_rlm_lane_stop,bench_release_latency_cycles,4
 shanxi_rlm_lane_stop,bench_snapshot_cycles,527789
 shanxi_rlm_lane_stop,cell_area_um2,6722.3
@@ -91,16 +91,16 @@ shanxi_rlm_lane_stop,timed_endpoints,41233
 shanxi_rlm_lane_stop,wire_length_um,376186
 shanxi_rlm_respin,bench_release_latency_cycles,4
 shanxi_rlm_respin,bench_snapshot_cycles,527789
-shanxi_rlm_respin,cell_area_um2,6870.37
+shanxi_rlm_respin,cell_area_um2,6890.71
 shanxi_rlm_respin,core_area_um2,35149.5
 shanxi_rlm_respin,die_area_um2,36013.8
 shanxi_rlm_respin,excepted_endpoints,6882
 shanxi_rlm_respin,exceptions,22
-shanxi_rlm_respin,hold_slack_ns,0.003138
+shanxi_rlm_respin,hold_slack_ns,0.005218
 shanxi_rlm_respin,max_delays_ns,0.85
 shanxi_rlm_respin,period_ns,0.941
-shanxi_rlm_respin,power_mw,114.6
-shanxi_rlm_respin,setup_slack_ns,0.046635
+shanxi_rlm_respin,power_mw,114.667
+shanxi_rlm_respin,setup_slack_ns,0.044225
 shanxi_rlm_respin,synth_cells,40259
 shanxi_rlm_respin,timed_endpoints,41237
-shanxi_rlm_respin,wire_length_um,371135
+shanxi_rlm_respin,wire_length_um,372678
